@@ -367,6 +367,79 @@ Rules at this boundary:
   used as read. An inject command flips data bit 0 (single) or bits 0 and 1
   (double) of the next R-entry write to the selected SRAM.
 
+Partition budgets
+-----------------
+
+Every port of rotate_cell is registered inside the partition, so each path
+across its edge runs from a register on one side of the pin to a register on
+the other within one core cycle. The 10 ns period less the 0.3 ns setup
+uncertainty leaves 9.7 ns, which we split between the top and the partition.
+The partition's constraints state the top's share as the input or output delay
+at the pin, counted from the mean clock arrival at the partition's registers.
+The partition must meet its own share, and the top must fit in the rest.
+
+We estimate both sides at the slow corner (ss, 1.60 V, 100 C) with these
+figures:
+
+- a register's clock-to-output of 0.45 ns and a setup of 0.15 ns
+- a buffered route on met3 or met4 of 0.8 ns per mm
+- 0.3 ns of skew between the top's registers and the partition's, and 0.5 ns
+  at an SRAM clock pin, the skews that sign-off allows at port registers
+- the SRAM setup of 0.10 ns plus 10% for its typical-only view, and 0.2 ns of
+  buffering to hold the slew at its address pins
+- inside the partition (635 x 800 um), a port buffer and up to 0.7 mm of
+  route between the pin and its register, giving 1.2 ns for an input and
+  1.5 ns for an output; the reset adds a tree to every register it clears,
+  for 2.4 ns
+
+Partition P0 (R0) has its angle, pivot, element, command, beam and clock pins
+on the edge that faces the center band, with the angle and pivot pins in the
+300 um next to the inner corner. Its SRAM pins face its pair across the 40 um
+corridor, level with the read gap. The other partitions are mirror images, and
+each pair sits at the mirror position of its partition's pins, so the
+distances are the same for all four.
+
+- Angle bus: the vectorize cell's angle register sits near the die center,
+  265 um from each inner corner (half of c2 and half of the center band), so
+  the far angle pin is about 600 um away. Its four branches add 0.2 ns of
+  fan-out.
+- Pivot return: the same 600 um, then about 1.0 ns of selection into the
+  vectorize cell's input queue, which takes up to two pivots a cycle.
+- Element writes, commands, the cell index and the reset: feed, scheduler and
+  reset registers in the center band reach the far end of the inner edge
+  within about 1,000 um.
+- Beam, done, error and scan outputs: about 1,000 um, then 0.8 ns of logic that
+  collects the four cells' reports.
+- SRAM read address and enable: the macro's port 1 pins lie on the edge that
+  faces the corridor and on the read-gap edge, the farthest about 600 um from
+  the partition's pin.
+- SRAM read data: the capture registers in the read gap lie along the macro's
+  read data pins, up to 650 um from the partition's pin.
+- SRAM write port: the port 0 pins lie on the outer edge and the far side of
+  the macro, about 1,200 um from the partition's pin.
+
+Each share of the top is 9.7 ns in the ratio of the two estimates, rounded to
+0.5 ns, which leaves both sides about three to four times their estimate:
+
+====================================  =========  =======  =======  ==========  ===========
+ports                                 direction  top      inside   top share   partition
+                                                 (ns)     (ns)     (ns)        share (ns)
+====================================  =========  =======  =======  ==========  ===========
+angle_*                               in         1.4      1.2      5.0         4.7
+pivot_*                               out        1.9      1.5      5.5         4.2
+elem_*, cmd_*, cell_index             in         1.6      1.2      5.5         4.2
+beam_*, done_*, ecc_*, scan_out       out        2.1      1.5      5.5         4.2
+ram_*_rd_en, ram_*_rd_addr            out        1.3      1.5      4.5         5.2
+ram_*_rd_data                         in         1.3      1.2      5.0         4.7
+ram_*_wr_*                            out        1.8      1.5      5.5         4.2
+rst_n                                 in         1.6      2.4      4.0         5.7
+====================================  =========  =======  =======  ==========  ===========
+
+The minimum input and output delays are 0, so hold at the pin is met inside
+the partition with no help from the top's wires. In shift mode, at 40 ns,
+every port gives the top 20 ns, half the period. scan_en and test_mode are
+held by case analysis in both modes.
+
 Top-level units and schedule
 ----------------------------
 
@@ -432,6 +505,29 @@ In mode func, test_mode is 0 and core_clk is the PLL output. In mode shift,
 test_mode is 1: a clock mux after the PLL selects test_clk for the core
 domain, the PLL reset pin is held high, every asynchronous reset is held off
 and scan_en selects the scan path. sample_clk and ring_clk then run at 25 MHz.
+The PLL reset pin is PLL_CTRL.pll_reset or test_mode. In test_mode every reset
+and every view of another domain's reset is held inactive, and the
+synchronizer flops shift like other scan flops.
+
+PLL
+~~~
+
+abf_pll is a black box. Its behavioural model for simulation is
+rtl/abf_pll.sv; synthesis and timing take the macro's Liberty view instead.
+The model behaves as follows, and we expect the same of the macro:
+
+- While its reset pin is high it gives no clock (clk_out low) and lock is 0,
+  in bypass too.
+- After reset falls it measures the reference period between the first and
+  second rising ref_clk edges. From the third edge on, each rising ref_clk
+  edge starts fb_div output cycles, so clk_out runs at fb_div times the
+  reference (100 MHz for fb_div = 4). fb_div = 0 gives no clock.
+- lock rises at the 32nd rising ref_clk edge after reset falls, 1.28 us at
+  25 MHz.
+- In bypass clk_out is ref_clk and lock is 1.
+
+The core therefore runs from ref_clk at 25 MHz in bypass, once pll_reset is
+cleared.
 
 Resets
 ~~~~~~
@@ -441,7 +537,11 @@ asynchronously within its own domain and released through a two-flop
 synchronizer of that domain. A crossing is held in reset while either of its
 domains is, but each side takes the other domain's reset through a
 synchronizer of its own clock, so a port register changes only on its own
-clock edge.
+clock edge. Each such view is a two-flop synchronizer that the receiving
+domain's own reset clears, so it is also low while that domain is in reset and
+for two of its cycles after. The ring side of the ring-to-core crossing is
+held by the core reset seen in the ring domain, and the core side by the ring
+reset seen in the core domain.
 
 - PLL lock gates core_rst_n: the core reset request is (not core_rst_n) or
   (not lock), and lock is forced in PLL bypass.
@@ -449,6 +549,16 @@ clock edge.
   drops snap_ready. Only that output asserts the internal core reset, so no
   snapshot is accepted once the core logic is in reset, and the few accepted
   before are in flight like any other and lost with the reset.
+- In detail, the request passes two sample_clk flops, and at the third
+  sample_clk edge a hold register asserts the internal core reset while
+  snap_hold rises and forces snap_ready low. The hold register stays set until
+  the request has gone and the sample side has seen the core in reset, so even
+  a short request holds the core in reset for three sample_clk cycles, which
+  every other domain's synchronizer catches. The core reset is released at the
+  second core_clk edge after the hold register clears, and the core stays in
+  reset while the PLL gives no clock. snap_hold falls when the release has come
+  back through the sample synchronizer. It is also high while the sample
+  domain is in reset and for two sample_clk cycles after.
 - A core reset clears the core domain, both FIFOs and the core side of the
   ring handshake, marks all eight subbands for restart, and makes the ring
   side send every core-bound setting again. snap_ready rises only when the
@@ -473,7 +583,11 @@ ring_rst_n     320 ns   three ring_clk cycles and the core-side synchronizer
 
 At power-up all three resets are asserted together for at least 320 ns with
 every clock running. The ring node leaves reset at the second rising ring_clk
-edge after ring_rst_n rises; a byte in an earlier cycle is dropped.
+edge after ring_rst_n rises and takes bytes from the third edge on. A byte
+sampled at an earlier edge is dropped. A packet whose header is sampled at the
+third edge is served if ring_in_valid was low at the second, and the rest of a
+packet that was under way at the release is forwarded unchanged without
+effect.
 
 Register ring
 -------------
@@ -481,17 +595,28 @@ Register ring
 The ring is a byte-wide daisy chain on ring_clk. A packet is six bytes on
 consecutive cycles with ring_in_valid high: a header {type[1:0], node[5:0]},
 a register address, and four data bytes, least significant first. A cycle
-without valid ends a packet; a cut packet is forwarded as received and has no
-effect. The node forwards every byte one cycle later on ring_out_valid and
-ring_out_data. This engine is node 1.
+without valid ends a packet, and a valid byte after the sixth starts the next
+packet, so packets may follow each other without a gap. The node forwards
+every byte one cycle later on ring_out_valid and ring_out_data. This engine is
+node 1.
+
+The node serves a packet only if its header follows a cycle without valid or
+the sixth byte of a packet. A cut packet has no effect on the registers.
+Because each byte leaves before the next arrives, a cut packet to node 1
+leaves with its header already changed to type 3 or 2, and a cut read with
+the register bytes it had reached. The sender recognizes a cut packet by its
+length.
 
 ============  =====  ============================================================
 type          code   what the node does with a packet to node 1
 ============  =====  ============================================================
-write         0      writes the register after the last byte, and forwards the
-                     packet with type 3 (write acknowledged)
+write         0      writes the register at the ring_clk edge after the one that
+                     samples the last byte, and forwards the packet with type 3
+                     (write acknowledged)
 read          1      forwards it with type 2 and the register value, captured
-                     when the address byte arrives, in the data bytes
+                     at the edge that samples the address byte, in the data
+                     bytes. A read that follows a write with no gap returns the
+                     written value
 response      2      forwarded unchanged
 acknowledge   3      forwarded unchanged
 ============  =====  ============================================================
@@ -499,35 +624,72 @@ acknowledge   3      forwarded unchanged
 Packets to other nodes pass unchanged. A 32-bit register is written and read
 as a whole, so multi-byte values are atomic.
 
-=======  ============  =====  =========================================================
-address  name          reset  fields
-=======  ============  =====  =========================================================
-0x00     ID            --     read only, 0x0ABF0001
-0x01     PLL_CTRL      0x11   [0] pll_reset, [1] bypass, [7:2] fb_div. bypass and fb_div
-                              change only if pll_reset was already 1, otherwise the write
-                              sets STATUS.pll_refused and leaves them
-0x02     STATUS        --     [0] lock, [1] core_ready, [2] steer_refused (sticky),
-                              [3] pll_refused (sticky), [4] flush_active,
-                              [5] restart_pending. Writing 1 clears bits 2 and 3
-0x03     LAMBDA        0.99   [23:0] forgetting factor, fp24
-0x04     LAMBDA_INV    1/0.99 [23:0] its inverse, fp24
-0x05     DELTA         2^-8   [23:0] restart value, fp24
-0x06     FLUSH_PERIOD  0      [15:0] automatic flush every N x 1024 core cycles; 0 is off;
-                              values under the floor act as the floor
-0x07     COMMAND       --     write only: [0] flush now, [15:8] restart subbands (mask)
-0x08     STEER_ADDR    0      [8:0] {subband, beam, channel}; +1 after each STEER_DATA
-0x09     STEER_DATA    --     write only: [11:0] I, [23:12] Q. Refused and flagged in
-                              STATUS.steer_refused while the core is in reset
-0x0A     ECC_INJECT    --     write only: [3:0] memory (2k+1 for u_ram_rot{k}_im, 2k for
-                              _re, 8 diag, 9 steer), [4] double error
-0x10+m   ECC_COUNT_m   0      [7:0] corrected, [15:8] uncorrectable, saturating at 255;
-                              a write clears both
-=======  ============  =====  =========================================================
+=======  ============  ======  =========================================================
+address  name          reset   fields
+=======  ============  ======  =========================================================
+0x00     ID            --      read only, 0x0ABF0001
+0x01     PLL_CTRL      0x11    [0] pll_reset, [1] bypass, [7:2] fb_div. bypass and fb_div
+                               change only if pll_reset was already 1, otherwise a write
+                               that would change either sets STATUS.pll_refused and
+                               leaves both. pll_reset is always written
+0x02     STATUS        --      [0] lock (the synchronized PLL lock, 1 in bypass),
+                               [1] core_ready, [2] steer_refused (sticky),
+                               [3] pll_refused (sticky), [4] flush_active,
+                               [5] restart_pending. Writing 1 clears bits 2 and 3
+0x03     LAMBDA        0.99    [23:0] forgetting factor, fp24
+0x04     LAMBDA_INV    1/0.99  [23:0] its inverse, fp24
+0x05     DELTA         2^-8    [23:0] restart value, fp24
+0x06     FLUSH_PERIOD  0       [15:0] automatic flush every N x 1024 core cycles; 0 is off;
+                               values under the floor act as the floor
+0x07     COMMAND       --      write only: [0] flush now, [15:8] restart subbands (mask)
+0x08     STEER_ADDR    0       [8:0] {subband, beam, channel}; +1 after each STEER_DATA
+                               write, refused or not, and 511 is followed by 0
+0x09     STEER_DATA    --      write only: [11:0] I, [23:12] Q. Refused and flagged in
+                               STATUS.steer_refused while the core is in reset as seen
+                               from the ring, until every setting has been sent again
+                               after it, and while the previous steering word waits
+                               to cross
+0x0A     ECC_INJECT    --      write only: [3:0] memory (2k+1 for u_ram_rot{k}_im, 2k for
+                               _re, 8 diag, 9 steer; 10 to 15 select none), [4] double
+                               error
+0x10+m   ECC_COUNT_m   0       [7:0] corrected, [15:8] uncorrectable, saturating at 255;
+                               a write clears both. An error in the core cycle of the
+                               clear is counted after it
+=======  ============  ======  =========================================================
+
+Unmapped addresses and the write-only registers read 0. Writes to ID and to
+unmapped addresses are acknowledged and ignored. Bits outside a register's
+fields read 0 and are ignored on write. A COMMAND write with no bit set does
+nothing.
 
 Core-bound settings (LAMBDA, LAMBDA_INV, DELTA, FLUSH_PERIOD, COMMAND,
 steering words, ECC_INJECT and counter clears) cross to the core one at a
 time through a request/acknowledge handshake. ECC counts and status cross
 back continuously into shadow registers, which a read returns.
+
+Each kind of core-bound write waits in a slot of its own, and the crossing
+sends the waiting ones in this order: LAMBDA, LAMBDA_INV, DELTA,
+FLUSH_PERIOD, the steering word, COMMAND, ECC_INJECT, counter clears. A
+command therefore acts with every setting and steering word written before
+it. A setting written again before it has crossed is sent once, with its
+newest value. COMMAND bits and counter clears written while earlier ones wait
+are merged, and an ECC_INJECT replaces a waiting one. With core_clk at
+100 MHz a write reaches the core within three ring_clk cycles of its last
+byte, and the crossing is free again before the next packet can end, so
+packets that follow each other without a gap are never merged or refused.
+
+When the crossing leaves reset, after a core or a ring reset, every setting
+is sent again from the ring registers, values written during the reset
+included. settings_valid rises in the core once all four have arrived, and
+the core's copies read 0 until then. COMMAND, ECC_INJECT and counter clears
+written while the core is in reset, as seen from the ring, have no effect.
+
+For the copy back, the core takes a snapshot of the counts and status bits,
+the ring side copies it into the shadow registers, and the core takes the next
+snapshot when the copy is acknowledged. With core_clk at 100 MHz a read
+returns values at most 8 ring_clk cycles old, and a cleared count reads 0
+within 12 ring_clk cycles of the clearing write's last byte. The shadows read
+0 while the core is in reset.
 
 Weight output
 -------------
