@@ -309,38 +309,38 @@ bits      field    meaning
 [1:0]     beam     steer pass: b
 ========  =======  ==============================================
 
-==================  ====  ===================================================
-port                dir   use
-==================  ====  ===================================================
-clk, rst_n          in    core clock, reset synchronized at the top
-cell_index[1:0]     in    k, tied at the top
-angle_valid         in    one beat of an angle
-angle_beat[1:0]     in    0, 1 or 2
-angle_tag[12:0]     in    row tag
-angle_data[71:0]    in    {s.im, s.re, c} of the beat ([23:0] is c)
-pivot_valid         out   x'_{i+1} of element (i, i+1)
-pivot_tag[12:0]     out   tag of row i
-pivot_data[47:0]    out   complex
-elem_valid          in    working-set write from the feed
-elem_tag[6:0]       in    {set, subband[2:0], q[2:0]}
-elem_data[47:0]     in    complex
-beam_valid          out   unit pass: x' of the beam column after row 15
-beam_tag[12:0]      out   tag of row 15
-beam_data[47:0]     out   complex
-done_valid          out   every element of the cell in a row has written back
-done_tag[12:0]      out   tag of that row (mode 3: a restart is complete)
-cmd_valid           in    command
-cmd_op[1:0]         in    1 restart subband, 2 inject single error,
-                          3 inject double error
-cmd_arg[2:0]        in    restart: subband; inject: bit 0 selects im (1) or re
-ram_re_rd_en, ram_re_rd_addr[8:0]   out   read of the real SRAM (port 1)
-ram_re_rd_data[31:0]                in    from the top's capture register
-ram_re_wr_en, ram_re_wr_addr[8:0], ram_re_wr_data[31:0]   out   port 0
-ram_im_*            same for the imaginary SRAM
-ecc_corr[1:0]       out   pulse per corrected word, [0] re, [1] im
-ecc_uncorr[1:0]     out   pulse per uncorrectable word
-scan_in[3:0], scan_out[3:0], scan_en, test_mode   scan
-==================  ====  ===================================================
+=======================================================  ====  ===================================================
+port                                                     dir   use
+=======================================================  ====  ===================================================
+clk, rst_n                                               in    core clock, reset synchronized at the top
+cell_index[1:0]                                          in    k, tied at the top
+angle_valid                                              in    one beat of an angle
+angle_beat[1:0]                                          in    0, 1 or 2
+angle_tag[12:0]                                          in    row tag
+angle_data[71:0]                                         in    {s.im, s.re, c} of the beat ([23:0] is c)
+pivot_valid                                              out   x'_{i+1} of element (i, i+1)
+pivot_tag[12:0]                                          out   tag of row i
+pivot_data[47:0]                                         out   complex
+elem_valid                                               in    working-set write from the feed
+elem_tag[6:0]                                            in    {set, subband[2:0], q[2:0]}
+elem_data[47:0]                                          in    complex
+beam_valid                                               out   unit pass: x' of the beam column after row 15
+beam_tag[12:0]                                           out   tag of row 15
+beam_data[47:0]                                          out   complex
+done_valid                                               out   every element of the cell in a row has written back
+done_tag[12:0]                                           out   tag of that row (mode 3: a restart is complete)
+cmd_valid                                                in    command
+cmd_op[1:0]                                              in    1 restart subband, 2 inject single error,
+                                                               3 inject double error
+cmd_arg[2:0]                                             in    restart: subband; inject: bit 0 selects im (1) or re
+ram_re_rd_en, ram_re_rd_addr[8:0]                        out   read of the real SRAM (port 1)
+ram_re_rd_data[31:0]                                     in    from the top's capture register
+ram_re_wr_en, ram_re_wr_addr[8:0], ram_re_wr_data[31:0]  out   port 0
+ram_im_*                                                       same for the imaginary SRAM
+ecc_corr[1:0]                                            out   pulse per corrected word, [0] re, [1] im
+ecc_uncorr[1:0]                                          out   pulse per uncorrectable word
+scan_in[3:0], scan_out[3:0], scan_en, test_mode                scan
+=======================================================  ====  ===================================================
 
 Rules at this boundary:
 
@@ -694,13 +694,80 @@ within 12 ring_clk cycles of the clearing write's last byte. The shadows read
 Weight output
 -------------
 
-One beat per flush pass: wgt_subband, wgt_channel (k) and four weights,
+One beat per unit pass: wgt_subband, wgt_channel (k) and four weights,
 beam b in wgt_data[39b+38:39b]: I in [15:0], Q in [31:16] as 16-bit two's
-complement and an exponent E in [38:32]. E is the biased fp24 exponent of
-the larger of |w.re| and |w.im| (0 for a zero weight), and each part is
-round-to-nearest-even(value x 2^(77-E)), saturated to 16 bits, so that the
-weight is (I + jQ) x 2^(E-77). The weight FIFO (4 entries) carries the beats
-to sample_clk, and wgt_valid is high for one sample_clk cycle per beat.
+complement and an exponent E in [38:32], so that the weight is
+(I + jQ) x 2^(E-77). The weight FIFO (4 entries of {subband, channel, data},
+163 bits) carries the beats to sample_clk, and wgt_valid is high for one
+sample_clk cycle per beat.
+
+Block-float conversion
+~~~~~~~~~~~~~~~~~~~~~~
+
+The conversion of a weight w is exact and is the same in the model:
+
+- E is the larger of the biased exponents of w.re and w.im. If both parts
+  are zero, E is 0 and the whole 39-bit field is 0.
+- A nonzero part with exponent e and 17-bit significand m (hidden one
+  included) is shifted right by E - e + 2 and rounded to nearest, ties to
+  even, with the round bit just below the kept bits and the sticky bit the
+  OR of all lower bits. A part 16 or more binades below E (E - e >= 16) and
+  a zero part give 0.
+- The sign is applied after rounding. A positive result of 32768 saturates
+  to 32767, while -32768 is kept, and a negative part that rounds to 0 is 0.
+
+========================  ==================================
+w (fp24 re, im)           field {E, Q, I}
+========================  ==================================
+0x3F0000, 0xBE0000        0x3F, 0xE000, 0x4000 (1.0, -0.5)
+0x3FFFFF, 0               0x3F, 0x0000, 0x7FFF (saturated)
+0xBFFFFF, 0               0x3F, 0x0000, 0x8000
+0x3F0000, 0x3E0004        0x3F, 0x2000, 0x4000 (tie, even)
+0x300000, 0xC10000        0x41, 0xC000, 0x0000 (part lost)
+========================  ==================================
+
+Weight unit
+~~~~~~~~~~~
+
+The weight unit snoops beat 0 of every steer-pass angle (mode 2) and sums
+n_b as given in Frozen passes, then forms ninv_b after row 15 of steer pass
+b. It holds one set of four norms. For a unit pass it collects the four beam
+outputs (mode 1, row 15), forms w with the norms and writes one FIFO entry
+about 16 core cycles after the last of them. The channel k is the row of the
+pass's entry angle (mode 1 with the entry bit set). It uses one multiplier,
+one sum3 and one rsqrt in turn, so it relies on the schedule below, which
+assertions in the unit check:
+
+- Steer passes run one at a time in the whole engine, restarts included, and
+  no other steer pass runs between the first steer pass of a flush and the
+  last beam output of its unit passes.
+- Angles of one steer pass come at least 12 core cycles apart, as the
+  recurrence gives anyway. Frozen angles carry c = 1.0, and unit passes run
+  on working set 0.
+- The beam outputs of a unit pass come after its entry angle and at least
+  16 core cycles after the last beam output of the previous unit pass. Every
+  unit pass that was started delivers all four.
+
+The unit passes are paced by a credit:
+
+- pass_ready is a core_clk register. The scheduler may raise pass_start for
+  one cycle only in a cycle in which pass_ready is 1, and pass_ready in the
+  next cycle already counts that pass.
+- pass_ready is 1 when the beats in the FIFO, as its core side sees them, plus
+  the passes started and not yet written are fewer than 4, and the FIFO's
+  core side is out of reset and has seen the sample side out of reset.
+- The sample side reads one beat per sample_clk cycle whenever the FIFO holds
+  one, so beats may come in consecutive cycles. wgt_subband and wgt_channel
+  are cleared by the sample reset, and wgt_data holds the last beat.
+
+Resets:
+
+- A core reset clears the norms, the collected beam outputs and the credit.
+  The sample side stops reading at the sample_clk edge at which snap_hold
+  rises, before the core reset clears the FIFO's write pointer.
+- A sample reset empties the FIFO and clears the outputs. A beat that is
+  written while the FIFO's core side is still in reset (core_sample_rst_n
+  low) is dropped, and its credit is returned.
 
 Top-level ports
 ---------------

@@ -1,0 +1,181 @@
+// Snapshot input stage, snapshot FIFO and the core-side read port of eight 64-bit beats.
+module abf_snap_port (
+  input  logic         scan_en,
+
+  // SAMPLE SIDE
+  input  logic         sample_clk,
+  input  logic         sample_rst_n,
+  input  logic         sample_core_rst_n,
+  input  logic         snap_hold,
+  input  logic [511:0] snap_data,
+  input  logic [2:0]   snap_subband,
+  input  logic         snap_valid,
+  output logic         snap_ready,
+  output logic         core_ready_sample,
+
+  // CORE SIDE
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         core_sample_rst_n,
+  input  logic         core_ready,
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [63:0]  beat_data,
+  output logic [2:0]   beat_index,
+  output logic [2:0]   beat_subband,
+  output logic         beat_abort
+);
+
+  localparam int DEPTH = 4;
+  localparam int WIDTH = 515;
+
+  // FIFO
+  logic                    write_clear;
+  logic                    write_enable;
+  logic [WIDTH-1:0]        write_word;
+  logic                    write_full;
+  logic [$clog2(DEPTH):0]  write_level;
+  logic                    write_open;
+  logic                    read_clear;
+  logic                    read_enable;
+  logic [WIDTH-1:0]        read_word;
+  logic                    read_empty;
+
+  // The hold register leads the core reset, so the write side stops before the read pointer is cleared
+  assign write_clear = !sample_core_rst_n || snap_hold;
+  assign read_clear = !core_sample_rst_n;
+
+  abf_async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
+    .scan_en(scan_en),
+    .wr_clk(sample_clk),
+    .wr_rst_n(sample_rst_n),
+    .wr_clear(write_clear),
+    .wr_en(write_enable),
+    .wr_data(write_word),
+    .wr_full(write_full),
+    .wr_level(write_level),
+    .wr_open(write_open),
+    .rd_clk(core_clk),
+    .rd_rst_n(core_rst_n),
+    .rd_clear(read_clear),
+    .rd_en(read_enable),
+    .rd_data(read_word),
+    .rd_empty(read_empty)
+  );
+
+  // CORE READINESS
+  abf_sync #(.WIDTH(1)) u_core_ready_sync (
+    .clk(sample_clk),
+    .rst_n(sample_rst_n),
+    .d(core_ready),
+    .q(core_ready_sample)
+  );
+
+  // INPUT REGISTER
+  logic accept;
+  logic input_clk;
+  logic input_valid;
+  logic [2:0] committed;
+
+  assign accept = snap_valid && snap_ready;
+
+  abf_clock_gate u_input_gate (
+    .clk(sample_clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    write_word <= {snap_subband, snap_data};
+  end
+
+  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      input_valid <= 1'b0;
+    end else if (write_clear) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  assign write_enable = input_valid;
+
+  // READY
+  logic ready_register;
+
+  // Entries after this edge, counted high: the FIFO level lags reads by the pointer synchronizer
+  assign committed = write_level + {2'b00, input_valid} + {2'b00, accept};
+
+  always_ff @(posedge sample_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= !write_clear && write_open && core_ready_sample && (committed < 3'(DEPTH));
+    end
+  end
+
+  // snap_hold rises at the edge that puts the core in reset, so it masks the register in that same cycle
+  assign snap_ready = ready_register && !snap_hold;
+
+  // READ PORT
+  logic       transfer;
+  logic       advance;
+  logic       load;
+  logic [2:0] load_index;
+  logic       partial;
+  logic       sent;
+
+  assign transfer = beat_valid && beat_ready;
+  assign advance = !beat_valid || beat_ready;
+  assign read_enable = transfer && (beat_index == 3'd7);
+  assign load = advance && !read_enable && !read_empty;
+  assign load_index = beat_valid ? beat_index + 3'd1 : 3'd0;
+  assign partial = transfer ? (beat_index != 3'd7) : sent;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beat_valid <= 1'b0;
+      beat_index <= 3'd0;
+      beat_subband <= 3'd0;
+      sent <= 1'b0;
+      beat_abort <= 1'b0;
+    end else if (read_clear) begin
+      beat_valid <= 1'b0;
+      beat_index <= 3'd0;
+      sent <= 1'b0;
+      beat_abort <= partial;
+    end else begin
+      sent <= partial;
+      beat_abort <= 1'b0;
+      if (load) begin
+        beat_valid <= 1'b1;
+        beat_index <= load_index;
+        beat_subband <= read_word[514:512];
+      end else if (advance) begin
+        beat_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic beat_clk;
+
+  abf_clock_gate u_beat_gate (
+    .clk(core_clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= read_word[64 * load_index +: 64];
+  end
+
+  // CHECKS
+  snapshot_fifo_overflow: assert property (
+    @(posedge sample_clk) disable iff (write_clear)
+    write_enable |-> !write_full
+  );
+
+endmodule
