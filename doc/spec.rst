@@ -449,18 +449,56 @@ beats (beat n holds channels 2n and 2n+1) with the subband and beat number,
 and pops the entry after beat 7. The feed converts each value to fp24,
 conjugates it and writes it into the cells' working set. A snapshot is
 committed only after beat 7: a snapshot cut short by a sample-domain reset is
-discarded, its beat count cleared and its working set released.
+discarded, its beat count cleared and its working set released. A beat other
+than the next one of the snapshot in progress discards that snapshot too, and
+a beat other than beat 0 outside a snapshot is dropped.
+
+Channel 0 is not written into a cell. The feed keeps it, one value per
+subband, as the pivot of the update's row 0, so that at most one snapshot of
+a subband is being loaded, loaded or parked at a time.
+
+Working sets
+~~~~~~~~~~~~
 
 Per subband the scheduler holds one update in flight and a second snapshot
 loaded into the other working set. A third snapshot of the same subband waits
-at the FIFO head. A snapshot of a frozen subband goes into the one-snapshot
-parking register, so that the FIFO keeps serving the other subbands.
+at the FIFO head.
 
-The vectorize cell accepts one pivot per cycle from a small input queue, and
-computes the angle of the next row in a fixed pipeline. The angle waits in a
-holding register of its subband until every cell has reported the previous
-row done. The angle bus sends one beat per cycle; beat 0 of any waiting angle
-goes ahead of the remaining beats of others.
+A restart or a flush holds a subband. The held subband finishes its update in
+flight and its loaded snapshot and then freezes. A snapshot of a held subband
+is parked in a free working set of the subband, so that the FIFO keeps serving
+the other subbands, and it is the first update when the subband is released.
+A second snapshot of a held subband waits at the FIFO head. The passes of a
+frozen subband run on working set 0, or on set 1 where set 0 holds the parked
+snapshot.
+
+Vectorize
+~~~~~~~~~
+
+Pivots from the four cells enter a two-entry queue per cell. The vectorize
+cell takes one pivot per cycle, the cells' queues in turn, and a pass entry in
+a cycle that no cell pivot takes. A pivot goes ahead only once the prefetch of
+its row is in. The prefetch reads r of the next row of a subband from the
+diagonal SRAM when the pivot of the row before is five stages into the
+pipeline, and forms lambda r, lambda^2 r and (lambda r)^2, or r^2 for a frozen
+pass.
+
+The angle register of a subband holds y, the pivot, lambda p, lambda_inv p,
+r, lambda r and lambda^2 r of one row. The three beat products are formed by
+three multipliers between the bus arbiter and the bus register, whose output
+registers drive the angle bus. c = 1.0 is formed as mul(1.0, 1.0), and a
+frozen pass takes mul(1.0, p) = p for its third beat.
+
+An angle waits in its register until every cell has reported the previous row
+done. The angle bus sends one beat per cycle, in this order:
+
+1. the last beat of an angle whose subband already has its next pivot in the
+   vectorize pipeline, because the register is written again ten cycles later
+2. beat 0 of any angle
+3. beat 1
+4. beat 2
+
+Subbands take turns within a class.
 
 Recurrence budget, angle register to angle register, with no wait for
 row completion:
@@ -468,22 +506,61 @@ row completion:
 ============================================================  ======
 segment                                                        cycles
 ============================================================  ======
-vectorize: pivot input register to angle register              14
-wait for the angle bus                                         1
+vectorize: pivot input register to angle register              11
+bus arbiter: angle register to beat operand register           1
+beat products: operand register to angle bus register          2
 angle bus: vectorize register to partition input register      1
 rotate cell: beat 0 input register to pivot output register    10
 pivot return: partition output register to vectorize input     1
-total                                                          27
+total                                                          26
 ============================================================  ======
 
 An assertion in the top checks that the angle-to-angle time of every row,
 less the time its angle waited for row completion, is at most 28 cycles.
 
-A flush freezes one subband at a time, in order 0 to 7. The subband freezes
-once its update in flight and its loaded snapshot have finished, runs steer
-passes 0 to 3 and unit passes 0 to 15 one at a time on working set 0, and
-unfreezes. A unit pass starts only when the weight FIFO has room for its
-beat. Updates of the other subbands go on.
+In update mode rho is written back to the diagonal SRAM at the end of the
+pipeline. A restart writes DELTA into the subband's 16 diagonal
+words in the cycles that rho leaves free.
+
+Restart
+~~~~~~~
+
+A restart request (core reset or COMMAND) holds the subband. Once it is
+frozen and the settings are valid, the scheduler sends the restart command to
+the four cells and the vectorize cell writes DELTA. When all four cells have
+reported the restart done and DELTA is written, steer passes 0 to 3 run and
+the subband is released. One restart is in the cells at a time.
+restart_pending is 1 from the request until the last steer pass of the
+restart is done.
+
+Flush
+~~~~~
+
+A flush freezes one subband at a time, in order 0 to 7, runs steer passes 0
+to 3 and unit passes 0 to 15 one at a time, and releases the subband. A unit
+pass starts only when the weight FIFO has room for its beat. Updates of the
+other subbands go on. A subband that is restarting when its turn comes runs
+its unit passes right after the steer passes of the restart.
+
+Steer passes run one at a time in the engine, and none of another subband
+starts between the first steer pass and the last unit pass of the flushed
+subband, because the weight unit keeps the latest norm of each beam.
+
+A flush asked for while one runs (flush_now or the flush timer) starts when
+it ends; further requests in that time are not counted. The timer counts
+units of 1024 core cycles from reset or from its last expiry. FLUSH_PERIOD
+values from 1 to 127 act as 128 (131,072 cycles). A flush of all eight
+subbands takes 46,000 cycles with no snapshots arriving, and longer under
+updates, so the floor keeps the engine from flushing back to back.
+
+ECC injection
+~~~~~~~~~~~~~
+
+ECC_INJECT for memories 0 to 7 becomes an inject command to cell k = m div 2
+with bit 0 of the argument m mod 2. For memory 8 (diagonal) and 9 (steering)
+the next write to that SRAM gets data bit 0, or bits 0 and 1, flipped. A ring
+write of a steering word waits one cycle where it would meet a read of the
+same word.
 
 Clocks, modes and resets
 ------------------------

@@ -1,0 +1,170 @@
+celadon-abf design review
+=========================
+
+Before design work the plan was reviewed from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. The
+table keeps each fault the review could show, with its failing case, its
+severity, the fix taken into the plan and the test or run that covers it.
+Rows R1 to R5 come from a second review of the plan after those fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Three beats per angle load the angle bus to 43%. When two pivots reach
+       the vectorize cell in one cycle, one angle waits behind the other's
+       three beats, and the recurrence takes 29 cycles, or 31 with the
+       optional top registers, against 28.
+     - high
+     - The first beat of a waiting angle goes ahead of the remaining beats of
+       others, the vectorize cell takes one pivot per cycle, at most two
+       pivots arrive in one cycle, and no top register sits on the angle or
+       pivot path. The budget is 27 cycles with one cycle of wait.
+     - Recurrence assertion of 28 cycles in the vectorize cell, checked in
+       every top bench run and under full load in test=workload. The cell's
+       10-cycle segment: rotate_cell bench run test=latency. A directed case
+       with two pivots in one cycle: not yet run.
+   * - 2
+     - Five 416.54 um macros with 40 um gaps need 2,243 um of the west column
+       against 2,090 um between the bands. P2, the MX copy of P0, puts its
+       SRAM pins 304 um from the read gap of pair 2.
+     - high
+     - Each SRAM pair sits at the mirror position of its partition's pins. The
+       steering SRAM fills the hole between the west pairs and the diagonal
+       SRAM the east one. The die is 2836 x 2425 um.
+     - Floorplan check in CI, make check-layout (macros inside the die, no
+       overlap, orientation, pair-to-pin offset), and the first placement of
+       the top: not yet run.
+   * - 3
+     - A cut through P0 and P1 crosses 200 um of corridor. The 515-bit
+       snapshot and about 164 weight bits need about 700 wires against about
+       480 free tracks.
+     - high
+     - The snapshot FIFO stays in the north band and sends eight 64-bit beats
+       per snapshot down c2. Weights go up c3 one complex value per cycle.
+       North-south signals use met2 and met3.
+     - Global route of the top with no overflow, recorded in runs/: not yet
+       run.
+   * - 4
+     - The flush is in neither budget. Cell 3 has 356 flush elements per
+       subband, 2,848 for all eight, against 68 spare cycles per round, and
+       only 16 SRAM words are spare. The next snapshot of a frozen subband
+       blocks the in-order FIFO.
+     - medium
+     - One subband is frozen at a time and its passes use its own working
+       sets and the spare words. A parking register holds its next snapshot,
+       a unit pass waits for room in the weight FIFO, and the flush period has
+       a floor. round_cycles is measured with no flush running, and
+       flush_cycles is reported.
+     - Weight FIFO overflow and credit assertions in the weight unit, in every
+       top bench run. Top bench run test=workload, with a flush under traffic
+       and flushes at the floor period (FIGURE round_cycles, FIGURE
+       flush_cycles). A parked-snapshot case: not yet run.
+   * - 5
+     - Normalized Givens angles in the flush give wrong weights. Channels 14
+       and 15 with unit R entries and a = e14 give a weight ratio of -0.612
+       instead of -0.5, a 16-channel model after 400 updates at lambda 0.99
+       is 4% off, and the MVDR scale 1/(a^H Phi^-1 a) is applied nowhere.
+     - medium
+     - Frozen passes use c = 1 and s = x_i / r_ii with lambda = 1, and the
+       weight unit scales beam b by 1/||z_b||^2.
+     - Model tests test_weights_match_direct_solve and test_r_far_from_restart
+       in tests/model/test_mvdr.py. RTL weights compared bit for bit with the
+       model's cases in the top bench runs test=workload (mvdr_basic) and
+       test=mvdr (lambda_change).
+   * - 6
+     - Lock falling 10 ns after a sample_clk edge clears wgt_* and snap_ready
+       inside their 8.0 and 6.4 ns output windows. sample_rst_n alone clears
+       the core-side read pointer in the middle of a pop.
+     - medium
+     - Each side of a crossing takes the other domain's reset through a
+       synchronizer of its own clock. Only a domain's own reset clears its
+       registers asynchronously.
+     - Bench runs with each reset alone in mid-traffic and in each cycle of a
+       transfer, checking that no snapshot or weight is torn, lost or
+       duplicated, and the sign-off crossing check: not yet run.
+   * - 7
+     - With the PLL control flops on a ring chain, a checkerboard shift
+       toggles the reset bit and the divider together, so the divider changes
+       while the PLL runs.
+     - medium
+     - The PLL reset pin is PLL_CTRL.pll_reset OR test_mode, and ring_rst_n is
+       asserted across the fall of test_mode.
+     - Scan shift simulation showing the PLL reset pin high through the
+       shift: not yet run.
+   * - 8
+     - LAMBDA written while the core waits for lock lands in the ring register
+       but its transfer is held in reset, so the core runs with the default
+       while the ring reads 0.999. Steering loads before lock are lost.
+     - medium
+     - The ring copy of every setting is the master and is sent again when
+       the crossing leaves reset, before snap_ready can rise. Steering loads
+       during a core reset are refused and flagged in STATUS.steer_refused.
+     - Top bench run test=mvdr: settings and a refused steering word written
+       before lock, then weights compared bit for bit with the model's case
+       lambda_change (lambda 0.999). Settings after a core reset alone: not
+       yet run.
+   * - 9
+     - 60 mA over 2,380 um on 80 um of met4 per net gives 42 to 45 mV, 2.3 to
+       2.5% against the 2.0% top share, and the east trunk cannot reach the
+       south edge past the PLL keep-out.
+     - medium
+     - met4 trunks fill the corridors and margins, about 100 um per net, with
+       signals on met2 and met3 there. A met5 bus above the keep-out feeds the
+       east trunks. If the partition's own drop is well under 1%, the split
+       may move to 2.5% and 0.5%, with vdda checked at 2%.
+     - Power-grid run on the first placed top database (make ir-celadon_abf),
+       then the sign-off IR check at the first full run: not yet run.
+   * - R1
+     - Beam columns never forget rounding errors. Each update scales them by
+       the stored 1/lambda where the channel columns take lambda, and the
+       product is not exactly 1 in fp24, so z_b drifts from R^-H a_b. In the
+       model the distortionless gain of weights from kept beam columns is off
+       by 1.1e-3 after 3,000 updates at lambda 0.995, and still growing.
+     - high
+     - Every flush recomputes z_b by steer passes from the steering memory, so
+       no beam-column error outlives a flush.
+     - The model's long run (python3 -m model.long_run) and its short form
+       test_beam_column_drift in tests/model/test_long_run.py.
+   * - R2
+     - Rotating the snapshot as it arrives builds the conjugate of the
+       covariance in R^H R, so the weights do not null the interferers.
+     - high
+     - The feed conjugates each snapshot at entry, and the beam output is
+       w^H x.
+     - Model test test_interferer_nulled against the direct solve in
+       tests/model/test_mvdr.py.
+   * - R3
+     - A core reset in the middle of an update leaves R of that subband half
+       updated, and nothing restarts it.
+     - medium
+     - A core reset marks all eight subbands for restart, and snap_ready
+       stays low until every restart is complete.
+     - Bench run with core_rst_n in mid-traffic, weights compared with the
+       model after the restarts: not yet run.
+   * - R4
+     - A sample-domain reset between two of the eight beats of a snapshot
+       leaves part of it in a working set, which then updates R.
+     - medium
+     - A snapshot is committed only after beat 7. One cut short by the reset
+       is discarded, its beat count cleared and its working set released.
+     - Bench run with sample_rst_n in each cycle of a snapshot transfer: not
+       yet run.
+   * - R5
+     - snap_ready stays high for the cycles in which the core reset is already
+       asserted, so the channelizer hands over snapshots that are lost.
+     - medium
+     - The core reset request passes the sample domain first, and the register
+       that asserts the internal core reset drops snap_ready at the same edge.
+     - Bench run with core_rst_n in mid-traffic, checking that no snapshot is
+       taken while the core is in reset: not yet run.
+
+One point was not taken up. The vectorize stage's 14 cycles hold about nine
+dependent fp24 operations with no margin at the slow corner. The budget
+stands, and the first placed timing decides whether the stage split moves.
