@@ -348,24 +348,56 @@ Rules at this boundary:
   i+1 of a subband only after all four cells have reported done for row i,
   so a cell holds at most one row per subband (an angle store of eight
   entries, one per subband).
-- A cell issues an element of a row only once beats 0 and 1 have arrived,
-  and a beam-column element only once beat 2 has too.
-- Within a subband a cell takes its columns of a row in ascending order. Across
-  subbands the first element of a row (the pivot element, or the one that
-  feeds the next pivot) goes first, then rows in the order of their angles.
-- A cell prefetches the operands of its first element of row i+1 of a
-  subband as soon as it has finished row i, so that the pivot path does not
-  wait for the SRAM. From the cycle beat 0 is in its input register to the
-  cycle pivot_valid is in its output register takes at most 10 cycles when
-  no other pivot element competes.
-- Elem writes are written before any element is issued (an element slot is
-  skipped while elem words wait), and the top starts a pass at least one
-  cycle after the last elem write of its working set.
+- An element runs as two halves, each one cycle of the six multipliers. The
+  x' half needs beat 0 and the r' half beat 1, and both need beat 2 in the
+  beam column. An update runs both halves. A unit pass and the channel
+  columns of a steer pass run only the x' half, and the beam column 16 + b
+  of a steer pass only the r' half, with r = 0 and x = 1.0. The cell starts
+  the SRAM reads of a row when beat 0 arrives.
+- Within a subband a cell takes its columns of a row in ascending order. One
+  half enters the multipliers per cycle, in this order of priority: the x'
+  half of a pivot element, a slot left free for a waiting elem word, the
+  other halves of first elements (of an element that is not the pivot
+  element the r' half first), restart writes, and then the other elements.
+  Within each class rows go in the order of their angles.
+- The operands of the first element of row i+1 are in the cell before it
+  reports row i done: r is read once the first element of row i has issued,
+  and x is taken from the x' that the same column writes in row i. For an
+  entry row, x is a copy of the elem word, kept per subband and set (0 in a
+  unit pass), and r is read after the previous pass's row 15: for row e+1
+  after a unit pass that entered at row e (row 0 after unit pass 15), and
+  for row 0 after any other pass. A first element whose operands are not in
+  place, as in an entry row other than the one expected, is read like the
+  other elements, and its pivot comes about 6 cycles later.
+- From the cycle beat 0 is in its input register to the cycle pivot_valid is
+  in its output register takes 9 cycles, and 10 when one other pivot element
+  goes first. The top relies on at most 10 when no other pivot element
+  competes.
+- A row's done leaves the cell in the same cycle as its last write-back.
+  A word is read only after its last write has left the cell, so a read and
+  a write of one word never meet.
+- Elem words wait in an 8-word queue for a cycle without a write-back, and
+  the cell leaves one multiplier slot free for each waiting word. The feed
+  sends a cell at most one elem word in any two consecutive cycles, and the
+  top starts a pass at least one cycle after the last elem write of its
+  working set. A read of a working set waits while words for it are queued.
+- A restart writes +0 into the cell's 40 + 4k R words of the subband
+  (addresses s*52 to s*52 + 39 + 4k) in address order, at most one per
+  cycle, and
+  then reports done with tag {3, 0, 0, s, 0, 0}. A restart is sent only for
+  a subband with no row in progress. Restarts of several subbands run one
+  after another.
 - In an entry row the beam columns' x is 0, and in a unit pass every x is 0.
+  A unit pass also writes the beam column's x' of row 15 to the working set.
 - ECC: words are encoded on write and decoded on read in the cell. A single
   error is corrected and counted, a double error is counted and the word is
   used as read. An inject command flips data bit 0 (single) or bits 0 and 1
-  (double) of the next R-entry write to the selected SRAM.
+  (double) of the next R-entry write (an r' write-back or a restart word) to
+  the selected SRAM.
+- MULTIPLIERS = 6 runs one half per cycle. Values 3 to 5 build three
+  multipliers and one sum3, take two cycles per half and give a pivot latency
+  of 10 cycles, or 11 when another element is in the multipliers. The top
+  uses 6.
 
 Partition budgets
 -----------------

@@ -1,0 +1,296 @@
+// Per-subband angle registers, row completion tracking and the angle bus.
+module abf_vec_angle (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             p_write,
+  input  logic [2:0]       p_write_subband,
+  input  logic [47:0]      p_write_data,
+  input  logic             lp_write,
+  input  logic [2:0]       lp_write_subband,
+  input  logic [47:0]      lp_write_data,
+  input  logic             angle_write,
+  input  logic [2:0]       angle_write_subband,
+  input  logic [12:0]      angle_write_tag,
+  input  logic             angle_write_tzero,
+  input  logic [23:0]      angle_write_y,
+  input  logic [47:0]      angle_write_linvp,
+  input  logic [7:0][23:0] prefetch_lr,
+  input  logic [7:0][23:0] prefetch_llr,
+  input  logic [7:0][23:0] prefetch_r,
+  input  logic [7:0]       pipe_busy,
+  output logic [7:0][47:0] hold_p,
+  input  logic [3:0]       done_valid,
+  input  logic [4*13-1:0]  done_tag,
+  output logic [7:0]       pass_done,
+  output logic             angle_valid,
+  output logic [1:0]       angle_beat,
+  output logic [12:0]      angle_tag,
+  output logic [71:0]      angle_data
+);
+
+  localparam logic [23:0] ONE = 24'h3F0000;
+
+  // ANGLE REGISTERS
+  // Each holds y and the factors of the three beat products of one row. p and lambda p are written early,
+  // once beats 0 and 1 of the row before are out, and the rest when y is ready.
+  logic [12:0] hold_tag   [8];
+  logic        hold_tzero [8];
+  logic [23:0] hold_y     [8];
+  logic [47:0] hold_lp    [8];
+  logic [47:0] hold_linvp [8];
+  logic [23:0] hold_lr    [8];
+  logic [23:0] hold_llr   [8];
+  logic [23:0] hold_r     [8];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (p_write && p_write_subband == 3'(s)) begin
+        hold_p[s] <= p_write_data;
+      end
+      if (lp_write && lp_write_subband == 3'(s)) begin
+        hold_lp[s] <= lp_write_data;
+      end
+      if (angle_write && angle_write_subband == 3'(s)) begin
+        hold_tag[s] <= angle_write_tag;
+        hold_tzero[s] <= angle_write_tzero;
+        hold_y[s] <= angle_write_y;
+        hold_linvp[s] <= angle_write_linvp;
+        hold_lr[s] <= prefetch_lr[s];
+        hold_llr[s] <= prefetch_llr[s];
+        hold_r[s] <= prefetch_r[s];
+      end
+    end
+  end
+
+  // ROW COMPLETION
+  // Done bits gather from beat 0 of a row on; the next row of the subband is released once all four are in.
+  // row_complete is a register of its own so that the bus arbiter reads one flop per subband.
+  logic [7:0][3:0] done_seen;
+  logic [7:0][3:0] done_arrive;
+  logic [7:0]      row_complete;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        done_arrive[s][k] = done_valid[k] && (done_tag[13*k+11 +: 2] != 2'd3) && (done_tag[13*k+6 +: 3] == 3'(s));
+      end
+    end
+  end
+
+  // ARBITRATION
+  // Order: the last beat of an angle whose next pivot is already in the pipeline (its register is needed
+  // within ten cycles), then beat 0 of any angle, then beats 1, then beats 2; round robin within a class.
+  logic [7:0]      hold_valid;
+  logic [7:0][1:0] beat_next;
+  logic [7:0]      released;
+  logic [7:0]      eligible;
+  logic [7:0]      urgent;
+  logic [7:0]      first_beat;
+  logic [7:0]      second_beat;
+  logic [7:0]      last_beat;
+  logic [7:0]      request;
+  logic [2:0]      pointer;
+  logic [15:0]     rotated;
+  logic [2:0]      offset;
+  logic            grant;
+  logic [2:0]      grant_subband;
+  logic [1:0]      grant_beat;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      released[s] = hold_tag[s][10] || row_complete[s];
+      eligible[s] = hold_valid[s] && (released[s] || beat_next[s] != 2'd0);
+      urgent[s] = eligible[s] && pipe_busy[s];
+      first_beat[s] = eligible[s] && (beat_next[s] == 2'd0);
+      second_beat[s] = eligible[s] && (beat_next[s] == 2'd1);
+      last_beat[s] = eligible[s] && (beat_next[s] == 2'd2);
+    end
+    if (urgent != '0) begin
+      request = urgent;
+    end else if (first_beat != '0) begin
+      request = first_beat;
+    end else if (second_beat != '0) begin
+      request = second_beat;
+    end else begin
+      request = last_beat;
+    end
+    rotated = {request, request} >> pointer;
+    offset = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (rotated[n]) begin
+        offset = 3'(n);
+      end
+    end
+    grant = (request != '0);
+    grant_subband = pointer + offset;
+    grant_beat = beat_next[grant_subband];
+  end
+
+  // STATE
+  logic [7:0] last_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      beat_next <= '0;
+      done_seen <= '0;
+      row_complete <= '0;
+      last_row <= '0;
+      pass_done <= '0;
+      pointer <= 3'd0;
+    end else begin
+      if (grant) begin
+        pointer <= grant_subband + 3'd1;
+      end
+      for (int s = 0; s < 8; s++) begin
+        pass_done[s] <= last_row[s] && row_complete[s];
+        if (grant && grant_subband == 3'(s)) begin
+          beat_next[s] <= beat_next[s] + 2'd1;
+          if (grant_beat == 2'd2) begin
+            hold_valid[s] <= 1'b0;
+          end
+        end
+        if (angle_write && angle_write_subband == 3'(s)) begin
+          hold_valid[s] <= 1'b1;
+          beat_next[s] <= 2'd0;
+        end
+        if (grant && grant_subband == 3'(s) && grant_beat == 2'd0) begin
+          done_seen[s] <= '0;
+          row_complete[s] <= 1'b0;
+          last_row[s] <= (hold_tag[s][5:2] == 4'd15);
+        end else begin
+          done_seen[s] <= done_seen[s] | done_arrive[s];
+          row_complete[s] <= ((done_seen[s] | done_arrive[s]) == 4'hF);
+          if (last_row[s] && row_complete[s]) begin
+            last_row[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // BEAT OPERANDS
+  // c = Lc = cinv = 1.0 in frozen passes and where t is zero, formed as 1.0 * 1.0
+  logic        grant_frozen;
+  logic        grant_unit;
+  logic [23:0] real_factor;
+  logic [47:0] complex_factor;
+
+  always_comb begin
+    grant_frozen = (hold_tag[grant_subband][12:11] != 2'd0);
+    grant_unit = grant_frozen || hold_tzero[grant_subband];
+    case (grant_beat)
+      2'd0: begin
+        real_factor = hold_lr[grant_subband];
+        complex_factor = grant_frozen ? hold_p[grant_subband] : hold_lp[grant_subband];
+      end
+      2'd1: begin
+        real_factor = hold_llr[grant_subband];
+        complex_factor = hold_p[grant_subband];
+      end
+      default: begin
+        real_factor = hold_r[grant_subband];
+        complex_factor = hold_linvp[grant_subband];
+      end
+    endcase
+  end
+
+  logic [23:0] operand_real_a;
+  logic [23:0] operand_real_b;
+  logic [47:0] operand_complex;
+  logic [23:0] operand_y;
+  logic        bus_valid [1:2];
+  logic [1:0]  bus_beat  [1:2];
+  logic [12:0] bus_tag   [1:2];
+
+  always_ff @(posedge clk) begin
+    operand_real_a <= grant_unit ? ONE : real_factor;
+    operand_real_b <= grant_unit ? ONE : hold_y[grant_subband];
+    operand_complex <= complex_factor;
+    operand_y <= hold_y[grant_subband];
+    bus_beat[1] <= grant_beat;
+    bus_tag[1] <= hold_tag[grant_subband];
+    bus_beat[2] <= bus_beat[1];
+    bus_tag[2] <= bus_tag[1];
+    angle_beat <= bus_beat[2];
+    angle_tag <= bus_tag[2];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid[1] <= 1'b0;
+      bus_valid[2] <= 1'b0;
+      angle_valid <= 1'b0;
+    end else begin
+      bus_valid[1] <= grant;
+      bus_valid[2] <= bus_valid[1];
+      angle_valid <= bus_valid[2];
+    end
+  end
+
+  // BEAT PRODUCTS
+  // The multipliers' output registers drive the bus.
+  abf_fp24_mul u_mul_c (
+    .clk     (clk),
+    .a       (operand_real_a),
+    .b       (operand_real_b),
+    .product (angle_data[23:0])
+  );
+
+  abf_fp24_mul u_mul_s_re (
+    .clk     (clk),
+    .a       (operand_complex[23:0]),
+    .b       (operand_y),
+    .product (angle_data[47:24])
+  );
+
+  abf_fp24_mul u_mul_s_im (
+    .clk     (clk),
+    .a       (operand_complex[47:24]),
+    .b       (operand_y),
+    .product (angle_data[71:48])
+  );
+
+`ifndef SYNTHESIS
+  // RECURRENCE CHECK
+  // Cycles from one angle register write of a subband to the next, less those in which the first angle
+  // waited for the row before it to complete.
+  logic [7:0] waiting;
+  int         recurrence [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      waiting[s] = hold_valid[s] && (beat_next[s] == 2'd0) && !released[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (angle_write && angle_write_subband == 3'(s)) begin
+        recurrence[s] <= 0;
+      end else if (!waiting[s] && recurrence[s] < 1000) begin
+        recurrence[s] <= recurrence[s] + 1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (angle_write && angle_write_subband == 3'(s) && !angle_write_tag[10]) |-> (recurrence[s] < 28))
+      else $error("recurrence of subband %0d row %0d is %0d cycles", s, angle_write_tag[5:2], recurrence[s] + 1);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (angle_write && angle_write_subband == 3'(s)) |-> (!hold_valid[s] || (grant && grant_subband == 3'(s) && grant_beat == 2'd2)))
+      else $error("angle register of subband %0d overwritten", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (p_write && p_write_subband == 3'(s)) |-> (!hold_valid[s] || beat_next[s] == 2'd2))
+      else $error("pivot of subband %0d written before beat 1 went out", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (done_arrive[s] & done_seen[s]) == 4'd0)
+      else $error("second done for one row of subband %0d", s);
+  end
+`endif
+
+endmodule

@@ -1,0 +1,365 @@
+// Vectorize cell: angles of every row from its pivot and the diagonal, and the diagonal itself.
+module abf_vectorize (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [23:0]     lambda,
+  input  logic [23:0]     lambda_inv,
+  input  logic [23:0]     delta,
+  input  logic [3:0]      pivot_valid,
+  input  logic [4*13-1:0] pivot_tag,
+  input  logic [4*48-1:0] pivot_data,
+  input  logic [3:0]      done_valid,
+  input  logic [4*13-1:0] done_tag,
+  input  logic            entry_valid,
+  input  logic [12:0]     entry_tag,
+  input  logic [47:0]     entry_data,
+  output logic            entry_ready,
+  input  logic [7:0]      delta_request,
+  output logic [7:0]      delta_done,
+  output logic [7:0]      pass_done,
+  output logic            angle_valid,
+  output logic [1:0]      angle_beat,
+  output logic [12:0]     angle_tag,
+  output logic [71:0]     angle_data,
+  output logic            diag_rd_en,
+  output logic [7:0]      diag_rd_addr,
+  input  logic [31:0]     diag_rd_data,
+  output logic            diag_wr_en,
+  output logic [7:0]      diag_wr_addr,
+  output logic [31:0]     diag_wr_data,
+  input  logic            inject_valid,
+  input  logic            inject_double,
+  output logic            ecc_corr,
+  output logic            ecc_uncorr
+);
+
+  localparam logic [23:0] ONE = 24'h3F0000;
+
+  // PIVOT QUEUES
+  logic [3:0]       queue_pop;
+  logic [3:0]       head_valid;
+  logic [3:0][60:0] head_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    abf_vec_pivot_queue u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (pivot_valid[k]),
+      .push_data  ({pivot_tag[13*k +: 13], pivot_data[48*k +: 48]}),
+      .pop        (queue_pop[k]),
+      .head_valid (head_valid[k]),
+      .head_data  (head_data[k])
+    );
+  end
+
+  // PIPELINE REGISTERS
+  // Stage n holds the row whose pivot was selected n cycles before.
+  localparam int LAST = 11;
+
+  logic        stage_valid [0:LAST];
+  logic [12:0] stage_tag   [0:LAST];
+  logic [47:0] stage_p;
+
+  // SELECTION
+  // A pivot goes ahead only once the prefetch of its row is in. Cell pivots go first, in turn; a pass
+  // entry takes a cycle that no cell pivot wants.
+  logic [7:0]  prefetch_ready;
+  logic [3:0]  candidate;
+  logic [1:0]  queue_pointer;
+  logic [7:0]  rotated;
+  logic [1:0]  offset;
+  logic        take_queue;
+  logic [1:0]  take_index;
+  logic        entry_prefetched;
+  logic        take_entry;
+  logic        select_valid;
+  logic [12:0] select_tag;
+  logic [47:0] select_p;
+  logic [60:0] head;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      candidate[k] = head_valid[k] && prefetch_ready[head_data[k][54 +: 3]];
+    end
+    rotated = {candidate, candidate} >> queue_pointer;
+    offset = 2'd0;
+    for (int n = 3; n >= 0; n--) begin
+      if (rotated[n]) begin
+        offset = 2'(n);
+      end
+    end
+    take_queue = (candidate != '0);
+    take_index = queue_pointer + offset;
+    take_entry = !take_queue && entry_prefetched && prefetch_ready[entry_tag[8:6]];
+    select_valid = take_queue || take_entry;
+    head = head_data[take_index];
+    if (take_queue) begin
+      // Row i + 1 of the same pass, not an entry row; a pivot comes from rows 0 to 14 only
+      select_tag = (head[60:48] & ~13'h0400) + 13'h0004;
+      select_p = head[47:0];
+    end else begin
+      select_tag = entry_tag;
+      select_p = entry_data;
+    end
+    queue_pop = take_queue ? (4'd1 << take_index) : 4'd0;
+  end
+
+  assign entry_ready = take_entry;
+
+  // ENTRY PREFETCH
+  // The pipeline's own next-row request at stage 5 has the prefetch port first.
+  logic        next_issue;
+  logic        entry_issue;
+  logic        issue_valid;
+  logic [2:0]  issue_subband;
+  logic [3:0]  issue_row;
+  logic        issue_frozen;
+
+  assign next_issue = stage_valid[5] && (stage_tag[5][5:2] != 4'd15);
+  assign entry_issue = entry_valid && !entry_prefetched && !next_issue;
+  assign issue_valid = next_issue || entry_issue;
+  assign issue_subband = next_issue ? stage_tag[5][8:6] : entry_tag[8:6];
+  assign issue_row = next_issue ? stage_tag[5][5:2] + 4'd1 : entry_tag[5:2];
+  assign issue_frozen = next_issue ? (stage_tag[5][12:11] != 2'd0) : (entry_tag[12:11] != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_prefetched <= 1'b0;
+      queue_pointer <= 2'd0;
+    end else begin
+      if (entry_issue) begin
+        entry_prefetched <= 1'b1;
+      end else if (take_entry) begin
+        entry_prefetched <= 1'b0;
+      end
+      if (take_queue) begin
+        queue_pointer <= take_index + 2'd1;
+      end
+    end
+  end
+
+  logic [7:0][23:0] prefetch_q;
+  logic [7:0][23:0] prefetch_lr;
+  logic [7:0][23:0] prefetch_llr;
+  logic [7:0][23:0] prefetch_r;
+
+  abf_vec_prefetch u_prefetch (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lambda          (lambda),
+    .issue_valid     (issue_valid),
+    .issue_subband   (issue_subband),
+    .issue_row       (issue_row),
+    .issue_frozen    (issue_frozen),
+    .consume_valid   (select_valid),
+    .consume_subband (select_tag[8:6]),
+    .ready           (prefetch_ready),
+    .q_all           (prefetch_q),
+    .lr_all          (prefetch_lr),
+    .llr_all         (prefetch_llr),
+    .r_all           (prefetch_r),
+    .rd_en           (diag_rd_en),
+    .rd_addr         (diag_rd_addr),
+    .rd_data         (diag_rd_data),
+    .ecc_corr        (ecc_corr),
+    .ecc_uncorr      (ecc_uncorr)
+  );
+
+  // STAGE CONTROL
+  logic [7:0] pipe_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n <= LAST; n++) begin
+        stage_valid[n] <= 1'b0;
+      end
+      pipe_busy <= '0;
+    end else begin
+      stage_valid[0] <= select_valid;
+      for (int n = 1; n <= LAST; n++) begin
+        stage_valid[n] <= stage_valid[n-1];
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (select_valid && select_tag[8:6] == 3'(s)) begin
+          pipe_busy[s] <= 1'b1;
+        end else if (stage_valid[9] && stage_tag[9][8:6] == 3'(s)) begin
+          pipe_busy[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag[0] <= select_tag;
+    stage_p <= select_p;
+    for (int n = 1; n <= LAST; n++) begin
+      stage_tag[n] <= stage_tag[n-1];
+    end
+  end
+
+  // STAGE 0: SQUARES AND LAMBDA P
+  // A frozen pass leaves the pivot out of t; a zero exponent makes the square +0.
+  logic        frozen_0;
+  logic [23:0] square_re_operand;
+  logic [23:0] square_im_operand;
+  logic [23:0] square_re;
+  logic [23:0] square_im;
+  logic [47:0] lp;
+
+  assign frozen_0 = (stage_tag[0][12:11] != 2'd0);
+  assign square_re_operand = {stage_p[23], stage_p[22:16] & {7{!frozen_0}}, stage_p[15:0]};
+  assign square_im_operand = {stage_p[47], stage_p[46:40] & {7{!frozen_0}}, stage_p[39:24]};
+
+  abf_fp24_mul u_mul_square_re (
+    .clk     (clk),
+    .a       (square_re_operand),
+    .b       (square_re_operand),
+    .product (square_re)
+  );
+
+  abf_fp24_mul u_mul_square_im (
+    .clk     (clk),
+    .a       (square_im_operand),
+    .b       (square_im_operand),
+    .product (square_im)
+  );
+
+  abf_fp24_mul u_mul_lp_re (
+    .clk     (clk),
+    .a       (lambda),
+    .b       (stage_p[23:0]),
+    .product (lp[23:0])
+  );
+
+  abf_fp24_mul u_mul_lp_im (
+    .clk     (clk),
+    .a       (lambda),
+    .b       (stage_p[47:24]),
+    .product (lp[47:24])
+  );
+
+  // STAGE 2: T
+  logic [23:0] q_selected;
+  logic [23:0] t;
+
+  always_ff @(posedge clk) begin
+    q_selected <= prefetch_q[stage_tag[1][8:6]];
+  end
+
+  abf_fp24_sum3 u_sum_t (
+    .clk (clk),
+    .a   (q_selected),
+    .b   (square_re),
+    .c   (square_im),
+    .sum (t)
+  );
+
+  // STAGE 5: RECIPROCAL SQUARE ROOT
+  logic [23:0] y;
+  logic [23:0] t_delay     [6:9];
+  logic        tzero_delay [6:9];
+
+  abf_rsqrt u_rsqrt (
+    .clk (clk),
+    .t   (t),
+    .y   (y)
+  );
+
+  always_ff @(posedge clk) begin
+    t_delay[6] <= t;
+    tzero_delay[6] <= (t[22:16] == 7'd0);
+    for (int n = 7; n <= 9; n++) begin
+      t_delay[n] <= t_delay[n-1];
+      tzero_delay[n] <= tzero_delay[n-1];
+    end
+  end
+
+  // STAGE 7: LAMBDA_INV P
+  // mul(1.0, p) is exactly p, so a frozen pass gets p itself for its third beat.
+  logic [7:0][47:0] hold_p;
+  logic [47:0]      p_selected;
+  logic [23:0]      linv_factor;
+  logic [47:0]      linvp;
+
+  always_ff @(posedge clk) begin
+    p_selected <= hold_p[stage_tag[6][8:6]];
+    linv_factor <= (stage_tag[6][12:11] != 2'd0) ? ONE : lambda_inv;
+  end
+
+  abf_fp24_mul u_mul_linvp_re (
+    .clk     (clk),
+    .a       (linv_factor),
+    .b       (p_selected[23:0]),
+    .product (linvp[23:0])
+  );
+
+  abf_fp24_mul u_mul_linvp_im (
+    .clk     (clk),
+    .a       (linv_factor),
+    .b       (p_selected[47:24]),
+    .product (linvp[47:24])
+  );
+
+  // STAGE 9: RHO
+  logic [23:0] rho;
+
+  abf_fp24_mul u_mul_rho (
+    .clk     (clk),
+    .a       (t_delay[9]),
+    .b       (y),
+    .product (rho)
+  );
+
+  abf_vec_diag_write u_diag_write (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .delta         (delta),
+    .rho_valid     (stage_valid[LAST] && (stage_tag[LAST][12:11] == 2'd0)),
+    .rho_subband   (stage_tag[LAST][8:6]),
+    .rho_row       (stage_tag[LAST][5:2]),
+    .rho           (rho),
+    .delta_request (delta_request),
+    .delta_done    (delta_done),
+    .inject_valid  (inject_valid),
+    .inject_double (inject_double),
+    .wr_en         (diag_wr_en),
+    .wr_addr       (diag_wr_addr),
+    .wr_data       (diag_wr_data)
+  );
+
+  // ANGLE REGISTERS AND BUS
+  abf_vec_angle u_angle (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .p_write             (stage_valid[0]),
+    .p_write_subband     (stage_tag[0][8:6]),
+    .p_write_data        (stage_p),
+    .lp_write            (stage_valid[2]),
+    .lp_write_subband    (stage_tag[2][8:6]),
+    .lp_write_data       (lp),
+    .angle_write         (stage_valid[9]),
+    .angle_write_subband (stage_tag[9][8:6]),
+    .angle_write_tag     (stage_tag[9]),
+    .angle_write_tzero   (tzero_delay[9]),
+    .angle_write_y       (y),
+    .angle_write_linvp   (linvp),
+    .prefetch_lr         (prefetch_lr),
+    .prefetch_llr        (prefetch_llr),
+    .prefetch_r          (prefetch_r),
+    .pipe_busy           (pipe_busy),
+    .hold_p              (hold_p),
+    .done_valid          (done_valid),
+    .done_tag            (done_tag),
+    .pass_done           (pass_done),
+    .angle_valid         (angle_valid),
+    .angle_beat          (angle_beat),
+    .angle_tag           (angle_tag),
+    .angle_data          (angle_data)
+  );
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) entry_prefetched |-> entry_valid)
+    else $error("pass entry withdrawn before it was taken");
+`endif
+
+endmodule
