@@ -250,8 +250,9 @@ The weight of channel k and beam b is::
     w = (mul(-bo.re, ninv_b), mul(-bo.im, ninv_b))
 
 where bo is the beam output of unit pass k. Recomputing z_b at every flush
-keeps the rounding errors of the beam columns from accumulating, because
-mul(L, Linv) is not exactly 1 in fp24.
+keeps the rounding errors of the beam columns from accumulating. In fp24 the
+rotations are not exactly unitary, so every update leaves a small error in
+z_b, and no later update corrects it.
 
 Restart
 ~~~~~~~
@@ -470,7 +471,7 @@ rst_n                                 in         1.6      2.4      4.0         5
 The minimum input and output delays are 0, so hold at the pin is met inside
 the partition with no help from the top's wires. In shift mode, at 40 ns,
 every port gives the top 20 ns, half the period. scan_en and test_mode are
-held by case analysis in both modes.
+held by case analysis in both modes, and scan_in in functional mode.
 
 Top-level units and schedule
 ----------------------------
@@ -653,7 +654,9 @@ held by the core reset seen in the ring domain, and the core side by the ring
 reset seen in the core domain.
 
 - PLL lock gates core_rst_n: the core reset request is (not core_rst_n) or
-  (not lock), and lock is forced in PLL bypass.
+  (not lock). Lock is forced only while the PLL runs in bypass, with bypass
+  set and pll_reset clear. pll_reset stops the PLL's clock in bypass too, so
+  setting it always resets the core.
 - The core reset request first passes a sample_clk synchronizer, whose output
   drops snap_ready. Only that output asserts the internal core reset, so no
   snapshot is accepted once the core logic is in reset, and the few accepted
@@ -672,6 +675,9 @@ reset seen in the core domain.
   ring handshake, marks all eight subbands for restart, and makes the ring
   side send every core-bound setting again. snap_ready rises only when the
   settings have arrived and every restart is complete. ECC counts are cleared.
+  Steering words that the core has not acknowledged are flagged as refused,
+  and other core-bound writes that have not reached it are dropped (see
+  Register ring).
 - A sample reset clears the snapshot and weight ports and both FIFOs. A
   snapshot partly sent to the feed is discarded. Weight beats in the FIFO
   are lost, and unit passes wait while the FIFO's core side is in reset.
@@ -741,7 +747,8 @@ address  name          reset   fields
                                change only if pll_reset was already 1, otherwise a write
                                that would change either sets STATUS.pll_refused and
                                leaves both. pll_reset is always written
-0x02     STATUS        --      [0] lock (the synchronized PLL lock, 1 in bypass),
+0x02     STATUS        --      [0] lock (the synchronized PLL lock, 1 in bypass
+                               while pll_reset is 0),
                                [1] core_ready, [2] steer_refused (sticky),
                                [3] pll_refused (sticky), [4] flush_active,
                                [5] restart_pending. Writing 1 clears bits 2 and 3
@@ -757,7 +764,8 @@ address  name          reset   fields
                                STATUS.steer_refused while the core is in reset as seen
                                from the ring, until every setting has been sent again
                                after it, and while the previous steering word waits
-                               to cross
+                               to cross. Also flagged if the core reset stops it on
+                               its way to the core
 0x0A     ECC_INJECT    --      write only: [3:0] memory (2k+1 for u_ram_rot{k}_im, 2k for
                                _re, 8 diag, 9 steer; 10 to 15 select none), [4] double
                                error
@@ -792,6 +800,23 @@ is sent again from the ring registers, values written during the reset
 included. settings_valid rises in the core once all four have arrived, and
 the core's copies read 0 until then. COMMAND, ECC_INJECT and counter clears
 written while the core is in reset, as seen from the ring, have no effect.
+
+The ring side sees a core reset up to two ring_clk cycles after the core
+enters it, so a write can be accepted, or be on its way, when the core is
+already in reset. The ring side keeps a record of each steering word that it
+has accepted until the core's acknowledge of that word comes back. If it
+sees the core reset first, it sets STATUS.steer_refused in the next ring_clk
+cycle, also where a STATUS write clears the flag in that cycle. A word whose
+acknowledge arrives at the same ring_clk edge as the reset is flagged
+although the core took it, so a flagged word may have been written. The
+core writes a word that it has taken into the steering SRAM three core_clk
+cycles later, or four where the write meets a read of the same word, and a
+core reset within those cycles drops the word without a flag. COMMAND,
+ECC_INJECT and counter clears that have not reached the core when its reset
+asserts are dropped without a flag. The reset itself restarts every subband,
+drops armed injections and clears the counts, so only a flush request is
+lost, and STATUS.core_ready reads 0 until the restarts after the reset are
+complete.
 
 For the copy back, the core takes a snapshot of the counts and status bits,
 the ring side copies it into the shadow registers, and the core takes the next
