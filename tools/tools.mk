@@ -1,0 +1,40 @@
+# SYNTHESIS
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# $(call synthesize,TOP,OUT,SDC,FILE_LIST,BOX_WORDS)
+synthesize = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1
+
+# $(call synth_summary,RUN_FOLDER): the run's closing figures
+synth_summary = grep -h "FLOW-040" $(1)/synth.log
+
+# $(call synth_counts,RUN_FOLDER,TOP): cells, logic cells, flops and slack of a run
+synth_counts = tools/synth_counts.sh $(1) $(2)
+
+# SIMULATION
+SIM = poppy
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+
+# $(call simulate,TOP,FILE_LIST,SEED,PLUSARGS)
+simulate = $(SIM) sim -f $(2) --top $(1) --seed $(3) $(4)
+
+# EQUIVALENCE
+EQUIV = eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# $(call prove,TOP,NETLIST,STAGES,FILE_LIST,WORK,OPTIONS)
+PROVE_SCRIPT = tools/eqcheck.sh
+prove = $(PROVE_SCRIPT) --top $(1) --netlist $(2) $(if $(3),--stages $(3)) --files $(4) --work $(5) $(6)
+
+# PLACE AND ROUTE
+# The stock flow runs on the router's own binary in place of openroad.
+PNR = laypnr
+PNR_EXE = /usr/local/bin/laypnr
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
+LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+
+# $(call pnr_script,SCRIPT,LOG): a Tcl script in the router, without its shell
+pnr_script = $(PNR) -exit -no_init -no_splash -threads 8 $(1) > $(2) 2>&1
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(SIM_VERSION) $(EQUIV_VERSION) $(PNR_VERSION)
