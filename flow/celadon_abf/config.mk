@@ -1,0 +1,58 @@
+export PLATFORM = sky130hd
+export DESIGN_NAME = celadon_abf
+export DESIGN_NICKNAME = celadon_abf
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LAYOUT_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/celadon_abf/celadon_abf.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/celadon_abf.func.sdc
+
+# MACROS
+# Run-time copies of the SRAM views, the PLL's committed views and the
+# partition's placed views.
+KIT_COPY = $(PROJECT_ROOT)/build/kit
+PARTITION = $(PROJECT_ROOT)/build/layout/rotate_cell
+export ADDITIONAL_LEFS = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(KIT_COPY)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(PROJECT_ROOT)/views/abf_pll.lef \
+  $(PARTITION)/rotate_cell.lef
+macro_libs = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $(KIT_COPY)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  $(PROJECT_ROOT)/views/abf_pll_$(1).lib \
+  $(PARTITION)/rotate_cell_$(1).lib
+
+# CORNERS
+# Placement repairs at the slow corner with the fast one loaded for hold.
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+export SS_100C_1V60_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(call macro_libs,ss_100C_1v60)
+export TT_025C_1V80_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(call macro_libs,tt_025C_1v80)
+export FF_N40C_1V95_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call macro_libs,ff_n40C_1v95)
+export LIB_FILES = $(SS_100C_1V60_LIB_FILES)
+
+# FLOORPLAN
+# The plan's 2836 x 2425 um die. The core keeps two rows and ten sites clear
+# of the edge for the pins.
+export DIE_AREA = 0 0 2836 2425
+export CORE_AREA = 4.6 5.44 2831.4 2419.56
+export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pins.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_SCRIPTS)/macro_blockages.tcl
+export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_supply.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export SCAN_PLAN = $(PROJECT_ROOT)/flow/celadon_abf/scan_plan.tcl
+
+# PLACEMENT
+export MACRO_PLACE_HALO = 4 4
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl

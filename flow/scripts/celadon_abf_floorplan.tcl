@@ -1,0 +1,301 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# PLAN
+# Bands and columns as the plan derives them. Positions are then moved by a
+# few microns at most, onto the grids given below.
+set margin 40.0
+set corridor 40.0
+set south_band 205.0
+set centre_band 490.0
+set keep_out 15.0
+
+# SRAM top edges 0.8 um above a multiple of 6.9 um route well.
+set sram_grid 6.9
+set sram_offset 0.8
+
+# QUERIES
+proc insts_of { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  if { $found == {} } {
+    utl::error FLW 940 "No instance of $pattern."
+  }
+  return $found
+}
+
+proc master_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
+}
+
+proc snap { value step { offset 0.0 } } {
+  return [expr { $offset + round(($value - $offset) / $step) * $step }]
+}
+
+proc place_at { inst x y orientation } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Cuts the rows out of a rectangle, keeping whole sites on either side
+proc remove_rows { x1 y1 x2 y2 } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set left [expr { round($x1 * $dbu) }]
+  set right [expr { round($x2 * $dbu) }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= round($y1 * $dbu) || [$box yMin] >= round($y2 * $dbu) } {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr { ($left - $row_left) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL $sites $site_width
+    }
+    set start [expr { $row_left + int(ceil(($right - $row_left) / double($site_width))) * $site_width }]
+    set sites [expr { ($row_right - $start) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+
+# Mean y of an instance's pins whose names match a pattern
+proc pin_centre_y { inst pattern } {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { [string match $pattern [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      set sum [expr { $sum + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr count
+    }
+  }
+  return [expr { $sum / $count / [[ord::get_db_tech] getDbUnitsPerMicron] }]
+}
+
+set core [$block getCoreArea]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_right [expr { [$core xMax] / double($dbu) }]
+set core_bottom [expr { [$core yMin] / double($dbu) }]
+set site_width [expr { [[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu) }]
+set met2_pitch 0.46
+set met3_pitch 0.68
+
+# SRAM PAIRS
+# The two SRAMs of a pair face their read ports into a gap of at least
+# 38 um that holds the capture registers; with both top edges on the grid
+# the gap is 38.86 um.
+set sram_512 [insts_of sky130_sram_2kbyte_*]
+lassign [master_size [lindex $sram_512 0]] sram_width sram_height
+set pair_steps [expr { int(ceil(($sram_height + 38.0) / $sram_grid)) }]
+set read_gap [expr { $pair_steps * $sram_grid - $sram_height }]
+set pair_half [expr { $sram_offset + $read_gap / 2.0 }]
+
+# PARTITIONS
+# P0 R0 and P1 MY north of the centre band, P2 MX and P3 R180 south of it.
+# Each instance is moved onto the top's met2 and met3 tracks, so its pins
+# sit on them, and its row of SRAM pins is centred on a legal read gap.
+set partitions [insts_of rotate_cell]
+lassign [master_size [lindex $partitions 0]] partition_width partition_height
+set west_x [snap [expr { $margin + $sram_width + $corridor }] $met2_pitch]
+set east_x [expr { [snap [expr { $west_x + 2 * $partition_width + $corridor }] $met2_pitch] - $partition_width }]
+set orientation_of {0 R0 1 MY 2 MX 3 R180}
+
+set master [[lindex $partitions 0] getMaster]
+set local_sum 0.0
+set local_count 0
+foreach mterm [$master getMTerms] {
+  if { [string match ram_* [$mterm getName]] } {
+    set box [$mterm getBBox]
+    set local_sum [expr { $local_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    incr local_count
+  }
+}
+set local_centre [expr { $local_sum / $local_count }]
+
+set north_plan [expr { $south_band + $partition_height + $centre_band }]
+set north_centre [expr { [snap [expr { $north_plan + $local_centre - $pair_half }] $sram_grid] + $pair_half }]
+set north_y [snap [expr { $north_centre - $local_centre }] $met3_pitch]
+set south_plan_top [expr { $south_band + $partition_height }]
+set south_centre [expr { [snap [expr { $south_plan_top - $local_centre - $pair_half }] $sram_grid] + $pair_half }]
+set south_y [expr { [snap [expr { $south_centre + $local_centre }] $met3_pitch] - $partition_height }]
+
+foreach inst $partitions {
+  regexp {u_rotate(\d)} [$inst getName] -> index
+  set x [expr { $index % 2 ? $east_x : $west_x }]
+  set y [expr { $index < 2 ? $north_y : $south_y }]
+  place_at $inst $x $y [dict get $orientation_of $index]
+}
+
+# Each pair sits in the column beside its partition, read gap centred on the
+# partition's SRAM pins. The lower SRAM faces its read port up, the upper
+# one down, and in the east column both are mirrored so that the port 1
+# address pins face the corridor.
+set west_column [snap [expr { $west_x - $corridor - $sram_width }] $site_width $core_left]
+set east_column [snap [expr { $east_x + $partition_width + $corridor }] $site_width $core_left]
+foreach inst $sram_512 {
+  if { ![regexp {u_ram_rot(\d)_(re|im)} [$inst getName] -> index part] } {
+    continue
+  }
+  set partition [$block findInst u_rotate$index]
+  set centre [pin_centre_y $partition ram_*]
+  set pair_centre [expr { [snap [expr { $centre - $pair_half }] $sram_grid] + $pair_half }]
+  set lower [expr { [pin_centre_y $partition ram_${part}_*] < $centre }]
+  set east [expr { $index % 2 }]
+  set x [expr { $east ? $east_column : $west_column }]
+  if { $lower } {
+    set y [expr { $pair_centre - $read_gap / 2.0 - $sram_height }]
+    set orientation [expr { $east ? "MY" : "R0" }]
+  } else {
+    set y [expr { $pair_centre + $read_gap / 2.0 }]
+    set orientation [expr { $east ? "R180" : "MX" }]
+  }
+  place_at $inst $x $y $orientation
+  dict set pair_box $index $part [list $y [expr { $y + $sram_height }]]
+}
+
+# HOLES
+# The steering SRAM fills the west hole between pairs 0 and 2, the diagonal
+# SRAM the east hole between pairs 1 and 3. Each top edge goes on the grid
+# where the two channels left are most even, the larger one on the read side.
+proc hole_fill { bottom top height grid offset } {
+  set best {}
+  for { set step [expr { int(ceil(($bottom + $height - $offset) / $grid)) }] } \
+      { $step * $grid + $offset <= $top } { incr step } {
+    set edge [expr { $step * $grid + $offset }]
+    set above [expr { $top - $edge }]
+    set below [expr { $edge - $height - $bottom }]
+    set score [expr { min($above, $below) }]
+    if { $best == {} || $score > [lindex $best 0] + 0.01 || (abs($score - [lindex $best 0]) <= 0.01 && $above > [lindex $best 2]) } {
+      set best [list $score $edge $above]
+    }
+  }
+  return [expr { [lindex $best 1] - $height }]
+}
+
+proc pair_limits { pair_box index } {
+  set boxes [dict values [dict get $pair_box $index]]
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 1 }]]]
+}
+
+foreach inst $sram_512 {
+  if { [string match *u_ram_steer* [$inst getName]] } {
+    set hole_bottom [lindex [pair_limits $pair_box 2] 1]
+    set hole_top [lindex [pair_limits $pair_box 0] 0]
+    place_at $inst $west_column [hole_fill $hole_bottom $hole_top $sram_height $sram_grid $sram_offset] R0
+  }
+}
+set diagonal [lindex [insts_of sky130_sram_1kbyte_*] 0]
+lassign [master_size $diagonal] diagonal_width diagonal_height
+set hole_bottom [lindex [pair_limits $pair_box 3] 1]
+set hole_top [lindex [pair_limits $pair_box 1] 0]
+place_at $diagonal $east_column [hole_fill $hole_bottom $hole_top $diagonal_height $sram_grid $sram_offset] MY
+
+# PLL
+# Flush with the core's south-east corner. The keep-out around it holds no
+# cells and no routing below met4.
+set pll [lindex [insts_of abf_pll] 0]
+lassign [master_size $pll] pll_width pll_height
+place_at $pll [expr { $core_right - $pll_width }] $core_bottom R0
+set die [$block getDieArea]
+set keep_left [expr { $core_right - $pll_width - $keep_out }]
+set keep_top [expr { $core_bottom + $pll_height + $keep_out }]
+set keep_right [expr { [$die xMax] / double($dbu) }]
+odb::dbBlockage_create $block [expr { round($keep_left * $dbu) }] 0 \
+  [expr { round($keep_right * $dbu) }] [expr { round($keep_top * $dbu) }]
+remove_rows $keep_left 0 $keep_right $keep_top
+foreach layer {met1 met2 met3} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr { round($keep_left * $dbu) }] 0 [expr { round($keep_right * $dbu) }] [expr { round($keep_top * $dbu) }]
+}
+
+# CAPTURE REGISTERS
+# Read data arrives after the falling edge, so each SRAM's capture registers
+# are held near its read port by a region that other cells may share: each
+# pair SRAM to its half of the read gap, and each hole SRAM, whose channels
+# are too narrow for rows, to the corridor beside the read end of its side.
+foreach inst [insts_of sky130_sram_*] {
+  set wrapper [regsub {\.u_sram$} [$inst getName] {}]
+  set box [$inst getBBox]
+  set x1 [expr { [$box xMin] / double($dbu) }]
+  set x2 [expr { [$box xMax] / double($dbu) }]
+  set reads_up [expr { [$inst getOrient] in {R0 MY} }]
+  set edge [expr { ($reads_up ? [$box yMax] : [$box yMin]) / double($dbu) }]
+  if { [regexp {^u_ram_rot} $wrapper] } {
+    set reach [expr { ($reads_up ? 1 : -1) * $read_gap / 2.0 }]
+  } else {
+    set reach [expr { $reads_up ? -100.0 : 100.0 }]
+    if { $x1 < $west_x } {
+      set x1 $x2
+      set x2 [expr { $x2 + $corridor }]
+    } else {
+      set x2 $x1
+      set x1 [expr { $x1 - $corridor }]
+    }
+  }
+  set region [odb::dbRegion_create $block ${wrapper}_capture]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { round($x1 * $dbu) }] [expr { round(min($edge, $edge + $reach) * $dbu) }] \
+    [expr { round($x2 * $dbu) }] [expr { round(max($edge, $edge + $reach) * $dbu) }]
+  set group [odb::dbGroup_create $region ${wrapper}_capture]
+  foreach flop [$block getInsts] {
+    if { [string match "${wrapper}.rd_data*" [$flop getName]] } {
+      $group addInst $flop
+    }
+  }
+}
+
+# CHANNELS
+# Soft blockages keep global placement out of the corridors, the margins
+# beside the SRAM columns and the channels round the hole SRAMs, which
+# carry the routes; repair may still put buffers there. The read gaps stay
+# open for the capture registers.
+proc soft_blockage { x1 y1 x2 y2 } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if { $x2 - $x1 > 1.0 && $y2 - $y1 > 1.0 } {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+      [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]]
+    $blockage setSoft
+  }
+}
+
+foreach y [list $south_y $north_y] {
+  set top [expr { $y + $partition_height }]
+  soft_blockage [expr { $west_column + $sram_width }] $y $west_x $top
+  soft_blockage [expr { $west_x + $partition_width }] $y $east_x $top
+  soft_blockage [expr { $east_x + $partition_width }] $y $east_column $top
+}
+
+set column_bottom [lindex [pair_limits $pair_box 2] 0]
+set column_top [lindex [pair_limits $pair_box 0] 1]
+soft_blockage $core_left $column_bottom $west_column $column_top
+soft_blockage [expr { $east_column + $sram_width }] $column_bottom $core_right $column_top
+
+foreach inst [insts_of sky130_sram_*] {
+  if { ![regexp {u_ram_(steer|diag)} [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr { [$box xMin] / double($dbu) }]
+  set x2 [expr { [$box xMax] / double($dbu) }]
+  set y1 [expr { [$box yMin] / double($dbu) }]
+  set y2 [expr { [$box yMax] / double($dbu) }]
+  set column [expr { $x1 < $west_x ? 0 : 1 }]
+  soft_blockage $x1 [lindex [pair_limits $pair_box [expr { $column + 2 }]] 1] $x2 $y1
+  soft_blockage $x1 $y2 $x2 [lindex [pair_limits $pair_box $column] 0]
+}

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ns at the slow corner;
+synthesis slack is the synthesis tool's estimate of the layout, before scan,
+clock tree or repair. Area is standard-cell area, without SRAMs, the PLL and
+the partitions.
+
+==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
+run             level        stage reached     WNS      TNS      hold    overflow   DRC    area (um2)  record
+==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
+synth-first     rotate_cell  synthesis         +0.01    0        --      --         --     232,973     synth-first.rst
+synth-first     celadon_abf  synthesis         +0.04    0        --      --         --     515,662     synth-first.rst
+place-first     rotate_cell  placement         +0.576   0        --      10         --     304,775     place-first.rst, core_clk
+place-first     celadon_abf  placement         +0.598   0        --      197,617    --     853,370     place-first.rst, core_clk
+place-first     celadon_abf  placement         +5.278   0        --      197,617    --     853,370     place-first.rst, sample_clk
+place-first     celadon_abf  placement         +5.758   0        --      197,617    --     853,370     place-first.rst, ring_clk
+place-norepair  celadon_abf  placement         -4.667   -279.5   --      --         --     --          place-first.rst, core_clk
+grid-first      celadon_abf  placement         --       --       --      --         --     --          grid-first.rst
+==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
