@@ -806,17 +806,16 @@ enters it, so a write can be accepted, or be on its way, when the core is
 already in reset. The ring side keeps a record of each steering word that it
 has accepted until the core's acknowledge of that word comes back. If it
 sees the core reset first, it sets STATUS.steer_refused in the next ring_clk
-cycle, also where a STATUS write clears the flag in that cycle. A word whose
-acknowledge arrives at the same ring_clk edge as the reset is flagged
-although the core took it, so a flagged word may have been written. The
-core writes a word that it has taken into the steering SRAM three core_clk
-cycles later, or four where the write meets a read of the same word, and a
-core reset within those cycles drops the word without a flag. COMMAND,
-ECC_INJECT and counter clears that have not reached the core when its reset
-asserts are dropped without a flag. The reset itself restarts every subband,
-drops armed injections and clears the counts, so only a flush request is
-lost, and STATUS.core_ready reads 0 until the restarts after the reset are
-complete.
+cycle, also where a STATUS write clears the flag in that cycle. A word that
+the core took less than one ring_clk cycle before its reset can be flagged as
+well, so a flagged word may have been written. The core writes a word that
+it has taken into the steering SRAM three core_clk cycles later, or four
+where the write meets a read of the same word, and a core reset within those
+cycles drops the word without a flag. COMMAND, ECC_INJECT and counter clears
+that have not reached the core when its reset asserts are dropped without a
+flag. The reset itself restarts every subband, drops armed injections and
+clears the counts, so only a flush request is lost, and STATUS.core_ready
+reads 0 until the restarts after the reset are complete.
 
 For the copy back, the core takes a snapshot of the counts and status bits,
 the ring side copies it into the shadow registers, and the core takes the next
