@@ -86,9 +86,10 @@ reset is held off.
 
 Each reset is asserted asynchronously in its own domain and released through
 a synchronizer of that domain. The core reset request (core_rst_n low, or PLL
-lock low outside bypass) first passes a sample_clk synchronizer, so a core
-reset acts only while sample_clk runs. Every clock must run through each
-reset, and the minimum lengths, counted at the pins, assume that:
+lock low unless the PLL runs in bypass with pll_reset 0) first passes a
+sample_clk synchronizer, so a core reset acts only while sample_clk runs.
+Every clock must run through each reset, and the minimum lengths, counted at
+the pins, assume that:
 
 ============  =======  ===========================================================
 reset         minimum  clears
@@ -246,12 +247,14 @@ PLL_CTRL
   pll_reset was already 1 before the write. Otherwise a write that would
   change either of them leaves both as they were and sets
   STATUS.pll_refused. The PLL's reset pin is pll_reset OR test_mode. While
-  it is high the PLL gives no clock and lock is 0. Lock rises at the 32nd
-  rising ref_clk edge after pll_reset is cleared (1.28 us), and at once in
-  bypass. fb_div = 0 gives no clock.
+  it is high the PLL gives no clock and lock is 0, in bypass too, so setting
+  pll_reset always resets the core. Lock rises at the 32nd rising ref_clk
+  edge after pll_reset is cleared (1.28 us), and at once in bypass. fb_div =
+  0 gives no clock.
 
 STATUS
-  lock is the PLL lock through a ring_clk synchronizer, and is 1 in bypass.
+  lock is the PLL lock through a ring_clk synchronizer, and is 1 in bypass
+  while pll_reset is 0.
   core_ready, flush_active and restart_pending are copies of the core's state,
   at most 8 ring_clk cycles old, and read 0 while the core is in reset as
   seen from the ring. core_ready is 1 when the settings have reached the core
@@ -282,9 +285,11 @@ STEER_ADDR, STEER_DATA
   STEER_ADDR write. A STEER_DATA write is refused, and sets
   STATUS.steer_refused, while the core is in reset as seen from the ring,
   until every setting has been sent again after that reset, and while the
-  previous steering word waits to cross. A refused word is not written. A
-  steering word is used by the next steer pass of its subband and beam, at
-  the next flush or restart of the subband.
+  previous steering word waits to cross. A refused word is not written. An
+  accepted word that a core reset stops on its way to the core also sets
+  STATUS.steer_refused (see Settings and commands). A steering word is used
+  by the next steer pass of its subband and beam, at the next flush or
+  restart of the subband.
 
 ECC_INJECT
   A write arms one error on the next write into memory m: the next R-entry
@@ -327,6 +332,19 @@ FLUSH_PERIOD, the steering word, COMMAND, ECC_INJECT, counter clears.
   copies read 0 until all four have arrived, and no snapshot is taken before.
 - COMMAND, ECC_INJECT and counter clears written while the core is in reset,
   as seen from the ring, have no effect.
+- The ring side sees a core reset up to two ring_clk cycles after the core
+  enters it. A steering word that the ring side has accepted, and whose
+  acknowledge from the core has not come back when it sees the reset, sets
+  STATUS.steer_refused in the next ring_clk cycle. A word that the core took
+  less than one ring_clk cycle before its reset can be flagged as well, so a
+  flagged word may have been written. The core writes a word into the steering SRAM three core_clk cycles after
+  taking it, or four where it meets a read, and a core reset within those
+  cycles drops it without a flag.
+- COMMAND, ECC_INJECT and counter clears that have not reached the core when
+  its reset asserts are dropped without a flag. The reset restarts every
+  subband, drops armed injections and clears the counts anyway, so only a
+  flush request is lost. STATUS.core_ready reads 0 until the restarts after
+  the reset are complete.
 
 Start-up
 --------
@@ -450,7 +468,17 @@ Ring writes against the core
    * - STEER_DATA during a core reset, or before the settings are sent again
        after it
      - Refused, STATUS.steer_refused is set and STEER_ADDR advances.
-   * - STATUS write clearing a flag, against a new refusal
+   * - STEER_DATA accepted, or on its way to the core, when the core reset
+       asserts, before the ring side sees the reset
+     - STEER_ADDR has advanced. If the core's acknowledge of the word has not
+       come back when the ring side sees the reset, STATUS.steer_refused is
+       set in the next ring_clk cycle. A word that the core took less than one
+       ring_clk cycle before its reset can be flagged as well, although it may
+       have been written.
+   * - STATUS write clearing steer_refused, against a steering word lost to a
+       core reset in the same ring_clk cycle
+     - The flag is set.
+   * - STATUS write clearing a flag, against a refusal of a write
      - They cannot meet, since one register is written per packet. A refusal
        after the clear sets the flag again.
 
@@ -473,9 +501,10 @@ PLL settings
        before
      - Both take effect at the same edge, and the PLL starts with the new
        divider.
-   * - pll_reset set outside bypass
-     - The PLL stops and lock falls, so the core is reset as by core_rst_n.
-       It leaves reset after pll_reset is cleared and lock rises again.
+   * - pll_reset set, in bypass or outside it
+     - The PLL stops and lock falls, and lock is no longer forced in bypass,
+       so the core is reset as by core_rst_n. It leaves reset after pll_reset
+       is cleared and lock rises again, at once in bypass.
    * - test_mode high
      - The PLL's reset pin is held high, so scan shift never changes the
        settings of a running PLL.
@@ -505,8 +534,10 @@ ECC errors and counts
    * - Read of a count just after its clear
      - It may return the old count until the copy is refreshed, within 12
        ring_clk cycles of the clearing write's last byte.
-   * - Clear or injection written while the core is in reset
-     - No effect. The counts are already 0.
+   * - Clear or injection written while the core is in reset, or not yet
+       delivered when it enters reset
+     - No effect, and no flag. The counts are already 0 and armed injections
+       are dropped.
    * - Two injections for one memory before a write uses the first
      - Only the second is applied.
 
@@ -526,7 +557,9 @@ Resets
        FIFO are lost, and wgt_valid stays 0 from the next edge, so no beat is
        cut. The core
        state, the ECC counts and armed injections are cleared, every subband
-       is marked for restart, and every setting is sent again. The ring
+       is marked for restart, and every setting is sent again. Steering words
+       that the core has not acknowledged are flagged in STATUS.steer_refused,
+       and other core-bound writes on their way are dropped. The ring
        registers, the PLL settings and the steering memory are kept, and the
        ring goes on forwarding. snap_ready rises again only when the settings
        have arrived and the eight restarts are complete.

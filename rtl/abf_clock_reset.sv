@@ -7,6 +7,7 @@ module abf_clock_reset (
   input  logic test_clk,
   input  logic pll_clk,
   input  logic pll_lock,
+  input  logic pll_reset,
   input  logic pll_bypass,
   input  logic sample_clk,
   input  logic ring_clk,
@@ -54,8 +55,9 @@ module abf_clock_reset (
   );
 
   // CORE RESET REQUEST
-  // Lock is forced in bypass, where the PLL need not report it.
-  assign core_request = !core_rst_n_pin || !(pll_lock || pll_bypass);
+  // Lock is forced in bypass, where the PLL need not report it, but not while
+  // pll_reset stops the PLL's clock in bypass too.
+  assign core_request = !core_rst_n_pin || !(pll_lock || (pll_bypass && !pll_reset));
 
   abf_sync u_core_request_sync (
     .clk   (sample_clk),

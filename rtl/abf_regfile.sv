@@ -29,6 +29,7 @@ module abf_regfile (
   output logic [8:0]   ring_steer_addr,
   output logic [23:0]  ring_steer_data,
   input  logic         ring_steer_ready,
+  input  logic         ring_steer_refused,
   output logic         ring_inject_valid,
   output logic [3:0]   ring_inject_mem,
   output logic         ring_inject_double,
@@ -118,17 +119,18 @@ module abf_regfile (
     .q     (lock_sync)
   );
 
-  assign lock = lock_sync || pll_bypass;
+  // Lock is forced only while the PLL runs in bypass.
+  assign lock = lock_sync || (pll_bypass && !pll_reset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_refused <= 1'b0;
       pll_refused <= 1'b0;
     end else if (write_valid && write_address == ADDRESS_STATUS) begin
-      steer_refused <= steer_refused && !write_data[2];
+      steer_refused <= (steer_refused && !write_data[2]) || ring_steer_refused;
       pll_refused <= pll_refused && !write_data[3];
     end else begin
-      steer_refused <= steer_refused || (steer_write && !ring_steer_ready);
+      steer_refused <= steer_refused || (steer_write && !ring_steer_ready) || ring_steer_refused;
       pll_refused <= pll_refused || (pll_write && !pll_reset && pll_change);
     end
   end

@@ -2,6 +2,7 @@
 module abf_ring_xfer (
   // ring side
   input  logic         ring_clk,
+  input  logic         ring_rst_n,
   input  logic         ring_core_rst_n,
   input  logic [23:0]  ring_lambda,
   input  logic [23:0]  ring_lambda_inv,
@@ -15,6 +16,7 @@ module abf_ring_xfer (
   input  logic [8:0]   ring_steer_addr,
   input  logic [23:0]  ring_steer_data,
   output logic         ring_steer_ready,
+  output logic         ring_steer_refused,    // an accepted word lost to a core reset
   input  logic         ring_inject_valid,
   input  logic [3:0]   ring_inject_mem,
   input  logic         ring_inject_double,
@@ -81,6 +83,8 @@ module abf_ring_xfer (
   logic [32:0]             message_payload;
   logic                    status_request_ring;
   logic                    status_acknowledge;
+  logic                    steer_in_flight;
+  logic                    steer_unacknowledged;
 
   // core side
   logic                    core_side_rst_n;
@@ -210,6 +214,23 @@ module abf_ring_xfer (
     .d     (acknowledge),
     .q     (acknowledge_ring)
   );
+
+  // STEERING WORDS LOST TO A CORE RESET
+  // The core can enter reset up to two ring_clk cycles before this side sees
+  // it. steer_unacknowledged is cleared only by the ring's own reset, so it
+  // survives this side's reset, and a word accepted but not yet acknowledged
+  // by the core is then reported as refused for one cycle.
+  assign steer_in_flight = !ring_idle && message_kind == KIND_STEER;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      steer_unacknowledged <= 1'b0;
+    end else begin
+      steer_unacknowledged <= ring_side_rst_n && (ring_steer_valid || steer_pending || steer_in_flight);
+    end
+  end
+
+  assign ring_steer_refused = steer_unacknowledged && !ring_side_rst_n;
 
   // CORE SIDE RESET
   assign core_side_rst_n = core_ring_rst_n;

@@ -59,6 +59,7 @@ module celadon_abf (
     .test_clk          (test_clk),
     .pll_clk           (pll_clk),
     .pll_lock          (pll_lock),
+    .pll_reset         (pll_reset),
     .pll_bypass        (pll_bypass),
     .sample_clk        (sample_clk),
     .ring_clk          (ring_clk),
@@ -91,6 +92,7 @@ module celadon_abf (
   logic [8:0]   ring_steer_addr;
   logic [23:0]  ring_steer_data;
   logic         ring_steer_ready;
+  logic         ring_steer_refused;
   logic         ring_inject_valid;
   logic [3:0]   ring_inject_mem;
   logic         ring_inject_double;
@@ -138,6 +140,7 @@ module celadon_abf (
     .ring_steer_addr      (ring_steer_addr),
     .ring_steer_data      (ring_steer_data),
     .ring_steer_ready     (ring_steer_ready),
+    .ring_steer_refused   (ring_steer_refused),
     .ring_inject_valid    (ring_inject_valid),
     .ring_inject_mem      (ring_inject_mem),
     .ring_inject_double   (ring_inject_double),
@@ -169,6 +172,7 @@ module celadon_abf (
 
   abf_ring_xfer u_ring_xfer (
     .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_reset_n),
     .ring_core_rst_n      (ring_core_rst_n),
     .ring_lambda          (ring_lambda),
     .ring_lambda_inv      (ring_lambda_inv),
@@ -182,6 +186,7 @@ module celadon_abf (
     .ring_steer_addr      (ring_steer_addr),
     .ring_steer_data      (ring_steer_data),
     .ring_steer_ready     (ring_steer_ready),
+    .ring_steer_refused   (ring_steer_refused),
     .ring_inject_valid    (ring_inject_valid),
     .ring_inject_mem      (ring_inject_mem),
     .ring_inject_double   (ring_inject_double),

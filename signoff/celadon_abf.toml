@@ -61,7 +61,7 @@ reason = "the sample and ring reset pins, and the sample-side hold that asserts 
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "u_pll.lock"]
-gated_by = ["u_regfile.pll_bypass"]
+gated_by = ["u_regfile.pll_bypass", "u_regfile.pll_reset"]
 reason = "the core reset pin and PLL lock form the core reset request, which a sample-clock synchronizer takes; lock also reaches the ring's status synchronizer"
 
 [[crossing]]
