@@ -15,7 +15,7 @@ STAMPS = build/stamps
 PLL_MODEL = rtl/abf_pll.sv
 PLL_LIB_SLOW = views/abf_pll_ss_100C_1v60.lib
 
-.PHONY: all ci place lock design bench model-test synth counts equiv early signoff kit-lefs FORCE
+.PHONY: all ci place lock design bench mutants model-test synth counts equiv early signoff kit-lefs FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) counts-$(level) equiv-$(level) signoff-early-$(level) signoff-$(level))
 
 all: synth
@@ -114,6 +114,12 @@ design: kit-lefs
 bench: kit-lefs
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
 
+# Mutants run at each level whose bench passes; the top's bench does not yet.
+MUTANT_LEVELS = rotate_cell
+
+mutants: kit-lefs
+	$(foreach level,$(MUTANT_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only mutants --out build/signoff/$(level).mutants &&) true
+
 # The early checks take the placed DEF where the layout has written one.
 define early_level
 signoff-early-$(1): $$(SYNTH_NETLIST_$(1)) kit-lefs
@@ -142,7 +148,7 @@ model-test:
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the run fails if any step failed.
 # The proof comes after the layout, so that it takes the layout's netlist.
-CI_STEPS = lock bench model-test counts place early equiv check-layout
+CI_STEPS = lock bench mutants model-test counts place early equiv check-layout
 
 place: place-rotate_cell place-celadon_abf
 

@@ -875,8 +875,9 @@ assertions in the unit check:
   no other steer pass runs between the first steer pass of a flush and the
   last beam output of its unit passes.
 - Angles of one steer pass come at least 12 core cycles apart, as the
-  recurrence gives anyway. Frozen angles carry c = 1.0, and unit passes run
-  on working set 0.
+  recurrence gives anyway. Frozen angles carry c = 1.0, and the unit passes
+  of a flush run on the subband and working set of the steer passes before
+  them, which is set 1 where set 0 holds a parked snapshot (Working sets).
 - The beam outputs of a unit pass come after its entry angle and at least
   16 core cycles after the last beam output of the previous unit pass. Every
   unit pass that was started delivers all four.

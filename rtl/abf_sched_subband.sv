@@ -136,6 +136,9 @@ module abf_sched_subband #(
   assign unit_done = (phase == UNIT_WAIT) && pass_done;
   assign flush_finished = unit_done && last_unit;
 
+  // The credit is taken in the cycle that sees it, because a sample reset can withdraw it in the next one
+  assign unit_start = (phase == UNIT_READY) && pass_ready;
+
   assign last_unit = (unit_channel == 4'd15);
   assign leave = ((phase == STEER_WAIT) && pass_done && (beam == 2'd3) && !flush_target)
               || ((phase == UNIT_WAIT) && pass_done && last_unit);
@@ -147,9 +150,7 @@ module abf_sched_subband #(
       pass_set <= 1'b0;
       restart_request <= 1'b1;
       restart_busy <= 1'b0;
-      unit_start <= 1'b0;
     end else begin
-      unit_start <= 1'b0;
       if (restart_mark) begin
         restart_request <= 1'b1;
       end else if (restart_grant) begin
@@ -206,8 +207,7 @@ module abf_sched_subband #(
           end
         end
         UNIT_READY: begin
-          if (pass_ready) begin
-            unit_start <= 1'b1;
+          if (unit_start) begin
             phase <= UNIT_ENTRY;
           end
         end

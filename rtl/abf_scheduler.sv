@@ -116,17 +116,16 @@ module abf_scheduler (
 
   assign admit_grant = admit_ok[admit_subband];
   assign admit_set = admit_set_of[admit_subband];
+  assign pass_start = (unit_start != '0);
 
   // STATUS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
       restart_pending <= 1'b1;
-      pass_start <= 1'b0;
     end else begin
       core_ready <= settings_valid && (restart_request == '0) && (restart_busy == '0);
       restart_pending <= (restart_request != '0) || (restart_busy != '0);
-      pass_start <= (unit_start != '0);
     end
   end
 

@@ -582,15 +582,23 @@ module abf_weight_out (
                      && entry_subband == group_subband)
   );
 
-  // Frozen passes send c = 1.0, and flushes run on working set 0
   frozen_angle_cosine: assert property (
     @(posedge core_clk) disable iff (core_in_reset)
     (steer_capture || entry_capture) |-> (angle_data[23:0] == 24'h3F0000)
   );
 
+  logic steer_set;
+
+  always_ff @(posedge core_clk) begin
+    if (steer_capture) begin
+      steer_set <= angle_tag[9];
+    end
+  end
+
+  // The frozen subband keeps one working set for its steer and unit passes, set 1 where set 0 holds a parked snapshot
   unit_pass_working_set: assert property (
     @(posedge core_clk) disable iff (core_in_reset)
-    entry_capture |-> !angle_tag[9]
+    entry_capture |-> (angle_tag[9] == steer_set) && (angle_tag[8:6] == steer_subband)
   );
 
 endmodule
