@@ -1,0 +1,1040 @@
+`timescale 1ns/1ps
+module rotate_cell_tb;
+  import bench_fp24_pkg::*;
+
+  localparam int SUBBANDS = 8;
+  localparam int MODE_UPDATE = 0;
+  localparam int MODE_UNIT = 1;
+  localparam int MODE_STEER = 2;
+  localparam int MODE_RESTART = 3;
+  localparam int PIVOT_LATENCY_LIMIT = 10;
+  localparam int WAIT_LIMIT = 3000;
+  localparam int WORKING_BASE = 416;
+
+  typedef struct packed {
+    logic [1:0]  beat;
+    logic [12:0] tag;
+    logic [71:0] data;
+  } angle_beat_t;
+
+  typedef struct packed {
+    logic [2:0]  subband;
+    logic [6:0]  tag;
+    logic [47:0] data;
+  } elem_write_t;
+
+  typedef struct packed {
+    logic [1:0] op;
+    logic [2:0] arg;
+  } command_t;
+
+  typedef struct {
+    logic [23:0] c;
+    logic [23:0] ls_re;
+    logic [23:0] ls_im;
+    logic [23:0] lc;
+    logic [23:0] s_re;
+    logic [23:0] s_im;
+    logic [23:0] cinv;
+    logic [23:0] sinv_re;
+    logic [23:0] sinv_im;
+  } angle_t;
+
+  // RUN SETTINGS
+  real   period_ns;
+  int    cell_number;
+  int    seed;
+  int    idle_percent;
+  int    timeout_us;
+  string test;
+
+  // CLOCK AND RESET
+  logic clk;
+  logic rst_n;
+  int   cycle;
+
+  // DUT PORTS
+  logic [1:0]  cell_index;
+  logic        angle_valid;
+  logic [1:0]  angle_beat;
+  logic [12:0] angle_tag;
+  logic [71:0] angle_data;
+  logic        pivot_valid;
+  logic [12:0] pivot_tag;
+  logic [47:0] pivot_data;
+  logic        elem_valid;
+  logic [6:0]  elem_tag;
+  logic [47:0] elem_data;
+  logic        beam_valid;
+  logic [12:0] beam_tag;
+  logic [47:0] beam_data;
+  logic        done_valid;
+  logic [12:0] done_tag;
+  logic        cmd_valid;
+  logic [1:0]  cmd_op;
+  logic [2:0]  cmd_arg;
+  logic        ram_re_rd_en;
+  logic [8:0]  ram_re_rd_addr;
+  logic [31:0] ram_re_rd_data;
+  logic        ram_re_wr_en;
+  logic [8:0]  ram_re_wr_addr;
+  logic [31:0] ram_re_wr_data;
+  logic        ram_im_rd_en;
+  logic [8:0]  ram_im_rd_addr;
+  logic [31:0] ram_im_rd_data;
+  logic        ram_im_wr_en;
+  logic [8:0]  ram_im_wr_addr;
+  logic [31:0] ram_im_wr_data;
+  logic [1:0]  ecc_corr;
+  logic [1:0]  ecc_uncorr;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+  logic        scan_en;
+  logic        test_mode;
+
+  rotate_cell dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cell_index     (cell_index),
+    .angle_valid    (angle_valid),
+    .angle_beat     (angle_beat),
+    .angle_tag      (angle_tag),
+    .angle_data     (angle_data),
+    .pivot_valid    (pivot_valid),
+    .pivot_tag      (pivot_tag),
+    .pivot_data     (pivot_data),
+    .elem_valid     (elem_valid),
+    .elem_tag       (elem_tag),
+    .elem_data      (elem_data),
+    .beam_valid     (beam_valid),
+    .beam_tag       (beam_tag),
+    .beam_data      (beam_data),
+    .done_valid     (done_valid),
+    .done_tag       (done_tag),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_arg        (cmd_arg),
+    .ram_re_rd_en   (ram_re_rd_en),
+    .ram_re_rd_addr (ram_re_rd_addr),
+    .ram_re_rd_data (ram_re_rd_data),
+    .ram_re_wr_en   (ram_re_wr_en),
+    .ram_re_wr_addr (ram_re_wr_addr),
+    .ram_re_wr_data (ram_re_wr_data),
+    .ram_im_rd_en   (ram_im_rd_en),
+    .ram_im_rd_addr (ram_im_rd_addr),
+    .ram_im_rd_data (ram_im_rd_data),
+    .ram_im_wr_en   (ram_im_wr_en),
+    .ram_im_wr_addr (ram_im_wr_addr),
+    .ram_im_wr_data (ram_im_wr_data),
+    .ecc_corr       (ecc_corr),
+    .ecc_uncorr     (ecc_uncorr),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode)
+  );
+
+  rotate_sram_model u_ram_re (
+    .clk     (clk),
+    .rd_data (ram_re_rd_data)
+  );
+
+  rotate_sram_model u_ram_im (
+    .clk     (clk),
+    .rd_data (ram_im_rd_data)
+  );
+
+  // CHECK RESULTS
+  int errors;
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    if (errors <= 30)
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // SHADOW OF THE CELL
+  logic [23:0] r_re [SUBBANDS][16][20];
+  logic [23:0] r_im [SUBBANDS][16][20];
+  logic [23:0] x_re [SUBBANDS][2][20];
+  logic [23:0] x_im [SUBBANDS][2][20];
+
+  function automatic logic owned(input int j);
+    if (j < 16)
+      return (j % 4) == cell_number;
+    return j == 16 + cell_number;
+  endfunction
+
+  function automatic int entry_address(input int s, input int i, input int j);
+    int q;
+    int base [5];
+    base[0] = 0;
+    base[1] = cell_number;
+    base[2] = 2 * cell_number + 4;
+    base[3] = 3 * cell_number + 12;
+    base[4] = 4 * cell_number + 24;
+    q = (j < 16) ? j / 4 : 4;
+    return s * 52 + base[q] + i;
+  endfunction
+
+  function automatic int entry_count();
+    return 40 + 4 * cell_number;
+  endfunction
+
+  function automatic logic [12:0] make_tag(input int mode, input logic entry, input int set, input int s, input int row,
+                                           input int beam);
+    return {2'(mode), entry, 1'(set), 3'(s), 4'(row), 2'(beam)};
+  endfunction
+
+  // EXPECTED SRAM WRITES
+  logic        restart_active [SUBBANDS];
+  logic        expect_re_valid [512];
+  logic        expect_im_valid [512];
+  logic        expect_re_seen [512];
+  logic        expect_im_seen [512];
+  logic [23:0] expect_re [512];
+  logic [23:0] expect_im [512];
+  int          row_addresses [SUBBANDS][$];
+  int          expect_order [512];
+  int          last_order [2][SUBBANDS];
+  int          inject_pending [2];
+  int          ecc_corr_count [2];
+  int          ecc_uncorr_count [2];
+
+  task automatic expect_write(input int s, input int address, input logic [23:0] re, input logic [23:0] im);
+    expect_re_valid[address] = 1'b1;
+    expect_im_valid[address] = 1'b1;
+    expect_re_seen[address] = 1'b0;
+    expect_im_seen[address] = 1'b0;
+    expect_re[address] = re;
+    expect_im[address] = im;
+    expect_order[address] = restart_active[s] ? address - s * 52 : row_addresses[s].size();
+    row_addresses[s].push_back(address);
+  endtask
+
+  // ROW TRACKING
+  logic        row_active [SUBBANDS];
+  logic [12:0] row_tag [SUBBANDS];
+  logic        pivot_expected [SUBBANDS];
+  logic [47:0] pivot_value [SUBBANDS];
+  logic        pivot_seen [SUBBANDS];
+  int          pivot_cycle [SUBBANDS];
+  logic        beam_expected [SUBBANDS];
+  logic [47:0] beam_value [SUBBANDS];
+  logic        beam_seen [SUBBANDS];
+  logic        done_seen [SUBBANDS];
+  int          done_cycle [SUBBANDS];
+  int          beat0_cycle [SUBBANDS];
+  logic        latency_check [SUBBANDS];
+  logic        contention_check [SUBBANDS];
+  int          contention_count;
+
+  typedef struct {
+    int subband;
+    int cycle;
+    int beat0;
+  } pivot_event_t;
+
+  pivot_event_t pivot_log [$];
+  int          latency_max;
+  int          latency_count;
+
+  // BUS QUEUES
+  angle_beat_t angle_queue [SUBBANDS][$];
+  elem_write_t elem_queue [$];
+  command_t    command_queue [$];
+  int          elem_pending [SUBBANDS];
+  int          last_elem_any;
+  int          expected_entry [SUBBANDS];
+  int          last_elem_cycle [SUBBANDS];
+
+  // ELEMENT FORMULAS
+  task automatic element(input logic [23:0] c, input logic [23:0] ls_re, input logic [23:0] ls_im,
+                         input logic [23:0] lc, input logic [23:0] s_re, input logic [23:0] s_im,
+                         input logic [23:0] xr, input logic [23:0] xi, input logic [23:0] rr, input logic [23:0] ri,
+                         output logic [23:0] xo_re, output logic [23:0] xo_im,
+                         output logic [23:0] ro_re, output logic [23:0] ro_im);
+    xo_re = sum3(mul(c, xr), neg(mul(ls_re, rr)), mul(ls_im, ri));
+    xo_im = sum3(mul(c, xi), neg(mul(ls_re, ri)), neg(mul(ls_im, rr)));
+    ro_re = sum3(mul(lc, rr), mul(s_re, xr), mul(s_im, xi));
+    ro_im = sum3(mul(lc, ri), mul(s_re, xi), neg(mul(s_im, xr)));
+  endtask
+
+  // Expected results of one row of this cell_number, applied to the shadow at once. The next row of the subband is
+  // sent only after this one is done, so the shadow is never read ahead of the cell_number.
+  task automatic plan_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
+                          input angle_t a);
+    logic [23:0] xo_re;
+    logic [23:0] xo_im;
+    logic [23:0] ro_re;
+    logic [23:0] ro_im;
+    int          j;
+    row_addresses[s].delete();
+    last_order[0][s] = -1;
+    last_order[1][s] = -1;
+    pivot_expected[s] = 1'b0;
+    beam_expected[s] = 1'b0;
+    if (entry) begin
+      x_re[s][set][16 + cell_number] = FP_ZERO;
+      x_im[s][set][16 + cell_number] = FP_ZERO;
+      if (mode == MODE_UNIT)
+        for (int column = 0; column < 16; column++) begin
+          x_re[s][set][column] = FP_ZERO;
+          x_im[s][set][column] = FP_ZERO;
+        end
+    end
+    for (j = i + 1; j < 20; j++) begin
+      if (!owned(j))
+        continue;
+      if (j < 16) begin
+        element(a.c, a.ls_re, a.ls_im, a.lc, a.s_re, a.s_im, x_re[s][set][j], x_im[s][set][j], r_re[s][i][j],
+                r_im[s][i][j], xo_re, xo_im, ro_re, ro_im);
+        x_re[s][set][j] = xo_re;
+        x_im[s][set][j] = xo_im;
+        if (mode == MODE_UPDATE) begin
+          r_re[s][i][j] = ro_re;
+          r_im[s][i][j] = ro_im;
+          expect_write(s, entry_address(s, i, j), ro_re, ro_im);
+        end
+        if (j == i + 1) begin
+          pivot_expected[s] = 1'b1;
+          pivot_value[s] = {xo_im, xo_re};
+        end
+      end else if (mode == MODE_STEER) begin
+        if (beam == cell_number) begin
+          r_re[s][i][j] = a.s_re;
+          r_im[s][i][j] = neg(a.s_im);
+          expect_write(s, entry_address(s, i, j), r_re[s][i][j], r_im[s][i][j]);
+        end
+      end else begin
+        element(a.c, a.sinv_re, a.sinv_im, a.cinv, a.s_re, a.s_im, x_re[s][set][j], x_im[s][set][j], r_re[s][i][j],
+                r_im[s][i][j], xo_re, xo_im, ro_re, ro_im);
+        x_re[s][set][j] = xo_re;
+        x_im[s][set][j] = xo_im;
+        if (mode == MODE_UPDATE) begin
+          r_re[s][i][j] = ro_re;
+          r_im[s][i][j] = ro_im;
+          expect_write(s, entry_address(s, i, j), ro_re, ro_im);
+        end
+        if (mode == MODE_UNIT && i == 15) begin
+          beam_expected[s] = 1'b1;
+          beam_value[s] = {xo_im, xo_re};
+        end
+      end
+    end
+  endtask
+
+  // RANDOM VALUES
+  function automatic logic [23:0] random_value(input int low, input int high);
+    if ($urandom_range(99) < 3)
+      return FP_ZERO;
+    return {1'($urandom), 7'($urandom_range(high, low)), 16'($urandom)};
+  endfunction
+
+  function automatic angle_t random_angle(input int mode);
+    angle_t a;
+    a.s_re = random_value(59, 62);
+    a.s_im = random_value(59, 62);
+    if (mode == MODE_UPDATE) begin
+      a.c = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
+      a.lc = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
+      a.cinv = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
+      a.ls_re = random_value(59, 62);
+      a.ls_im = random_value(59, 62);
+      a.sinv_re = random_value(59, 62);
+      a.sinv_im = random_value(59, 62);
+      if ($urandom_range(99) < 4) begin
+        a.c = FP_ONE;
+        a.lc = FP_ONE;
+        a.cinv = FP_ONE;
+        a.s_re = FP_ZERO;
+        a.s_im = FP_ZERO;
+        a.ls_re = FP_ZERO;
+        a.ls_im = FP_ZERO;
+        a.sinv_re = FP_ZERO;
+        a.sinv_im = FP_ZERO;
+      end
+    end else begin
+      a.c = FP_ONE;
+      a.lc = FP_ONE;
+      a.cinv = FP_ONE;
+      a.ls_re = a.s_re;
+      a.ls_im = a.s_im;
+      a.sinv_re = a.s_re;
+      a.sinv_im = a.s_im;
+    end
+    return a;
+  endfunction
+
+  // BUS DRIVER AND MONITOR
+  // Everything the bench sends or checks happens at the falling edge, half a cycle away from the cell_number's
+  // registers. Outputs seen at the falling edge of cycle n were registered at the rising edge that opened it,
+  // and inputs driven there are in the cell_number's input registers in cycle n+1.
+
+  task automatic check_write(input int part, input logic enable, input logic [8:0] address, input logic [31:0] data,
+                             output int kind);
+    int a;
+    logic [23:0] wanted;
+    kind = 0;
+    if (!enable)
+      return;
+    a = int'(address);
+    if (data[31:30] != 2'b00)
+      fail($sformatf("%s write of word %0d has bits [31:30] = %b", part == 1 ? "im" : "re", a, data[31:30]));
+    if (a >= WORKING_BASE)
+      return;
+    if (part == 0 ? !expect_re_valid[a] : !expect_im_valid[a]) begin
+      fail($sformatf("unexpected %s write of R word %0d, data %h", part == 1 ? "im" : "re", a, data[23:0]));
+      return;
+    end
+    if (part == 0 ? expect_re_seen[a] : expect_im_seen[a]) begin
+      fail($sformatf("second %s write of R word %0d in one row", part == 1 ? "im" : "re", a));
+      return;
+    end
+    wanted = part == 0 ? expect_re[a] : expect_im[a];
+    if (inject_pending[part] != 0) begin
+      wanted = wanted ^ (inject_pending[part] == 1 ? 24'h000001 : 24'h000003);
+      kind = inject_pending[part];
+      inject_pending[part] = 0;
+    end
+    if (data[23:0] !== wanted)
+      fail($sformatf("%s write of R word %0d: %h, expected %h", part == 1 ? "im" : "re", a, data[23:0], wanted));
+    // a row's columns are taken in ascending order, and a restart writes in address order
+    if (expect_order[a] < last_order[part][a / 52])
+      fail($sformatf("%s write of R word %0d out of order in its row or restart", part == 1 ? "im" : "re", a));
+    last_order[part][a / 52] = expect_order[a];
+    if (part == 0)
+      expect_re_seen[a] = 1'b1;
+    else
+      expect_im_seen[a] = 1'b1;
+  endtask
+
+  task automatic note_double_error(input int part, input int address);
+    int s;
+    int i;
+    int j;
+    // the flipped word is used as read, so the shadow takes the flipped value
+    s = address / 52;
+    for (i = 0; i < 16; i++)
+      for (j = i + 1; j < 20; j++)
+        if (owned(j) && entry_address(s, i, j) == address) begin
+          if (part == 0)
+            r_re[s][i][j] = r_re[s][i][j] ^ 24'h000003;
+          else
+            r_im[s][i][j] = r_im[s][i][j] ^ 24'h000003;
+        end
+  endtask
+
+  logic rst_n_before;
+
+  always @(negedge clk) begin
+    int kind_re;
+    int kind_im;
+    int s;
+    int chosen;
+    int ahead;
+    logic accepted;
+    logic judge;
+    angle_beat_t beat;
+    elem_write_t elem;
+    command_t command;
+
+    // the macro acts now on what the cell drove one cycle ago, which must be after its reset too
+    judge = rst_n && rst_n_before;
+    rst_n_before = rst_n;
+    if (rst_n) begin
+      // SRAM WRITES
+      check_write(0, ram_re_wr_en, ram_re_wr_addr, ram_re_wr_data, kind_re);
+      check_write(1, ram_im_wr_en, ram_im_wr_addr, ram_im_wr_data, kind_im);
+      if (kind_re == 2)
+        note_double_error(0, int'(ram_re_wr_addr));
+      if (kind_im == 2)
+        note_double_error(1, int'(ram_im_wr_addr));
+
+      // PIVOTS
+      if (pivot_valid) begin
+        s = int'(pivot_tag[8:6]);
+        if (!row_active[s] || pivot_tag !== row_tag[s])
+          fail($sformatf("pivot with tag %h, subband %0d has row tag %h active %0d", pivot_tag, s, row_tag[s],
+                         row_active[s]));
+        else if (!pivot_expected[s])
+          fail($sformatf("pivot for tag %h, which has no pivot element in this cell", pivot_tag));
+        else if (pivot_seen[s])
+          fail($sformatf("second pivot for tag %h", pivot_tag));
+        else begin
+          pivot_seen[s] = 1'b1;
+          pivot_cycle[s] = cycle;
+          if (pivot_data !== pivot_value[s])
+            fail($sformatf("pivot of tag %h: %h, expected %h", pivot_tag, pivot_data, pivot_value[s]));
+          // Under contention the specification gives 9 cycles with no other pivot element ahead and 10 with
+          // one: count the pivots of earlier angles that left in this row's window.
+          if (contention_check[s] && !latency_check[s]) begin
+            ahead = 0;
+            foreach (pivot_log[n])
+              if (pivot_log[n].subband != s && pivot_log[n].cycle > beat0_cycle[s]
+                  && pivot_log[n].beat0 < beat0_cycle[s])
+                ahead = ahead + 1;
+            if (ahead <= 1) begin
+              contention_count = contention_count + 1;
+              if (cycle - (beat0_cycle[s] + 1) > 9 + ahead)
+                fail($sformatf("pivot of tag %h took %0d cycles from beat 0 with %0d pivots of earlier angles ahead",
+                               pivot_tag, cycle - (beat0_cycle[s] + 1), ahead));
+            end
+          end
+          pivot_log.push_back('{s, cycle, beat0_cycle[s]});
+          if (pivot_log.size() > 32)
+            void'(pivot_log.pop_front());
+          if (latency_check[s]) begin
+            latency_count = latency_count + 1;
+            if (cycle - (beat0_cycle[s] + 1) > latency_max)
+              latency_max = cycle - (beat0_cycle[s] + 1);
+            if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY_LIMIT)
+              fail($sformatf("pivot of tag %h took %0d cycles from beat 0, limit %0d", pivot_tag,
+                             cycle - (beat0_cycle[s] + 1), PIVOT_LATENCY_LIMIT));
+          end
+        end
+      end
+
+      // BEAM OUTPUTS
+      if (beam_valid) begin
+        s = int'(beam_tag[8:6]);
+        if (!row_active[s] || beam_tag !== row_tag[s] || !beam_expected[s])
+          fail($sformatf("beam output with tag %h not expected (row tag %h)", beam_tag, row_tag[s]));
+        else if (beam_seen[s])
+          fail($sformatf("second beam output for tag %h", beam_tag));
+        else begin
+          beam_seen[s] = 1'b1;
+          if (beam_data !== beam_value[s])
+            fail($sformatf("beam output of tag %h: %h, expected %h", beam_tag, beam_data, beam_value[s]));
+        end
+      end
+
+      // ROW DONE
+      if (done_valid) begin
+        s = int'(done_tag[8:6]);
+        accepted = 1'b0;
+        if (done_tag[12:11] == 2'(MODE_RESTART)) begin
+          if (!restart_active[s] || done_seen[s])
+            fail($sformatf("restart done for subband %0d, which has no restart running", s));
+          else if (done_tag !== make_tag(MODE_RESTART, 1'b0, 0, s, 0, 0))
+            fail($sformatf("restart done tag %h", done_tag));
+          else
+            accepted = 1'b1;
+        end else if (!row_active[s] || done_tag !== row_tag[s])
+          fail($sformatf("done with tag %h, subband %0d has row tag %h active %0d", done_tag, s, row_tag[s],
+                         row_active[s]));
+        else if (done_seen[s])
+          fail($sformatf("second done for tag %h", done_tag));
+        else
+          accepted = 1'b1;
+        if (accepted) begin
+          done_seen[s] = 1'b1;
+          done_cycle[s] = cycle;
+          for (int n = 0; n < row_addresses[s].size(); n++) begin
+            if (!expect_re_seen[row_addresses[s][n]] || !expect_im_seen[row_addresses[s][n]])
+              fail($sformatf("done with tag %h before R word %0d was written (re %0d im %0d)", done_tag,
+                             row_addresses[s][n], expect_re_seen[row_addresses[s][n]],
+                             expect_im_seen[row_addresses[s][n]]));
+            expect_re_valid[row_addresses[s][n]] = 1'b0;
+            expect_im_valid[row_addresses[s][n]] = 1'b0;
+          end
+          row_addresses[s].delete();
+        end
+      end
+
+      // ECC EVENTS
+      for (int part = 0; part < 2; part++) begin
+        ecc_corr_count[part] = ecc_corr_count[part] + int'(ecc_corr[part]);
+        ecc_uncorr_count[part] = ecc_uncorr_count[part] + int'(ecc_uncorr[part]);
+      end
+    end else begin
+      kind_re = 0;
+      kind_im = 0;
+    end
+
+    // SRAM MODELS
+    u_ram_re.step(ram_re_wr_en, ram_re_wr_addr, ram_re_wr_data, kind_re, ram_re_rd_en, ram_re_rd_addr, judge);
+    u_ram_im.step(ram_im_wr_en, ram_im_wr_addr, ram_im_wr_data, kind_im, ram_im_rd_en, ram_im_rd_addr, judge);
+
+    // ANGLE BUS
+    // Beat 0 of any waiting angle goes ahead of the remaining beats of others, as the top's bus does.
+    angle_valid <= 1'b0;
+    chosen = -1;
+    if ($urandom_range(99) >= idle_percent) begin
+      for (int n = 0; n < SUBBANDS; n++) begin
+        s = (n + cycle) % SUBBANDS;
+        if (chosen < 0 && angle_queue[s].size() > 0 && angle_queue[s][0].beat == 2'd0)
+          chosen = s;
+      end
+      for (int n = 0; n < SUBBANDS; n++) begin
+        s = (n + cycle) % SUBBANDS;
+        if (chosen < 0 && angle_queue[s].size() > 0)
+          chosen = s;
+      end
+    end
+    if (chosen >= 0) begin
+      beat = angle_queue[chosen].pop_front();
+      angle_valid <= 1'b1;
+      angle_beat <= beat.beat;
+      angle_tag <= beat.tag;
+      angle_data <= beat.data;
+      if (beat.beat == 2'd0)
+        beat0_cycle[chosen] = cycle;
+    end else begin
+      angle_beat <= 2'($urandom);
+      angle_tag <= 13'($urandom);
+      angle_data <= {$urandom, $urandom, 8'($urandom)};
+    end
+
+    // ELEM WRITES
+    // the feed sends a cell at most one elem word in any two consecutive cycles
+    elem_valid <= 1'b0;
+    if (elem_queue.size() > 0 && $urandom_range(99) >= idle_percent && cycle > last_elem_any + 1) begin
+      last_elem_any = cycle;
+      elem = elem_queue.pop_front();
+      elem_valid <= 1'b1;
+      elem_tag <= elem.tag;
+      elem_data <= elem.data;
+      elem_pending[elem.subband] = elem_pending[elem.subband] - 1;
+      last_elem_cycle[elem.subband] = cycle;
+    end else begin
+      elem_tag <= 7'($urandom);
+      elem_data <= {$urandom, 16'($urandom)};
+    end
+
+    // COMMANDS
+    cmd_valid <= 1'b0;
+    if (command_queue.size() > 0) begin
+      command = command_queue.pop_front();
+      cmd_valid <= 1'b1;
+      cmd_op <= command.op;
+      cmd_arg <= command.arg;
+    end else begin
+      cmd_op <= 2'($urandom);
+      cmd_arg <= 3'($urandom);
+    end
+
+    // SCAN PATH IDLE
+    scan_in <= 4'($urandom);
+
+    cycle = cycle + 1;
+  end
+
+  // PASS SEQUENCING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic load_elems(input int s, input int set, input int mode);
+    elem_write_t elem;
+    logic [23:0] value_re;
+    logic [23:0] value_im;
+    for (int q = 0; q < 4; q++) begin
+      if (mode == MODE_STEER) begin
+        value_re = from_fixed(16'($urandom_range(4095)), 12);
+        value_im = neg(from_fixed(16'($urandom_range(4095)), 12));
+      end else begin
+        value_re = random_value(52, 62);
+        value_im = random_value(52, 62);
+      end
+      x_re[s][set][4 * q + cell_number] = value_re;
+      x_im[s][set][4 * q + cell_number] = value_im;
+      elem.subband = 3'(s);
+      elem.tag = {1'(set), 3'(s), 3'(q)};
+      elem.data = {value_im, value_re};
+      elem_pending[s] = elem_pending[s] + 1;
+      elem_queue.push_back(elem);
+    end
+  endtask
+
+  task automatic wait_elems(input int s);
+    int start;
+    start = cycle;
+    while (elem_pending[s] > 0) begin
+      @(posedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("elem writes of subband %0d never sent", s));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic run_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
+                         input logic check_latency);
+    angle_t      a;
+    angle_beat_t beat;
+    int          start;
+    a = random_angle(mode);
+    row_tag[s] = make_tag(mode, entry, set, s, i, beam);
+    plan_row(s, mode, set, i, beam, entry, a);
+    pivot_seen[s] = 1'b0;
+    beam_seen[s] = 1'b0;
+    done_seen[s] = 1'b0;
+    latency_check[s] = check_latency && pivot_expected[s];
+    contention_check[s] = !entry && pivot_expected[s];
+    row_active[s] = 1'b1;
+    beat.tag = row_tag[s];
+    beat.beat = 2'd0;
+    beat.data = {a.ls_im, a.ls_re, a.c};
+    angle_queue[s].push_back(beat);
+    beat.beat = 2'd1;
+    beat.data = {a.s_im, a.s_re, a.lc};
+    angle_queue[s].push_back(beat);
+    beat.beat = 2'd2;
+    beat.data = {a.sinv_im, a.sinv_re, a.cinv};
+    angle_queue[s].push_back(beat);
+    start = cycle;
+    while (!done_seen[s] || (pivot_expected[s] && !pivot_seen[s]) || (beam_expected[s] && !beam_seen[s])) begin
+      @(posedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("row tag %h: done %0d pivot %0d/%0d beam %0d/%0d after %0d cycles", row_tag[s],
+                       done_seen[s], pivot_seen[s], pivot_expected[s], beam_seen[s], beam_expected[s], WAIT_LIMIT));
+        finish_run();
+      end
+    end
+    // a few quiet cycles let a late second pivot, beam or done show as an error
+    wait_cycles(2);
+    row_active[s] = 1'b0;
+    // The top sends the next angle after all cells are done, and at the earliest 16 cycles after this pivot
+    // (vectorize pipeline and angle bus), so the cell_number's next input register is two cycles after done.
+    wait_until_cycle(done_cycle[s] + 1 + $urandom_range(idle_percent > 0 ? 6 : 0, 0));
+    if (pivot_expected[s])
+      wait_until_cycle(pivot_cycle[s] + 15);
+  endtask
+
+  task automatic run_pass(input int s, input int mode, input int set, input int first_row, input int beam,
+                          input logic preloaded, input logic check_latency);
+    if (mode == MODE_UPDATE || mode == MODE_STEER) begin
+      if (!preloaded)
+        load_elems(s, set, mode);
+      wait_elems(s);
+      // the pivot of the entry row reaches the top's vectorize cell_number through the feed at the same time
+      wait_until_cycle(last_elem_cycle[s] + (check_latency ? 16 : 1 + $urandom_range(6)));
+    end
+    // the first element's operands are in place for every row but an entry row other than the expected one
+    for (int i = first_row; i < 16; i++)
+      run_row(s, mode, set, i, beam, i == first_row, check_latency && (i != first_row || i == expected_entry[s]));
+    expected_entry[s] = mode == MODE_UNIT ? (first_row + 1) % 16 : 0;
+  endtask
+
+  task automatic run_restart(input int s);
+    command_t command;
+    int start;
+    restart_active[s] = 1'b1;
+    done_seen[s] = 1'b0;
+    row_addresses[s].delete();
+    last_order[0][s] = -1;
+    last_order[1][s] = -1;
+    expected_entry[s] = -1;
+    for (int i = 0; i < 16; i++)
+      for (int j = i + 1; j < 20; j++)
+        if (owned(j)) begin
+          r_re[s][i][j] = FP_ZERO;
+          r_im[s][i][j] = FP_ZERO;
+          expect_write(s, entry_address(s, i, j), FP_ZERO, FP_ZERO);
+        end
+    if (row_addresses[s].size() != entry_count())
+      fail($sformatf("bench: %0d R entries for cell %0d", row_addresses[s].size(), cell_number));
+    command.op = 2'd1;
+    command.arg = 3'(s);
+    command_queue.push_back(command);
+    start = cycle;
+    while (!done_seen[s]) begin
+      @(posedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("restart of subband %0d never reported done", s));
+        finish_run();
+      end
+    end
+    wait_cycles(2);
+    restart_active[s] = 1'b0;
+    for (int i = 0; i < 16; i++)
+      for (int j = i + 1; j < 20; j++)
+        if (owned(j)) begin
+          if (u_ram_re.value(entry_address(s, i, j)) !== FP_ZERO || u_ram_im.value(entry_address(s, i, j)) !== FP_ZERO)
+            fail($sformatf("R word %0d of subband %0d not zero after restart", entry_address(s, i, j), s));
+        end
+  endtask
+
+  // TEST PHASES
+  task automatic restart_all();
+    for (int s = 0; s < SUBBANDS; s++)
+      run_restart(s);
+  endtask
+
+  // One subband alone: every pivot of this cell_number within the specification's latency.
+  task automatic phase_latency();
+    int saved_idle;
+    saved_idle = idle_percent;
+    idle_percent = 0;
+    run_pass(0, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b1);
+    run_pass(0, MODE_UPDATE, 1, 0, 0, 1'b0, 1'b1);
+    run_pass(0, MODE_STEER, 0, 0, cell_number, 1'b0, 1'b1);
+    for (int k = 0; k < 4; k++)
+      run_pass(0, MODE_UNIT, 0, k, 0, 1'b0, 1'b1);
+    run_pass(0, MODE_UNIT, 0, 9, 0, 1'b0, 1'b1);
+    run_pass(0, MODE_UNIT, 0, 15, 0, 1'b0, 1'b1);
+    run_pass(0, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b1);
+    idle_percent = saved_idle;
+    if (latency_count == 0)
+      fail("no pivot latency was measured");
+  endtask
+
+  // Script of one subband in the mixed phase: updates on alternating sets, a flush, a restart.
+  task automatic subband_script(input int s, input int updates);
+    int set;
+    wait_cycles($urandom_range(60));
+    set = 0;
+    for (int n = 0; n < updates; n++) begin
+      run_pass(s, MODE_UPDATE, set, 0, 0, 1'b0, 1'b0);
+      set = 1 - set;
+    end
+    // frozen passes run on set 1 where set 0 holds a parked snapshot
+    for (int b = 0; b < 4; b++)
+      run_pass(s, MODE_STEER, s % 2, 0, b, 1'b0, 1'b0);
+    for (int k = 0; k < 16; k++)
+      if (k % 3 == s % 3 || k == 15)
+        run_pass(s, MODE_UNIT, s % 2, k, 0, 1'b0, 1'b0);
+    run_pass(s, MODE_UPDATE, set, 0, 0, 1'b0, 1'b0);
+    if (s % 2 == 1) begin
+      run_restart(s);
+      run_pass(s, MODE_STEER, 0, 0, cell_number, 1'b0, 1'b0);
+      run_pass(s, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+    end
+  endtask
+
+  int scripts_running;
+
+  task automatic phase_mixed(input int updates);
+    scripts_running = SUBBANDS;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      fork
+        automatic int subband = s;
+        begin
+          subband_script(subband, updates);
+          scripts_running = scripts_running - 1;
+        end
+      join_none
+    end
+    while (scripts_running > 0)
+      @(posedge clk);
+  endtask
+
+  // Errors placed in the model's words and by inject commands, then read by updates.
+  task automatic phase_ecc();
+    int address;
+    int bit_one;
+    int bit_two;
+    int corr_expected [2];
+    int uncorr_expected [2];
+    int unwritten [2];
+    command_t command;
+
+    // single errors at every bit position, each in its own R word of subband 2, both SRAMs
+    bit_one = 0;
+    for (int i = 0; i < 16; i++)
+      for (int j = i + 1; j < 20; j++)
+        if (owned(j) && bit_one < 30) begin
+          if (bit_one % 2 == 0)
+            u_ram_re.flip(entry_address(2, i, j), 32'd1 << bit_one, 1);
+          else
+            u_ram_im.flip(entry_address(2, i, j), 32'd1 << bit_one, 1);
+          bit_one = bit_one + 1;
+        end
+    run_pass(2, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+
+    // double errors in subband 3, used as read
+    for (int i = 0; i < 8; i++) begin
+      bit_one = $urandom_range(23);
+      bit_two = (bit_one + 1 + $urandom_range(28)) % 30;
+      address = entry_address(3, i, 16 + cell_number);
+      u_ram_re.flip(address, (32'd1 << bit_one) | (32'd1 << bit_two), 2);
+      r_re[3][i][16 + cell_number] = u_ram_re.value(address);
+    end
+    run_pass(3, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+
+    // inject commands: the next R write of the chosen SRAM carries the flip
+    for (int n = 0; n < 4; n++) begin
+      inject_pending[n % 2] = n < 2 ? 1 : 2;
+      command.op = n < 2 ? 2'd2 : 2'd3;
+      command.arg = 3'(n % 2);
+      command_queue.push_back(command);
+      wait_cycles(8);
+      run_pass(4, MODE_UPDATE, n % 2, 0, 0, 1'b0, 1'b0);
+      if (inject_pending[n % 2] != 0)
+        fail($sformatf("inject command %0d flipped no R write", n));
+      run_pass(4, MODE_UPDATE, 1 - n % 2, 0, 0, 1'b0, 1'b0);
+    end
+    wait_cycles(40);
+
+    corr_expected[0] = u_ram_re.single_reads;
+    corr_expected[1] = u_ram_im.single_reads;
+    uncorr_expected[0] = u_ram_re.double_reads;
+    uncorr_expected[1] = u_ram_im.double_reads;
+    // reads of never-written words may decode either way, so they widen the allowed count
+    unwritten[0] = u_ram_re.unwritten_reads;
+    unwritten[1] = u_ram_im.unwritten_reads;
+    for (int part = 0; part < 2; part++) begin
+      $display("ecc %s: corrected %0d for %0d reads of single errors, uncorrectable %0d for %0d of double errors",
+               part == 1 ? "im" : "re", ecc_corr_count[part], corr_expected[part], ecc_uncorr_count[part],
+               uncorr_expected[part]);
+      if (corr_expected[part] == 0 || uncorr_expected[0] == 0)
+        fail("bench: no single or double error was read");
+      if (ecc_corr_count[part] < corr_expected[part] || ecc_corr_count[part] > corr_expected[part] + unwritten[part])
+        fail($sformatf("%s corrected count %0d, expected %0d", part == 1 ? "im" : "re", ecc_corr_count[part],
+                       corr_expected[part]));
+      if (ecc_uncorr_count[part] < uncorr_expected[part]
+          || ecc_uncorr_count[part] > uncorr_expected[part] + unwritten[part])
+        fail($sformatf("%s uncorrectable count %0d, expected %0d", part == 1 ? "im" : "re", ecc_uncorr_count[part],
+                       uncorr_expected[part]));
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("reads of unwritten words: re %0d im %0d; read and write of one word in a cycle: re %0d im %0d",
+             u_ram_re.unwritten_reads, u_ram_im.unwritten_reads, u_ram_re.collisions, u_ram_im.collisions);
+    if (u_ram_re.collisions + u_ram_im.collisions != 0)
+      fail("a read met a write of the same SRAM word in one cycle");
+    if (latency_count > 0) begin
+      $display("pivot latency checked on %0d pivots alone and %0d under contention", latency_count,
+               contention_count);
+      $display("FIGURE pivot_latency %0d", latency_max);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    if (!$value$plusargs("cell=%d", cell_number))
+      cell_number = 3;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("idle=%d", idle_percent))
+      idle_percent = 20;
+    if (!$value$plusargs("test=%s", test))
+      test = "all";
+    timeout_us = 2000;
+    void'($urandom(seed));
+
+    errors = 0;
+    cycle = 0;
+    latency_max = 0;
+    latency_count = 0;
+    contention_count = 0;
+    last_elem_any = -2;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      row_active[s] = 1'b0;
+      restart_active[s] = 1'b0;
+      elem_pending[s] = 0;
+      last_elem_cycle[s] = 0;
+      expected_entry[s] = -1;
+      last_order[0][s] = -1;
+      last_order[1][s] = -1;
+      latency_check[s] = 1'b0;
+      contention_check[s] = 1'b0;
+      done_cycle[s] = 0;
+      pivot_cycle[s] = 0;
+      beat0_cycle[s] = 0;
+    end
+    for (int a = 0; a < 512; a++) begin
+      expect_re_valid[a] = 1'b0;
+      expect_im_valid[a] = 1'b0;
+      expect_re_seen[a] = 1'b0;
+      expect_im_seen[a] = 1'b0;
+    end
+    inject_pending[0] = 0;
+    inject_pending[1] = 0;
+    ecc_corr_count[0] = 0;
+    ecc_corr_count[1] = 0;
+    ecc_uncorr_count[0] = 0;
+    ecc_uncorr_count[1] = 0;
+    u_ram_re.clear(seed * 3 + 1);
+    u_ram_im.clear(seed * 5 + 2);
+
+    clk = 1'b0;
+    rst_n = 1'b0;
+    rst_n_before = 1'b0;
+    cell_index = 2'(cell_number);
+    angle_valid = 1'b0;
+    angle_beat = 2'd0;
+    angle_tag = 13'd0;
+    angle_data = 72'd0;
+    elem_valid = 1'b0;
+    elem_tag = 7'd0;
+    elem_data = 48'd0;
+    cmd_valid = 1'b0;
+    cmd_op = 2'd0;
+    cmd_arg = 3'd0;
+    scan_in = 4'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+
+    if (!check_arithmetic())
+      finish_run();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(timeout_us * 1000.0);
+        fail($sformatf("watchdog: run still going after %0d us", timeout_us));
+        finish_run();
+      end
+    join_none
+
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    $display("cell %0d, test %s, seed %0d", cell_number, test, seed);
+    restart_all();
+    if (test == "all" || test == "latency")
+      phase_latency();
+    if (test == "all" || test == "mixed")
+      phase_mixed(6);
+    if (test == "all" || test == "ecc")
+      phase_ecc();
+    wait_cycles(20);
+    $display("cycles %0d, SRAM writes re %0d im %0d", cycle, u_ram_re.writes, u_ram_im.writes);
+    finish_run();
+  end
+
+  // OWN ARITHMETIC AGAINST THE REFERENCE MODEL
+  logic [99:0] operator_cases [8000];
+
+  function automatic logic check_arithmetic();
+    logic [23:0] result;
+    int wrong;
+    for (int n = 0; n < 8000; n++)
+      operator_cases[n] = 100'd0;
+    $readmemh("tests/cases/rotate/fp24_ops.hex", operator_cases);
+    wrong = 0;
+    for (int n = 0; n < 8000; n++) begin
+      if (operator_cases[n][99:96] == 4'd1)
+        result = mul(operator_cases[n][95:72], operator_cases[n][71:48]);
+      else if (operator_cases[n][99:96] == 4'd2)
+        result = sum3(operator_cases[n][95:72], operator_cases[n][71:48], operator_cases[n][47:24]);
+      else begin
+        fail($sformatf("operator case %0d missing from tests/cases/rotate/fp24_ops.hex", n));
+        return 1'b0;
+      end
+      if (result !== operator_cases[n][23:0])
+        wrong = wrong + 1;
+    end
+    if (wrong != 0)
+      fail($sformatf("bench arithmetic differs from the reference model in %0d of 8000 cases", wrong));
+    return wrong == 0;
+  endfunction
+
+endmodule
