@@ -28,8 +28,10 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        pivot path. The budget is 27 cycles with one cycle of wait.
      - Recurrence assertion of 28 cycles in the vectorize cell, checked in
        every top bench run and under full load in test=workload. The cell's
-       10-cycle segment: rotate_cell bench run test=latency. A directed case
-       with two pivots in one cycle: not yet run.
+       10-cycle segment: the rotate_cell bench runs (FIGURE pivot_latency 9,
+       at most one cycle more per competing pivot). A directed case with two
+       pivots in one cycle: not yet run; two pivots meet only by chance in
+       test=workload.
    * - 2
      - Five 416.54 um macros with 40 um gaps need 2,243 um of the west column
        against 2,090 um between the bands. P2, the MX copy of P0, puts its
@@ -40,7 +42,8 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        SRAM the east one. The die is 2836 x 2425 um.
      - Floorplan check in CI, make check-layout (macros inside the die, no
        overlap, orientation, pair-to-pin offset), and the first placement of
-       the top: not yet run.
+       the top (runs/place-first.rst: every read gap within 0.31 um of its
+       partition's SRAM pins).
    * - 3
      - A cut through P0 and P1 crosses 200 um of corridor. The 515-bit
        snapshot and about 164 weight bits need about 700 wires against about
@@ -49,8 +52,8 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - The snapshot FIFO stays in the north band and sends eight 64-bit beats
        per snapshot down c2. Weights go up c3 one complex value per cycle.
        North-south signals use met2 and met3.
-     - Global route of the top with no overflow, recorded in runs/: not yet
-       run.
+     - Global route of the top with no overflow, recorded in runs/. Run
+       place-first overflows by 197,617, so the fix is not shown yet (open).
    * - 4
      - The flush is in neither budget. Cell 3 has 356 flush elements per
        subband, 2,848 for all eight, against 68 spare cycles per round, and
@@ -65,7 +68,9 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - Weight FIFO overflow and credit assertions in the weight unit, in every
        top bench run. Top bench run test=workload, with a flush under traffic
        and flushes at the floor period (FIGURE round_cycles, FIGURE
-       flush_cycles). A parked-snapshot case: not yet run.
+       flush_cycles). A parked-snapshot case: test=workload parks subband 0's
+       snapshot during a flush and checks the weights both with and without
+       it.
    * - 5
      - Normalized Givens angles in the flush give wrong weights. Channels 14
        and 15 with unit R entries and a = e14 give a weight ratio of -0.612
@@ -88,7 +93,9 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        registers asynchronously.
      - Bench runs with each reset alone in mid-traffic and in each cycle of a
        transfer, checking that no snapshot or weight is torn, lost or
-       duplicated, and the sign-off crossing check: not yet run.
+       duplicated: test=core_reset, test=sample_reset, test=ring_reset and
+       test=reset_min. The sign-off crossing check on a routed netlist: not
+       yet run.
    * - 7
      - With the PLL control flops on a ring chain, a checkerboard shift
        toggles the reset bit and the divider together, so the divider changes
@@ -108,8 +115,9 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        during a core reset are refused and flagged in STATUS.steer_refused.
      - Top bench run test=mvdr: settings and a refused steering word written
        before lock, then weights compared bit for bit with the model's case
-       lambda_change (lambda 0.999). Settings after a core reset alone: not
-       yet run.
+       lambda_change (lambda 0.999). Settings after a core reset alone:
+       test=core_reset (settings written during the reset are kept and the
+       weights equal the model's at the new settings).
    * - 9
      - 60 mA over 2,380 um on 80 um of met4 per net gives 42 to 45 mV, 2.3 to
        2.5% against the 2.0% top share, and the east trunk cannot reach the
@@ -119,19 +127,23 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        signals on met2 and met3 there. A met5 bus above the keep-out feeds the
        east trunks. If the partition's own drop is well under 1%, the split
        may move to 2.5% and 0.5%, with vdda checked at 2%.
-     - Power-grid run on the first placed top database (make ir-celadon_abf),
-       then the sign-off IR check at the first full run: not yet run.
+     - Power-grid run on the first placed top database (make ir-celadon_abf,
+       runs/grid-first.rst: 0.87% on vccd1, 1.07% on vssd1, 0.00% on vdda).
+       The sign-off IR check at the first full run: not yet run.
    * - R1
-     - Beam columns never forget rounding errors. Each update scales them by
-       the stored 1/lambda where the channel columns take lambda, and the
-       product is not exactly 1 in fp24, so z_b drifts from R^-H a_b. In the
-       model the distortionless gain of weights from kept beam columns is off
-       by 1.1e-3 after 3,000 updates at lambda 0.995, and still growing.
+     - Beam columns never forget rounding errors. The fp24 rotations are not
+       exactly unitary, and no later update corrects an error in z_b, so z_b
+       drifts from R^-H a_b. (mul(L, Linv) itself rounds to exactly 1.0 at
+       lambda 0.995, so the stored inverse is not the cause.) In the model the
+       distortionless gain of weights from kept beam columns is off by 1.1e-3
+       after 3,000 updates at lambda 0.995 and by 0.286 after 1,000,000.
      - high
      - Every flush recomputes z_b by steer passes from the steering memory, so
        no beam-column error outlives a flush.
-     - The model's long run (python3 -m model.long_run) and its short form
-       test_beam_column_drift in tests/model/test_long_run.py.
+     - The model's long run (python3 -m model.long_run, runs/model-long-run.rst:
+       gain error at most 3.7e-5 with the recompute over 1,000,000 updates)
+       and its short form test_beam_column_drift in
+       tests/model/test_long_run.py.
    * - R2
      - Rotating the snapshot as it arrives builds the conjugate of the
        covariance in R^H R, so the weights do not null the interferers.
@@ -146,24 +158,28 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - medium
      - A core reset marks all eight subbands for restart, and snap_ready
        stays low until every restart is complete.
-     - Bench run with core_rst_n in mid-traffic, weights compared with the
-       model after the restarts: not yet run.
+     - Top bench run test=core_reset: a core reset in mid-update, then the
+       weights compared with the model from a fresh restart.
    * - R4
      - A sample-domain reset between two of the eight beats of a snapshot
        leaves part of it in a working set, which then updates R.
      - medium
      - A snapshot is committed only after beat 7. One cut short by the reset
        is discarded, its beat count cleared and its working set released.
-     - Bench run with sample_rst_n in each cycle of a snapshot transfer: not
-       yet run.
+     - Top bench run test=sample_reset: a sample reset swept over the cycles
+       after a snapshot's transfer, one offset per subband; each subband's
+       weights equal the model with or without that snapshot, and later
+       snapshots are never shifted. A sweep over every beat of the core-side
+       read port: not yet run.
    * - R5
      - snap_ready stays high for the cycles in which the core reset is already
        asserted, so the channelizer hands over snapshots that are lost.
      - medium
      - The core reset request passes the sample domain first, and the register
        that asserts the internal core reset drops snap_ready at the same edge.
-     - Bench run with core_rst_n in mid-traffic, checking that no snapshot is
-       taken while the core is in reset: not yet run.
+     - Every top bench run checks that snap_ready is low from the third
+       sample_clk edge after core_rst_n falls; test=core_reset applies a core
+       reset in mid-traffic.
 
 One point was not taken up. The vectorize stage's 14 cycles hold about nine
 dependent fp24 operations with no margin at the slow corner. The budget
