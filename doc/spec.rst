@@ -903,6 +903,94 @@ Resets:
   written while the FIFO's core side is still in reset (core_sample_rst_n
   low) is dropped, and its credit is returned.
 
+Floorplan
+---------
+
+The die is 2836 x 2425 um (6.88 mm2, 1.17:1) against the 7 mm2 limit. Its
+height is set by the two partition rows and the bands between them, its width
+by two SRAM columns and two partition columns with their corridors.
+
+=================================  ================  ==========================================
+band or column                     size (um)         contents
+=================================  ================  ==========================================
+south band                         205               ring, resets, test control, supply pins,
+                                                     abf_pll with its keep-out
+partition row P2, P3               800               u_rotate2 (MX), u_rotate3 (R180)
+centre band                        490               vectorize cell, scheduler, feed, weight
+                                                     unit
+partition row P0, P1               800               u_rotate0 (R0), u_rotate1 (MY)
+north band                         130               snapshot input stage and FIFO, weight
+                                                     FIFO and output stage
+west and east margins              40 each           power trunks
+SRAM columns                       683.1 each        five macros each
+corridors c1, c2, c3               40 each           power trunks, north-south signals on met2
+                                                     and met3
+partitions                         635 x 800 each    2 x 2 block
+=================================  ================  ==========================================
+
+The widths add up as 40 + 683.1 + 40 + 635 + 40 + 635 + 40 + 683.1 + 40 =
+2836.2 um, and the heights as 205 + 800 + 490 + 800 + 130 = 2425 um.
+
+- A partition's SRAM pins lie on its west edge, centred 15 um above its row
+  centre, and its angle, pivot, element, beam and clock pins on its south
+  edge with the clock pin at the south-east corner. With the orientations
+  above, the SRAM pins of every partition face its SRAM column across a
+  corridor, and the four clock pins meet at the die centre.
+- Each SRAM pair sits at the mirror position of its partition's SRAM pins,
+  with both read ports facing a gap of about 40 um between the two macros
+  (38.9 um where both top edges stand on the 6.9 um routing grid). The gap
+  holds the 64 capture registers and opens onto the corridor. The write ports
+  face outward. The pairs of the west column need 2 x (2 x 416.54 + 40) =
+  1746 um, so they reach about 51 um into the north and south bands. The
+  steering SRAM fills the hole between the west pairs and the diagonal SRAM
+  the hole between the east pairs.
+- abf_pll (150 x 120 um) sits in the south-east corner. A 15 um keep-out
+  around it holds no cells, and met1 to met3 are blocked over the macro and
+  the keep-out. Pair 3's lower macro clears the keep-out by about 18 um.
+- The 683 north-edge pins follow the neighbours' order (doc/interface.rst,
+  Pin order), about 4.1 um apart. The ring, reset, test and scan pins and
+  every supply pin are on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+met1 rails run in the standard-cell rows, met4 straps run north-south and
+met5 straps east-west over the whole die. The top's met5 joins the
+partitions' met4 pins and the SRAMs' supply pins. Supplies enter only on the
+south edge, so the north-south current runs on met4 trunks that fill the
+corridors and margins, about 100 um of met4 per net. A met5 bus above the PLL
+keep-out feeds the east trunks. The grid is cut out over the PLL, and vdda and
+vssa run on met4 from their own south-edge pins to the PLL and never join
+vccd1 or vssd1. The 3% drop limit of the core rail is shared as 2.0% at the
+top and 1.0% inside a partition.
+
+Size
+----
+
+The first synthesis (runs, synth-first) corrected the planned cell counts.
+Counts are standard cells at sky130hd, ss_100C_1v60, without SRAMs and the
+PLL.
+
+===========================================  ==========  ==========
+unit                                         planned     synthesized
+===========================================  ==========  ==========
+vectorize cell                               11,000      28,464
+weight output                                3,000       9,032
+snapshot port, FIFO and feed                 6,500       7,303
+scheduler                                    2,500       2,013
+ring, crossings, ECC counters, clocks        4,000       2,850
+SRAM wrappers and capture registers          2,000       340
+top total                                    29,000      50,144
+rotate cell, each of four                    20,000      21,327
+engine                                       109,000     135,452
+===========================================  ==========  ==========
+
+The top's cell area (0.52 mm2) is within 3% of the plan's, so the plan counted
+too few cells for its area rather than too little logic. Most of the excess
+is in the fp24 multipliers: the vectorize cell has thirteen and a reciprocal
+square root, and the weight output one more of each. The multiplier count of
+the rotate cell stays at 6, which the 900-cycle round needs.
+
 Top-level ports
 ---------------
 
