@@ -91,7 +91,8 @@ endef
 # The flow takes the synthesized netlist and the functional constraints as
 # its synthesis results.
 define place_level
-$(LAYOUT_ROOT)/stamps/place-$(1).sha: FORCE
+# The inputs are built first, since the stamp reads them.
+$(LAYOUT_ROOT)/stamps/place-$(1).sha: FORCE $$(LAYOUT_INPUTS_$(1))
 	$$(call stamp,$$(LAYOUT_INPUTS_$(1)),$$(PNR_VERSION))
 
 $$(PLACED_DEF_$(1)): $(LAYOUT_ROOT)/stamps/place-$(1).sha $$(LAYOUT_INPUTS_$(1))
