@@ -105,3 +105,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the floorplan, so the synthesized netlist has plain flops and tied scan outputs"
+
+[[mutants.keep]]
+module = "abf_pll"
+reason = "the behavioural model of the PLL black box makes its clock from delays"
