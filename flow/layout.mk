@@ -181,7 +181,7 @@ ir-celadon_abf: $(PLACED_DEF_celadon_abf) ir-rotate_cell
 lefs_rotate_cell =
 
 # $(call check_level,LEVEL)
-check_level = LEVEL=$(1) DEF=$(PLACED_DEF_$(1)) LEFS="$(lefs_$(1))" LIBS="$(call libs_$(1),ss_100C_1v60)" SDC=$(SDC_FUNC_$(1)) \
+check_level = LEVEL=$(1) OUT=$(LAYOUT_ROOT)/$(1) DEF=$(PLACED_DEF_$(1)) LEFS="$(lefs_$(1))" LIBS="$(call libs_$(1),ss_100C_1v60)" SDC=$(SDC_FUNC_$(1)) \
   $(call pnr_script,flow/check/check_layout.tcl,$(LAYOUT_ROOT)/$(1)/reports/check.log)
 
 check-layout: $(PLACED_DEF_rotate_cell) $(PLACED_DEF_celadon_abf)

@@ -100,6 +100,35 @@ proc run_checks { } {
     "[um [$die dx]] x [um [$die dy]] um"
   check_utilization $block [dict get $target utilization]
 
+  # SUPPLIES
+  # Every supply pin of every instance is on a net
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        incr loose
+      }
+    }
+  }
+  expect supplies_connected {$loose == 0} "$loose supply pins on no net"
+
+  # PLACED SLACK
+  # The placement's own setup report, one line a clock
+  set report [file join $::env(OUT) reports placed_timing.txt]
+  set handle [open $report]
+  set lines [lrange [split [string trim [read $handle]] "\n"] 1 end]
+  close $handle
+  if { [llength $lines] == 0 } {
+    error "no clock in $report"
+  }
+  foreach line $lines {
+    if { [llength $line] != 4 || ![string is double -strict [lindex $line 1]] } {
+      error "unread line in $report: $line"
+    }
+    lassign $line clock wns tns failing
+    expect setup_$clock {$wns >= 0.0} "WNS $wns ns, TNS $tns ns, $failing failing endpoints"
+  }
+
   # PINS AND MACROS
   if { $level eq "rotate_cell" } {
     check_partition_pins $block
