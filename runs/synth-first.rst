@@ -51,13 +51,9 @@ Timing
 
 Both levels meet 10 ns by the estimate, with almost nothing to spare. At both
 levels the latest path is the first stage of the fp24 multiplier, from its
-operand register to ``full_product`` (9.36 ns of 9.38 ns in the partition):
-
-::
-
-  Path from g_six.operand_b[2][1]$_DFF_P_/Q to
-    g_six.g_multiplier[2].u_multiplier.full_product[27]$_DFF_P_/D:
-    starts at 0.000, arrives at 9.364, is needed at 9.376, slack 0.012
+operand register to ``full_product`` (9.36 ns of 9.38 ns in the partition,
+from g_six.operand_b[2][1] to g_six.g_multiplier[2].u_multiplier.full_product[27],
+slack 0.012 ns; the synthesis report's lines are in tools/logs/synth-first-path.txt).
 
 Timed with ideal clocks and wires by fan-out, before any repair, the netlists
 show -1.41 ns (partition) and -2.88 ns (top). Scan muxes will cost about
@@ -70,7 +66,7 @@ Equivalence
 -----------
 
 The partition's netlist was proved equal to its RTL (``make
-eqcheck-rotate_cell``, 9 s). The top's first proof failed, for two causes:
+equiv-rotate_cell``, 9 s). The top's first proof failed, for two causes:
 
 - The synthesis stages named the PLL as a library cell while the reference
   had it as a box, so the proof ran without the stages. The reference now
