@@ -17,4 +17,6 @@ place-first     celadon_abf  placement         +5.278   0        --      197,617
 place-first     celadon_abf  placement         +5.758   0        --      197,617    --     853,370     place-first.rst, ring_clk
 place-norepair  celadon_abf  placement         -4.667   -279.5   --      --         --     --          place-first.rst, core_clk
 grid-first      celadon_abf  placement         --       --       --      --         --     --          grid-first.rst
+ci-place        rotate_cell  placement         +0.646   0        --      --         --     --          CI at 0a74404, core_clk
+ci-place        celadon_abf  placement         +0.390   0        --      --         --     --          CI at 0a74404, core_clk
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
