@@ -127,6 +127,18 @@ route-trial-$(1): $$(PLACED_DEF_$(1))
 endef
 $(foreach level,rotate_cell celadon_abf,$(eval $(call route_trial,$(level))))
 
+# CLOCK TREE AND ROUTING CHECK
+# Not in CI yet. Timing behind the partition's tree at both corners, from
+# the tree step's database, and the router's violation count.
+.PHONY: route-check-rotate_cell
+route-check-rotate_cell: route-rotate_cell
+	LEVEL=rotate_cell RESULTS=$(call layout_results,rotate_cell) OUT=$(LAYOUT_ROOT)/rotate_cell SDC=$(SDC_FUNC_rotate_cell) \
+	  LIBS_ss_100C_1v60="$(call libs_rotate_cell,ss_100C_1v60)" LIBS_ff_n40C_1v95="$(call libs_rotate_cell,ff_n40C_1v95)" \
+	  $(call pnr_script,flow/scripts/report_cts.tcl,$(LAYOUT_ROOT)/rotate_cell/reports/cts_timing.log)
+	cat $(LAYOUT_ROOT)/rotate_cell/reports/cts_timing.txt
+	drc=$(LAYOUT_ROOT)/rotate_cell/flow/reports/sky130hd/rotate_cell/base/5_route_drc.rpt; \
+	  test -f $$drc && echo "router violations: $$(grep -c '^violation type' $$drc)"
+
 # PARTITION VIEWS
 # One session a corner, so that each view keeps its own corner's delays, and
 # constraints without the driving cells, which the top supplies itself.

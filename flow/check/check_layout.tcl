@@ -242,13 +242,13 @@ proc check_partition_pins { block } {
 
   set rows {}
   foreach bterm [$block getBTerms] {
-    if { [string match ram_* [$bterm getName]] } {
+    if { [string match ram_*_rd_data* [$bterm getName]] } {
       set box [pin_box $bterm]
       lappend rows [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]
     }
   }
   set centre [expr { [tcl::mathop::+ {*}$rows] / [llength $rows] }]
-  expect sram_pin_centre {abs($centre - 415.0) <= 1.0} [format "SRAM pin row centred at %.2f um, plan 415" $centre]
+  expect sram_pin_centre {abs($centre - 415.0) <= 1.0} [format "SRAM read data pins centred at %.2f um, plan 415" $centre]
 
   set supply_layers {}
   foreach bterm [$block getBTerms] {
@@ -386,15 +386,15 @@ proc check_macros { block } {
   expect partition_orientation {[llength $faults] == 0} "off plan: $faults"
 
   # Each pair in the column beside its partition, read ports facing into a
-  # gap of at least 38 um that is centred on the partition's SRAM pins
-  # within 2 um (the design review's pair-to-pin offset)
+  # gap of at least 38 um that is centred on the partition's SRAM read
+  # data pins within 2 um (the design review's pair-to-pin offset)
   foreach index {0 1 2 3} {
     set partition [$block findInst u_rotate$index]
     set partition_box [$partition getBBox]
     set sum 0.0
     set count 0
     foreach iterm [$partition getITerms] {
-      if { [string match ram_* [[$iterm getMTerm] getName]] } {
+      if { [string match ram_*_rd_data* [[$iterm getMTerm] getName]] } {
         set box [$iterm getBBox]
         set sum [expr { $sum + ([um [$box yMin]] + [um [$box yMax]]) / 2.0 }]
         incr count

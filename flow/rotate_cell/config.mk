@@ -35,5 +35,27 @@ export SCAN_PLAN = $(PROJECT_ROOT)/flow/rotate_cell/scan_plan.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# Global placement weights nets by timing but keeps none of its own sizing
+# and buffering, which added 9,640 to 10,960 um2 (3.4 to 3.9%) and left
+# slack that the setup repair after legalization then gave back. Ports get
+# no buffers, since every port is registered at the boundary. Together they
+# take the partition from 61.0% to 60.2% at placement.
+export GPL_KEEP_OVERFLOW = 0
+export DONT_BUFFER_PORTS = 1
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+# The port budgets follow the tree, so timing is repaired only behind it,
+# once the constraints are read again (flow/scripts/post_cts.tcl). The
+# constraints' own file is passed under a name of ours, since the flow
+# clears SDC_FILE by then.
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl

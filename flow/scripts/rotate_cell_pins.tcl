@@ -1,20 +1,26 @@
 source $::env(LAYOUT_SCRIPTS)/pin_utils.tcl
 
 # SRAM PORTS, WEST EDGE
-# Centred 15 um above the row centre, where the pair's read gap lies at the
-# top. The imaginary SRAM sits above the gap and the real one below it, so
-# each read port is nearest the gap and each write port nearest its macro's
-# outer edge.
-set sram_centre 415.0
+# The read data and enables are centred 15 um above the row centre, where
+# the pair's read gap lies at the top. The imaginary SRAM sits above the gap
+# and the real one below it. The macros' write pins and most read address
+# pins lie at their outer ends, so the write ports and read addresses go to
+# the ends of the edge: the real SRAM's at the south end, the imaginary
+# SRAM's at the north end. Their wires then cross the corridor near its
+# ends instead of running along it, which leaves the corridor to the buses
+# that cross the partition row.
 set sram_step 1.36
-set sram_ports [ports_in_order {
-  ram_im_wr_data* ram_im_wr_addr* ram_im_wr_en
-  ram_im_rd_en ram_im_rd_addr* ram_im_rd_data*
-  ram_re_rd_data* ram_re_rd_addr* ram_re_rd_en
-  ram_re_wr_en ram_re_wr_addr* ram_re_wr_data*
-}]
-set sram_top [expr { $sram_centre + $sram_step * ([llength $sram_ports] - 1) / 2.0 }]
-place_pin_row $sram_ports west met3 $sram_top -$sram_step
+set read_centre 415.0
+set read_ports [ports_in_order {ram_im_rd_en ram_im_rd_data* ram_re_rd_data* ram_re_rd_en}]
+set read_top [expr { $read_centre + $sram_step * ([llength $read_ports] - 1) / 2.0 }]
+place_pin_row $read_ports west met3 $read_top -$sram_step
+
+set die_height [expr { [[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+set end_offset 10.0
+place_pin_row [ports_in_order {ram_im_wr_data* ram_im_wr_addr* ram_im_wr_en ram_im_rd_addr*}] west met3 \
+  [expr { $die_height - $end_offset }] -$sram_step
+place_pin_row [ports_in_order {ram_re_wr_data* ram_re_wr_addr* ram_re_wr_en ram_re_rd_addr*}] west met3 \
+  $end_offset $sram_step
 
 # CORE PORTS, SOUTH EDGE
 # The clock sits at the south-east corner, so that the four instances'
