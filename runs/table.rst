@@ -19,4 +19,10 @@ place-norepair  celadon_abf  placement         -4.667   -279.5   --      --     
 grid-first      celadon_abf  placement         --       --       --      --         --     --          grid-first.rst
 ci-place        rotate_cell  placement         +0.646   0        --      --         --     --          CI at 0a74404, core_clk
 ci-place        celadon_abf  placement         +0.390   0        --      --         --     --          CI at 0a74404, core_clk
+place-bands     celadon_abf  placement         +0.230   0        --      37,830     --     797,611     place-bands.rst, core_clk
+place-bands     celadon_abf  placement         +4.954   0        --      37,830     --     797,611     place-bands.rst, sample_clk
+place-bands     celadon_abf  placement         +5.020   0        --      37,830     --     797,611     place-bands.rst, ring_clk
+place-trunk10   celadon_abf  placement         +0.575   0        --      40,390     --     809,828     place-bands.rst, rejected (IR 6.3%)
+place-r4        rotate_cell  placement         +0.626   0        --      12         --     301,073     route-partition-first.rst
+route-first     rotate_cell  detailed route    +0.415   0        +0.149  19         0      321,632     route-partition-first.rst, timing after the tree
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

@@ -54,5 +54,10 @@ export SCAN_PLAN = $(PROJECT_ROOT)/flow/celadon_abf/scan_plan.tcl
 # PLACEMENT
 export MACRO_PLACE_HALO = 4 4
 export PLACE_DENSITY = 0.55
-export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+# Global placement adds no buffers: those would belong to no band, and the
+# bands leave them almost no room. Repair after it adds its cells to the
+# bands before each legalization. Ports get no buffers, for the same reason.
+export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl

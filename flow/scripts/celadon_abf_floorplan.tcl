@@ -120,7 +120,7 @@ set master [[lindex $partitions 0] getMaster]
 set local_sum 0.0
 set local_count 0
 foreach mterm [$master getMTerms] {
-  if { [string match ram_* [$mterm getName]] } {
+  if { [string match ram_*_rd_data* [$mterm getName]] } {
     set box [$mterm getBBox]
     set local_sum [expr { $local_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
     incr local_count
@@ -153,9 +153,9 @@ foreach inst $sram_512 {
     continue
   }
   set partition [$block findInst u_rotate$index]
-  set centre [pin_centre_y $partition ram_*]
+  set centre [pin_centre_y $partition ram_*_rd_data*]
   set pair_centre [expr { [snap [expr { $centre - $pair_half }] $sram_grid] + $pair_half }]
-  set lower [expr { [pin_centre_y $partition ram_${part}_*] < $centre }]
+  set lower [expr { [pin_centre_y $partition ram_${part}_rd_data*] < $centre }]
   set east [expr { $index % 2 }]
   set x [expr { $east ? $east_column : $west_column }]
   if { $lower } {
@@ -261,10 +261,13 @@ foreach inst [insts_of sky130_sram_*] {
 }
 
 # CHANNELS
-# Soft blockages keep global placement out of the corridors, the margins
-# beside the SRAM columns and the channels round the hole SRAMs, which
-# carry the routes; repair may still put buffers there. The read gaps stay
-# open for the capture registers.
+# The corridors and the margins beside the SRAM columns get no rows over
+# the partition rows and the columns. Rows there would bring met1 rails,
+# and the trunks' via stacks down to each rail would take every met2 and
+# met3 track under the trunks: the global route found 15 to 19 met2 wires
+# a corridor, where 87 tracks pass. The channels round the hole SRAMs keep
+# their rows under soft blockages, for the routes into those SRAMs; the read
+# gaps stay open for the capture registers.
 proc soft_blockage { x1 y1 x2 y2 } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   if { $x2 - $x1 > 1.0 && $y2 - $y1 > 1.0 } {
@@ -276,15 +279,15 @@ proc soft_blockage { x1 y1 x2 y2 } {
 
 foreach y [list $south_y $north_y] {
   set top [expr { $y + $partition_height }]
-  soft_blockage [expr { $west_column + $sram_width }] $y $west_x $top
-  soft_blockage [expr { $west_x + $partition_width }] $y $east_x $top
-  soft_blockage [expr { $east_x + $partition_width }] $y $east_column $top
+  remove_rows [expr { $west_column + $sram_width }] $y $west_x $top
+  remove_rows [expr { $west_x + $partition_width }] $y $east_x $top
+  remove_rows [expr { $east_x + $partition_width }] $y $east_column $top
 }
 
 set column_bottom [lindex [pair_limits $pair_box 2] 0]
 set column_top [lindex [pair_limits $pair_box 0] 1]
-soft_blockage $core_left $column_bottom $west_column $column_top
-soft_blockage [expr { $east_column + $sram_width }] $column_bottom $core_right $column_top
+remove_rows $core_left $column_bottom $west_column $column_top
+remove_rows [expr { $east_column + $sram_width }] $column_bottom $core_right $column_top
 
 foreach inst [insts_of sky130_sram_*] {
   if { ![regexp {u_ram_(steer|diag)} [$inst getName]] } {
@@ -299,3 +302,5 @@ foreach inst [insts_of sky130_sram_*] {
   soft_blockage $x1 [lindex [pair_limits $pair_box [expr { $column + 2 }]] 1] $x2 $y1
   soft_blockage $x1 $y2 $x2 [lindex [pair_limits $pair_box $column] 0]
 }
+
+source $::env(LAYOUT_SCRIPTS)/celadon_abf_units.tcl

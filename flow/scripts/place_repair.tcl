@@ -5,6 +5,12 @@
 # clocks, and the cells legalized again.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+
+# New cells join the band of their neighbours at the top
+if { [[ord::get_db_block] findGroup centre_units] ne "NULL" } {
+  source $::env(LAYOUT_SCRIPTS)/band_join.tcl
+  join_bands
+}
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
