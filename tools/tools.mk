@@ -38,3 +38,13 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 pnr_script = $(PNR) -exit -no_init -no_splash -threads 8 $(1) > $(2) 2>&1
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(SIM_VERSION) $(EQUIV_VERSION) $(PNR_VERSION)
+
+# SCAN AND FOUR-STATE SIMULATION
+# Runs are cut off after ten minutes, which then fail the check.
+SIM_TIMEOUT = timeout 600
+
+# $(call simulate_netlist,TOP,FILE_LIST,PLUSARGS): the kit's cell models as plain logic
+simulate_netlist = $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed 1 --threads 2 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY=\#0 $(3)
+
+# $(call simulate_four_state,TOP,FILE_LIST,SEED,PLUSARGS): registers and memories start unknown
+simulate_four_state = $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed $(3) --threads 2 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY=\#0 $(4)
