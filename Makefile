@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include tb/checks.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
