@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/layout.mk
 include tb/checks.mk
+include flow/check/checks.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c

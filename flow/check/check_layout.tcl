@@ -1,59 +1,19 @@
-set failures 0
 set level $::env(LEVEL)
 
-# LISTED MISSES
-# A miss listed in signoff/pending as check-layout/LEVEL/ITEM is printed and
-# not counted. A listed item that passes is counted, so a stale row shows.
-set listed [dict create]
-set pending_file [file join [file dirname [info script]] .. .. signoff pending]
-if { [file exists $pending_file] } {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] "\n"] {
-    set key [lindex [split [string trim $line]] 0]
-    if { [string match "check-layout/$level/*" $key] } {
-      dict set listed [lindex [split $key /] 2] 1
-    }
-  }
-  close $handle
-}
+# STAGE
+# The placed DEF, or the final one of a routed level, which also gets the
+# checks of its wires
+set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "placed" }]
+set prefix [dict get {placed check-layout final check-final} $stage]
 
-# VERDICTS
-# Each unlisted miss makes the run exit 1, and so does a check that cannot run.
-
-proc pass { name detail } {
-  global failures listed
-  if { [dict exists $listed $name] } {
-    puts "CHECK $name: pass but listed in signoff/pending ($detail)"
-    incr failures
-  } else {
-    puts "CHECK $name: pass ($detail)"
-  }
-}
-
-proc fail { name detail } {
-  global failures listed
-  if { [dict exists $listed $name] } {
-    puts "CHECK $name: FAIL, listed in signoff/pending ($detail)"
-  } else {
-    puts "CHECK $name: FAIL ($detail)"
-    incr failures
-  }
-}
-
-proc expect { name condition detail } {
-  if { [uplevel 1 [list expr $condition]] } {
-    pass $name $detail
-  } else {
-    fail $name $detail
-  }
-}
+source [file join [file dirname [info script]] verdicts.tcl]
 
 proc um { value } {
   return [expr { $value / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
 }
 
 proc run_checks { } {
-  global level
+  global level stage
   set root [file normalize [file join [file dirname [info script]] .. ..]]
 
   # TARGETS
@@ -113,20 +73,23 @@ proc run_checks { } {
   expect supplies_connected {$loose == 0} "$loose supply pins on no net"
 
   # PLACED SLACK
-  # The placement's own setup report, one line a clock
-  set report [file join $::env(OUT) reports placed_timing.txt]
-  set handle [open $report]
-  set lines [lrange [split [string trim [read $handle]] "\n"] 1 end]
-  close $handle
-  if { [llength $lines] == 0 } {
-    error "no clock in $report"
-  }
-  foreach line $lines {
-    if { [llength $line] != 4 || ![string is double -strict [lindex $line 1]] } {
-      error "unread line in $report: $line"
+  # The placement's own setup report, one line a clock. A routed level is
+  # timed flat instead.
+  if { $stage eq "placed" } {
+    set report [file join $::env(OUT) reports placed_timing.txt]
+    set handle [open $report]
+    set lines [lrange [split [string trim [read $handle]] "\n"] 1 end]
+    close $handle
+    if { [llength $lines] == 0 } {
+      error "no clock in $report"
     }
-    lassign $line clock wns tns failing
-    expect setup_$clock {$wns >= 0.0} "WNS $wns ns, TNS $tns ns, $failing failing endpoints"
+    foreach line $lines {
+      if { [llength $line] != 4 || ![string is double -strict [lindex $line 1]] } {
+        error "unread line in $report: $line"
+      }
+      lassign $line clock wns tns failing
+      expect setup_$clock {$wns >= 0.0} "WNS $wns ns, TNS $tns ns, $failing failing endpoints"
+    }
   }
 
   # PINS AND MACROS
@@ -136,6 +99,8 @@ proc run_checks { } {
     check_top_pins $block
     check_macros $block
     check_keep_out $block
+    check_keep_out_routes $block
+    check_supply_separation $block
   }
 
   # SCAN
@@ -461,14 +426,9 @@ proc check_macros { block } {
 # keep-out, and the placement and routing blockages over it that bind the
 # steps still to come
 proc check_keep_out { block } {
-  set die [$block getDieArea]
   set pll_inst [$block findInst u_pll]
   set pll [$pll_inst getBBox]
-  set margin [expr { round(15.0 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
-  set x1 [expr { max([$pll xMin] - $margin, [$die xMin]) }]
-  set y1 [expr { max([$pll yMin] - $margin, [$die yMin]) }]
-  set x2 [expr { min([$pll xMax] + $margin, [$die xMax]) }]
-  set y2 [expr { min([$pll yMax] + $margin, [$die yMax]) }]
+  lassign [keep_out_box $block] x1 y1 x2 y2
   set inside [list apply {{x1 y1 x2 y2 box} {
     expr { [$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax] }
   }} $x1 $y1 $x2 $y2]
@@ -541,6 +501,203 @@ proc check_keep_out { block } {
   }
   expect keep_out_blockages {$placement && [llength [lsort -unique $routing]] == 3} \
     "placement blockage $placement, routing blockages on [lsort -unique $routing]"
+}
+
+# The PLL and its 15 um keep-out within the die, in database units
+proc keep_out_box { block } {
+  set die [$block getDieArea]
+  set pll [[$block findInst u_pll] getBBox]
+  set margin [expr { round(15.0 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+  return [list [expr { max([$pll xMin] - $margin, [$die xMin]) }] [expr { max([$pll yMin] - $margin, [$die yMin]) }] \
+    [expr { min([$pll xMax] + $margin, [$die xMax]) }] [expr { min([$pll yMax] + $margin, [$die yMax]) }]]
+}
+
+# No routed signal wire or via on met1 to met3 over the PLL and its
+# keep-out. A via counts by both of its layers.
+proc check_keep_out_routes { block } {
+  lassign [keep_out_box $block] x1 y1 x2 y2
+  set shapes 0
+  set nets {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set bounds [$wire getBBox]
+    if { !([$bounds xMin] < $x2 && $x1 < [$bounds xMax] && [$bounds yMin] < $y2 && $y1 < [$bounds yMax]) } {
+      continue
+    }
+    $iterator begin $wire
+    while { [$iterator next $shape] } {
+      if { !([$shape xMin] < $x2 && $x1 < [$shape xMax] && [$shape yMin] < $y2 && $y1 < [$shape yMax]) } {
+        continue
+      }
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if { $level >= 1 && $level <= 3 } {
+        incr shapes
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  expect keep_out_routes {$shapes == 0} "$shapes met1 to met3 wire and via shapes of [llength $nets] nets [lrange $nets 0 3]"
+}
+
+# SUPPLY SEPARATION
+# The PLL's supplies are traced through the layout's own shapes: every
+# supply wire, via and pin, and every macro's supply pins and obstructions,
+# joined wherever two touch on one layer. Net names only label what the
+# trace reaches, so a vdda strap that touches a core strap shows as a short
+# although the database keeps two nets.
+
+# Shapes as {layers x1 y1 x2 y2 label}
+proc supply_shapes { block } {
+  set shapes {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via eq "NULL" } {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        lappend shapes [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [list [[$box getTechLayer] getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax] "$name pin"]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [placed_shape $transform $box "[$inst getName]/[$mterm getName]"]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 0 } {
+        lappend shapes [placed_shape $transform $box "[$inst getName] obstruction"]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc placed_shape { transform box label } {
+  set rect [odb::Rect]
+  $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $transform apply $rect
+  return [list [list [[$box getTechLayer] getName]] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $label]
+}
+
+proc shapes_touch { first second } {
+  lassign $first layers x1 y1 x2 y2
+  lassign $second other_layers u1 v1 u2 v2
+  if { $x1 > $u2 || $u1 > $x2 || $y1 > $v2 || $v1 > $y2 } {
+    return 0
+  }
+  foreach layer $layers {
+    if { $layer in $other_layers } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Labels of every shape joined to the shapes labelled with the net. Only
+# shapes near the net's own can join it, so the trace keeps to those.
+proc traced_labels { shapes net_name } {
+  set seeds {}
+  foreach shape $shapes {
+    if { [lindex [lindex $shape 5] 0] eq $net_name } {
+      lappend seeds $shape
+    }
+  }
+  if { [llength $seeds] == 0 } {
+    return {}
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap shape $seeds { lindex $shape 1 }]]
+  set y1 [tcl::mathfunc::min {*}[lmap shape $seeds { lindex $shape 2 }]]
+  set x2 [tcl::mathfunc::max {*}[lmap shape $seeds { lindex $shape 3 }]]
+  set y2 [tcl::mathfunc::max {*}[lmap shape $seeds { lindex $shape 4 }]]
+  set near {}
+  foreach shape $shapes {
+    lassign $shape layers u1 v1 u2 v2
+    if { $u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2 } {
+      lappend near $shape
+    }
+  }
+  set reached [list [lindex $seeds 0]]
+  set rest $near
+  set index 0
+  while { $index < [llength $reached] } {
+    set current [lindex $reached $index]
+    set left {}
+    foreach shape $rest {
+      if { [shapes_touch $current $shape] } {
+        lappend reached $shape
+      } else {
+        lappend left $shape
+      }
+    }
+    set rest $left
+    incr index
+  }
+  set unreached 0
+  foreach shape $seeds {
+    if { $shape ni $reached } {
+      incr unreached
+    }
+  }
+  return [list [lsort -unique [lmap shape $reached { lindex $shape 5 }]] $unreached]
+}
+
+proc check_supply_separation { block } {
+  set shapes [supply_shapes $block]
+  foreach net_name {vdda vssa} {
+    lassign [traced_labels $shapes $net_name] labels unreached
+    set foreign {}
+    foreach label $labels {
+      if { [lindex $label 0] ni [list $net_name u_pll/$net_name] } {
+        lappend foreign $label
+      }
+    }
+    set joined [expr { "u_pll/$net_name" in $labels && "$net_name pin" in $labels && $unreached == 0 }]
+    expect layout_${net_name}_separate {[llength $labels] > 0 && [llength $foreign] == 0 && $joined} \
+      "traced from its pin: reaches [lsort $labels]; $unreached of its own shapes apart"
+  }
 }
 
 # Instances whose given pin a net reaches through buffers and inverters,
