@@ -479,7 +479,29 @@ Top-level units and schedule
 Snapshots enter through an asynchronous FIFO (4 entries of 515 bits) in the
 north band. Its core side sends each snapshot to the feed as eight 64-bit
 beats (beat n holds channels 2n and 2n+1) with the subband and beat number,
-and pops the entry after beat 7. The feed converts each value to fp24,
+one beat per cycle while the feed takes them.
+
+The read port is built so that only one beat's wires run from the north band
+to the feed. The head entry is copied into a 512-bit unload register beside
+the FIFO storage, and its 64-bit segments shift one place towards beat 0 for
+each beat that leaves. Two 64-bit stages then carry each beat, with its
+subband and number, to the port register at the top of corridor c2. A stage
+takes the beat behind it when it is empty or its own beat moves on, so the
+feed's beat_ready reaches back to the unload register in the same cycle.
+
+- Beat 0 of a snapshot is at the port 4 core cycles after the entry reaches
+  the FIFO head. Consecutive snapshots follow each other with one idle cycle
+  at the port.
+- The entry is popped when beat 7 leaves the unload register, at least 3
+  cycles before the feed takes beat 7. The stages and the port register hold
+  3 beats, so a snapshot whose beat 0 waits at the port keeps its FIFO entry,
+  and the engine holds 4 snapshots when the feed takes none (Celadon-abf
+  interface, Snapshot port).
+- A sample reset seen in the core domain empties the unload register, the
+  stages and the port register together with the FIFO, and beat_abort is
+  raised if the feed had taken part of the snapshot.
+
+The feed converts each value to fp24,
 conjugates it and writes it into the cells' working set. A snapshot is
 committed only after beat 7: a snapshot cut short by a sample-domain reset is
 discarded, its beat count cleared and its working set released. A beat other
@@ -834,6 +856,16 @@ complement and an exponent E in [38:32], so that the weight is
 163 bits) carries the beats to sample_clk, and wgt_valid is high for one
 sample_clk cycle per beat.
 
+The FIFO sits in the north band and the weight arithmetic in the centre band.
+To keep the 163-bit entry off the partition row, the formatter's output is
+registered once more in the centre band and sent north one beam per cycle,
+39 bits with its beam number, into four word registers beside the FIFO. The
+FIFO is written one core cycle after the fourth word, with the subband and
+channel that travel with it. About 49 wires then cross the partition row.
+The launch register adds one core cycle to the weight latency, which no
+budget of this specification limits. The pass credit is returned at the FIFO
+write.
+
 Block-float conversion
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -866,7 +898,7 @@ The weight unit snoops beat 0 of every steer-pass angle (mode 2) and sums
 n_b as given in Frozen passes, then forms ninv_b after row 15 of steer pass
 b. It holds one set of four norms. For a unit pass it collects the four beam
 outputs (mode 1, row 15), forms w with the norms and writes one FIFO entry
-about 16 core cycles after the last of them. The channel k is the row of the
+about 17 core cycles after the last of them. The channel k is the row of the
 pass's entry angle (mode 1 with the entry bit set). It uses one multiplier,
 one sum3 and one rsqrt in turn, so it relies on the schedule below, which
 assertions in the unit check:

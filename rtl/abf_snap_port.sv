@@ -120,28 +120,141 @@ module abf_snap_port (
   assign snap_ready = ready_register && !snap_hold;
 
   // READ PORT
-  logic       transfer;
-  logic       advance;
-  logic       load;
-  logic [2:0] load_index;
-  logic       partial;
-  logic       sent;
+  // The row is copied into an unload register beside the storage, whose 64-bit segments shift towards beat 0,
+  // and two stages carry each beat to the port register, so no wire spans more than about one beat's pins.
+  // beat_ready reaches back through every stage in the same cycle.
+  logic        unload_valid;
+  logic [2:0]  unload_index;
+  logic [2:0]  unload_subband;
+  logic [63:0] unload_data [8];
+  logic        unload_load;
+  logic        unload_shift;
+
+  localparam int STAGES = 2;
+
+  logic        stage_valid [STAGES];
+  logic [2:0]  stage_index [STAGES];
+  logic [2:0]  stage_subband [STAGES];
+  logic [63:0] stage_data [STAGES];
+  logic        stage_take [STAGES];
+  logic        source_valid [STAGES];
+  logic [2:0]  source_index [STAGES];
+  logic [2:0]  source_subband [STAGES];
+  logic [63:0] source_data [STAGES];
+
+  logic        transfer;
+  logic        advance;
+  logic        load;
+  logic        partial;
+  logic        sent;
 
   assign transfer = beat_valid && beat_ready;
   assign advance = !beat_valid || beat_ready;
-  assign read_enable = transfer && (beat_index == 3'd7);
-  assign load = advance && !read_enable && !read_empty;
-  assign load_index = beat_valid ? beat_index + 3'd1 : 3'd0;
+  assign load = advance && stage_valid[STAGES - 1];
   assign partial = transfer ? (beat_index != 3'd7) : sent;
 
+  // UNLOAD REGISTER
+  // The entry is popped as beat 7 leaves, so a snapshot whose beat 0 waits at the port keeps its FIFO entry
+  assign unload_load = !unload_valid && !read_empty;
+  assign read_enable = unload_shift && (unload_index == 3'd7);
+
+  for (genvar segment = 0; segment < 8; segment++) begin : g_unload
+    logic        segment_clk;
+    logic        segment_enable;
+    logic [63:0] segment_next;
+    logic [63:0] segment_data;
+
+    if (segment == 7) begin : g_end
+      assign segment_enable = unload_load;
+      assign segment_next = read_word[64 * segment +: 64];
+    end else begin : g_shift
+      assign segment_enable = unload_load || unload_shift;
+      assign segment_next = unload_load ? read_word[64 * segment +: 64] : unload_data[segment + 1];
+    end
+
+    abf_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(segment_enable),
+      .test_enable(scan_en),
+      .gated_clk(segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      segment_data <= segment_next;
+    end
+
+    assign unload_data[segment] = segment_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (unload_load) begin
+      unload_subband <= read_word[514:512];
+    end
+  end
+
+  // BEAT CHAIN
+  assign unload_shift = unload_valid && stage_take[0];
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic        stage_clk;
+    logic [2:0]  held_subband;
+    logic [63:0] held_data;
+
+    if (stage == 0) begin : g_first
+      assign source_valid[stage] = unload_valid;
+      assign source_index[stage] = unload_index;
+      assign source_subband[stage] = unload_subband;
+      assign source_data[stage] = unload_data[0];
+    end else begin : g_next
+      assign source_valid[stage] = stage_valid[stage - 1];
+      assign source_index[stage] = stage_index[stage - 1];
+      assign source_subband[stage] = stage_subband[stage - 1];
+      assign source_data[stage] = stage_data[stage - 1];
+    end
+
+    if (stage == STAGES - 1) begin : g_last
+      assign stage_take[stage] = !stage_valid[stage] || advance;
+    end else begin : g_inner
+      assign stage_take[stage] = !stage_valid[stage] || stage_take[stage + 1];
+    end
+
+    abf_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(stage_take[stage] && source_valid[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held_subband <= source_subband[stage];
+      held_data <= source_data[stage];
+    end
+
+    assign stage_subband[stage] = held_subband;
+    assign stage_data[stage] = held_data;
+  end
+
+  // PORT REGISTERS
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      unload_valid <= 1'b0;
+      unload_index <= 3'd0;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        stage_valid[stage] <= 1'b0;
+        stage_index[stage] <= 3'd0;
+      end
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
       beat_subband <= 3'd0;
       sent <= 1'b0;
       beat_abort <= 1'b0;
     end else if (read_clear) begin
+      unload_valid <= 1'b0;
+      unload_index <= 3'd0;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        stage_valid[stage] <= 1'b0;
+        stage_index[stage] <= 3'd0;
+      end
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
       sent <= 1'b0;
@@ -149,10 +262,23 @@ module abf_snap_port (
     end else begin
       sent <= partial;
       beat_abort <= 1'b0;
+      if (unload_load) begin
+        unload_valid <= 1'b1;
+        unload_index <= 3'd0;
+      end else if (unload_shift) begin
+        unload_valid <= (unload_index != 3'd7);
+        unload_index <= unload_index + 3'd1;
+      end
+      for (int stage = 0; stage < STAGES; stage++) begin
+        if (stage_take[stage]) begin
+          stage_valid[stage] <= source_valid[stage];
+          stage_index[stage] <= source_index[stage];
+        end
+      end
       if (load) begin
         beat_valid <= 1'b1;
-        beat_index <= load_index;
-        beat_subband <= read_word[514:512];
+        beat_index <= stage_index[STAGES - 1];
+        beat_subband <= stage_subband[STAGES - 1];
       end else if (advance) begin
         beat_valid <= 1'b0;
       end
@@ -169,7 +295,7 @@ module abf_snap_port (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= read_word[64 * load_index +: 64];
+    beat_data <= stage_data[STAGES - 1];
   end
 
   // CHECKS

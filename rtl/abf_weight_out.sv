@@ -344,7 +344,6 @@ module abf_weight_out (
   logic [3:0]  slot_kept;
   logic [2:0]  group_subband;
   logic [3:0]  group_channel;
-  logic        group_write;
   logic        group_start;
   logic        group_first;
   logic [2:0]  first_subband;
@@ -353,18 +352,22 @@ module abf_weight_out (
   logic        weight_pair;
   logic [1:0]  weight_pair_beam;
   logic [38:0] weight_field;
-  logic        weight_done;
+  logic        group_done;
   logic        format_valid;
   logic [1:0]  format_beam;
+  logic        launch_valid;
+  logic [1:0]  launch_beam;
+  logic [38:0] launch_field;
 
   for (genvar k = 0; k < 4; k++) begin : g_beam
     assign beam_fire[k] = beam_valid[k] && (beam_tag[13 * k + 12 -: 2] == MODE_UNIT);
   end
 
-  assign slot_kept = group_write ? 4'd0 : slot_full;
+  // The slots are free once the last weight of the group is launched
+  assign group_done = launch_valid && (launch_beam == 2'd3);
+  assign slot_kept = group_done ? 4'd0 : slot_full;
   assign group_first = (slot_kept == 4'd0) && (beam_fire != 4'd0);
   assign group_start = (slot_full == 4'hF) && !weight_busy;
-  assign weight_done = format_valid && (format_beam == 2'd3);
 
   always_comb begin
     first_subband = beam_tag[8:6];
@@ -382,27 +385,19 @@ module abf_weight_out (
     .field(weight_field)
   );
 
-  // A slot takes its beam output, and later the formatted weight in its low 39 bits
   for (genvar k = 0; k < 4; k++) begin : g_slot
     logic        row_clk;
-    logic        formatted;
     logic [47:0] row_data;
-
-    assign formatted = format_valid && (format_beam == k);
 
     abf_clock_gate u_gate (
       .clk(core_clk),
-      .enable(beam_fire[k] || formatted),
+      .enable(beam_fire[k]),
       .test_enable(scan_en),
       .gated_clk(row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      if (formatted) begin
-        row_data[38:0] <= weight_field;
-      end else begin
-        row_data <= beam_data[48 * k +: 48];
-      end
+      row_data <= beam_data[48 * k +: 48];
     end
 
     assign slot_data[k] = row_data;
@@ -423,16 +418,19 @@ module abf_weight_out (
       group_channel <= 4'd0;
       weight_busy <= 1'b0;
       weight_step <= 4'd0;
-      group_write <= 1'b0;
       weight_pair <= 1'b0;
       weight_pair_beam <= 2'd0;
       format_valid <= 1'b0;
       format_beam <= 2'd0;
+      launch_valid <= 1'b0;
+      launch_beam <= 2'd0;
     end else begin
       weight_pair <= (product_kind[1] == OP_WEIGHT_IM);
       weight_pair_beam <= product_beam[1];
       format_valid <= weight_pair;
       format_beam <= weight_pair_beam;
+      launch_valid <= format_valid;
+      launch_beam <= format_beam;
       slot_full <= slot_kept | beam_fire;
       if (group_first) begin
         group_subband <= first_subband;
@@ -441,12 +439,67 @@ module abf_weight_out (
       if (group_start) begin
         weight_busy <= 1'b1;
         weight_step <= 4'd0;
-      end else if (group_write) begin
+      end else if (group_done) begin
         weight_busy <= 1'b0;
       end else if (issue_kind == OP_WEIGHT_RE || issue_kind == OP_WEIGHT_IM) begin
         weight_step <= weight_step + 4'd1;
       end
-      group_write <= weight_done;
+    end
+  end
+
+  // WEIGHT LAUNCH
+  logic launch_clk;
+
+  abf_clock_gate u_launch_gate (
+    .clk(core_clk),
+    .enable(format_valid),
+    .test_enable(scan_en),
+    .gated_clk(launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_field <= weight_field;
+  end
+
+  // WORD ASSEMBLY
+  // These registers sit beside the FIFO, so that one weight a cycle crosses the partition row and not the whole word.
+  // The FIFO write follows the last weight by one cycle.
+  logic [38:0] weight_word [4];
+  logic [2:0]  word_subband;
+  logic [3:0]  word_channel;
+  logic        group_write;
+
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    logic        row_clk;
+    logic [38:0] row_data;
+
+    abf_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(launch_valid && (launch_beam == k)),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_data <= launch_field;
+    end
+
+    assign weight_word[k] = row_data;
+  end
+
+  // group_subband and group_channel can change for the next pass at this same edge
+  always_ff @(posedge core_clk) begin
+    if (group_done) begin
+      word_subband <= group_subband;
+      word_channel <= group_channel;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      group_write <= 1'b0;
+    end else begin
+      group_write <= group_done;
     end
   end
 
@@ -464,8 +517,7 @@ module abf_weight_out (
   // The hold register leads the core reset, so the read side stops before the write pointer is cleared
   assign write_clear = !core_sample_rst_n;
   assign read_clear = !sample_core_rst_n || snap_hold;
-  assign write_word = {group_subband, group_channel, slot_data[3][38:0], slot_data[2][38:0],
-                       slot_data[1][38:0], slot_data[0][38:0]};
+  assign write_word = {word_subband, word_channel, weight_word[3], weight_word[2], weight_word[1], weight_word[0]};
 
   abf_async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
     .scan_en(scan_en),
