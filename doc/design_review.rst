@@ -103,8 +103,11 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - medium
      - The PLL reset pin is PLL_CTRL.pll_reset OR test_mode, and ring_rst_n is
        asserted across the fall of test_mode.
-     - Scan shift simulation showing the PLL reset pin high through the
-       shift: not yet run.
+     - Scan shift simulation of the layout netlists (make scan-sim,
+       tb/scan/README.rst): 2,048 bits through each of the top's 32 chains
+       with the four partition netlists inside, the PLL reset pin checked
+       high at every change and every shift edge. It passes, and fails when
+       the pin is wired to PLL_CTRL.pll_reset alone.
    * - 8
      - LAMBDA written while the core waits for lock lands in the ring register
        but its transfer is held in reset, so the core runs with the default
