@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include flow/top.mk
 include tb/checks.mk
 include flow/check/checks.mk
 

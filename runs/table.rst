@@ -25,4 +25,6 @@ place-bands     celadon_abf  placement         +5.020   0        --      37,830 
 place-trunk10   celadon_abf  placement         +0.575   0        --      40,390     --     809,828     place-bands.rst, rejected (IR 6.3%)
 place-r4        rotate_cell  placement         +0.626   0        --      12         --     301,073     route-partition-first.rst
 route-first     rotate_cell  detailed route    +0.415   0        +0.149  19         0      321,632     route-partition-first.rst, timing after the tree
+route-top       celadon_abf  placement         +0.398   0        --      18,746     --     797,096     route-top-first.rst, core_clk, trial overflow
+route-top       celadon_abf  global route      +0.342   0        +0.138  7,595      --     830,258     route-top-first.rst, behind the tree, global route failed
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

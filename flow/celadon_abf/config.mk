@@ -10,7 +10,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/celadon_abf.func.sdc
 
 # MACROS
 # Run-time copies of the SRAM views, the PLL's committed views and the
-# partition's placed views.
+# partition's views from its routed block.
 KIT_COPY = $(PROJECT_ROOT)/build/kit
 PARTITION = $(PROJECT_ROOT)/build/layout/rotate_cell
 export ADDITIONAL_LEFS = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
@@ -61,3 +61,31 @@ export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+# The port budgets follow the tree, so timing is repaired only behind it,
+# once the constraints are read again. The constraints' own file is passed
+# under a name of ours, since the flow clears SDC_FILE by then.
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pre_cts.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+# Left free, the tree builder moved the core clock's test mux to the die
+# centre and copied it there, so that the PLL drove 1.4 mm of wire. The mux
+# stays one cell, fixed beside the PLL.
+export CTS_ARGS = -no_gate_clones
+
+# ROUTING
+# Global routing stops on any overflow, so that no crowded top goes on to
+# the detailed router.
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
+
+# FINISHING
+# The partition's GDS has its pin shapes copied to the pin datatype, so that
+# the top's wires reach them. The PLL is a black box without a layout.
+export ADDITIONAL_GDS = $(PARTITION)/6_final.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+export GDS_ALLOW_EMPTY = abf_pll

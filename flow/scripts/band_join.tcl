@@ -8,10 +8,11 @@
 # no member reaches, such as repair buffers between a partition and its
 # SRAMs, join the band nearest to them. Repair and tie cells are added so
 # before each legalization, since the placer keeps cells outside the groups
-# out of the band regions, which leaves them almost no room.
+# out of the band regions, which leaves them almost no room. Cells that the
+# floorplan fixed, such as the core clock mux, join no band.
 proc band_candidate { inst } {
   set master [$inst getMaster]
-  return [expr { [$inst getGroup] eq "NULL" && ![$master isBlock]
+  return [expr { [$inst getGroup] eq "NULL" && ![$master isBlock] && ![$inst isFixed]
                  && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} }]
 }
 

@@ -173,6 +173,11 @@ foreach inst $sram_512 {
 # The steering SRAM fills the west hole between pairs 0 and 2, the diagonal
 # SRAM the east hole between pairs 1 and 3. Each top edge goes on the grid
 # where the two channels left are most even, the larger one on the read side.
+# The diagonal SRAM stands at the column's east end, so that the 203 um left
+# beside c3 joins the centre band. With the macro at the west end, the logic
+# in the hole east of it reached the centre band only through the two
+# channels round the macro, and global routing overflowed by about 4,000
+# along them.
 proc hole_fill { bottom top height grid offset } {
   set best {}
   for { set step [expr { int(ceil(($bottom + $height - $offset) / $grid)) }] } \
@@ -204,7 +209,11 @@ set diagonal [lindex [insts_of sky130_sram_1kbyte_*] 0]
 lassign [master_size $diagonal] diagonal_width diagonal_height
 set hole_bottom [lindex [pair_limits $pair_box 3] 1]
 set hole_top [lindex [pair_limits $pair_box 1] 0]
-place_at $diagonal $east_column [hole_fill $hole_bottom $hole_top $diagonal_height $sram_grid $sram_offset] MY
+set diagonal_x [snap [expr { $east_column + $sram_width - $diagonal_width }] $site_width $core_left]
+if { $diagonal_x + $diagonal_width > $east_column + $sram_width } {
+  set diagonal_x [expr { $diagonal_x - $site_width }]
+}
+place_at $diagonal $diagonal_x [hole_fill $hole_bottom $hole_top $diagonal_height $sram_grid $sram_offset] MY
 
 # PLL
 # Flush with the core's south-east corner. The keep-out around it holds no
@@ -223,6 +232,19 @@ foreach layer {met1 met2 met3} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr { round($keep_left * $dbu) }] 0 [expr { round($keep_right * $dbu) }] [expr { round($keep_top * $dbu) }]
 }
+
+# The core clock's test mux stands just north of the keep-out, under the
+# PLL's clock output, so that the PLL drives one short net and the tree
+# starts at the mux.
+set clock_mux [$block findInst u_clock_reset.u_core_clock_mux.u_mux]
+set output_pin [$pll findITerm clk_out]
+set output_x [expr { ([[$output_pin getBBox] xMin] + [[$output_pin getBBox] xMax]) / 2.0 / $dbu }]
+set row_height [expr { [[[lindex [$block getRows] 0] getBBox] dy] / double($dbu) }]
+set mux_y [expr { $core_bottom + ceil(($keep_top - $core_bottom) / $row_height) * $row_height }]
+set mux_width [expr { [[$clock_mux getMaster] getWidth] / double($dbu) }]
+set mux_x [snap [expr { min($output_x, $core_right - $mux_width) - $mux_width / 2.0 }] $site_width $core_left]
+$clock_mux setLocation [expr { round($mux_x * $dbu) }] [expr { round($mux_y * $dbu) }]
+$clock_mux setPlacementStatus FIRM
 
 # CAPTURE REGISTERS
 # Read data arrives after the falling edge, so each SRAM's capture registers
@@ -301,6 +323,22 @@ foreach inst [insts_of sky130_sram_*] {
   set column [expr { $x1 < $west_x ? 0 : 1 }]
   soft_blockage $x1 [lindex [pair_limits $pair_box [expr { $column + 2 }]] 1] $x2 $y1
   soft_blockage $x1 $y2 $x2 [lindex [pair_limits $pair_box $column] 0]
+}
+
+# CORRIDOR MOUTHS
+# Where a corridor opens into a band, its wires turn onto the band's layers,
+# and global routing overflowed most there while cells stood right up to the
+# opening. A soft blockage in front of each mouth keeps the placer's cells
+# back from it; repair cells may still go there.
+set mouth_depth 30.0
+set mouth_side 30.0
+foreach y [list $south_y $north_y] {
+  set top [expr { $y + $partition_height }]
+  foreach left [list [expr { $west_column + $sram_width }] [expr { $west_x + $partition_width }] [expr { $east_x + $partition_width }]] \
+          right [list $west_x $east_x $east_column] {
+    soft_blockage [expr { $left - $mouth_side }] [expr { $y - $mouth_depth }] [expr { $right + $mouth_side }] $y
+    soft_blockage [expr { $left - $mouth_side }] $top [expr { $right + $mouth_side }] [expr { $top + $mouth_depth }]
+  }
 }
 
 source $::env(LAYOUT_SCRIPTS)/celadon_abf_units.tcl

@@ -18,7 +18,8 @@ place_pin_row $north_ports north met2 $north_start $north_step
 # SOUTH EDGE
 # The ring at the west end, each partition's chains beside the corridor that
 # leads to it, core reset and test control by the centre corridor, and the
-# PLL reference beside the PLL. The supply pins go with the power grid.
+# PLL reference and the test clock beside the PLL and its clock mux. The
+# supply pins go with the power grid.
 set south_step 3.68
 proc scan_ports { bits } {
   set names {}
@@ -30,8 +31,8 @@ proc scan_ports { bits } {
 place_pin_row [ports_in_order {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}] \
   south met2 60.0 $south_step
 place_pin_row [scan_ports {0 1 2 3 8 9 10 11}] south met2 650.0 $south_step
-place_pin_row [ports_in_order {core_rst_n test_clk test_mode scan_en}] south met2 800.0 $south_step
+place_pin_row [ports_in_order {core_rst_n test_mode scan_en}] south met2 800.0 $south_step
 place_pin_row [scan_ports {16 17 18 19 20 21 22 23 24 25 26 27}] south met2 830.0 $south_step
 place_pin_row [scan_ports {28 29 30 31}] south met2 1460.0 $south_step
 place_pin_row [scan_ports {4 5 6 7 12 13 14 15}] south met2 2010.0 $south_step
-place_pin_row [ports_in_order {ref_clk}] south met2 2600.0 $south_step
+place_pin_row [ports_in_order {test_clk ref_clk}] south met2 2600.0 $south_step

@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Unit patterns on instance names, in order; the first match decides. The
+# weight FIFO's word registers sit beside it in the north band, so that one
+# launched weight a cycle crosses the partition row, not the whole word. The
 # ring crossing's core-side registers go to the centre band with the units
 # that read them, so that only its 36-bit message and handshake cross the
 # south partition row, not the 130 bits of settings that it fans out to.
@@ -14,6 +16,7 @@ set unit_bands {
   {^u_snap_port\.} north
   {^u_weight_out\.u_fifo\.} north
   {^u_weight_out\.(wgt_|u_output_gate)} north
+  {^u_weight_out\.(g_word|word_subband|word_channel|group_write)([^a-z_]|$)} north
   {^u_ring_xfer\.(acknowledge|lambda|lambda_inv|delta|flush_period|flush_now|restart_mask|event_payload|settings_valid|steer_wr_valid|inject_valid|received|u_request_sync)([^a-z_]|$)} centre
   {^u_(ring_node|regfile|ring_xfer|ecc_counters)\.} south
   {^u_(vectorize|feed|scheduler|weight_out)\.} centre
@@ -44,7 +47,6 @@ set centre_top [tcl::mathfunc::min {*}[lmap box $north_row { $box yMin }]]
 set north_bottom [tcl::mathfunc::max {*}[lmap box $north_row { $box yMax }]]
 set west_edge [tcl::mathfunc::max {*}[lmap box $sram_boxes { if { [$box xMax] < $middle_x } { $box xMax } else { continue } }]]
 set east_edge [tcl::mathfunc::min {*}[lmap box $sram_boxes { if { [$box xMin] > $middle_x } { $box xMin } else { continue } }]]
-set east_column_edge [tcl::mathfunc::max {*}[lmap box $sram_boxes { $box xMax }]]
 
 # Each band is a list of boxes {x1 y1 x2 y2} in database units
 set band_boxes [dict create \
@@ -52,7 +54,7 @@ set band_boxes [dict create \
   south [list [list [$core xMin] [$core yMin] [$core xMax] $south_top]] \
   centre [list \
     [list $west_edge $centre_bottom $east_edge $centre_top] \
-    [list [$diagonal_box xMax] [$diagonal_box yMin] $east_column_edge [$diagonal_box yMax]]]]
+    [list $east_edge [$diagonal_box yMin] [$diagonal_box xMin] [$diagonal_box yMax]]]]
 
 # REGIONS
 # Band boxes leave out the capture registers' regions, which may not overlap.

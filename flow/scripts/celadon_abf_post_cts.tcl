@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCKS
+# The read port's clock pin joins the leaf net that clocks the most of its
+# capture registers, so that the macro and those registers see one arrival.
+# The write port's pin lies at the far corner of the macro, up to 700 um
+# away, so it joins the leaf of the same tree whose driver is nearest to it,
+# other than a read port's leaf, whose arrival that wire would delay.
+if { ![info exists ::srams_off_clock] || $::srams_off_clock == {} } {
+  utl::error FLW 962 "No SRAM clock pins were taken off before the tree."
+}
+
+proc leaf_drivers { root } {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { ![string match clknet_leaf_*_$root $name] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [list $name {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+  return $drivers
+}
+
+set leaves [dict create]
+set read_leaves [dict create]
+set capture_count [dict create]
+foreach name $::srams_off_clock {
+  set inst [$block findInst $name]
+  set wrapper [regsub {\.u_sram$} $name {}]
+  set leaf_count [dict create]
+  foreach flop [$block getInsts] {
+    if { ![string match "${wrapper}.rd_data*" [$flop getName]] } {
+      continue
+    }
+    set clock_pin [$flop findITerm CLK]
+    if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" } {
+      dict incr leaf_count [[$clock_pin getNet] getName]
+    }
+  }
+  if { [dict size $leaf_count] == 0 } {
+    utl::error FLW 963 "No clocked capture registers for $name."
+  }
+  set read_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+  [$inst findITerm clk1] connect [$block findNet $read_leaf]
+  dict set read_leaves $name $read_leaf
+  dict set capture_count $name [dict get $leaf_count $read_leaf]
+}
+
+foreach name $::srams_off_clock {
+  set inst [$block findInst $name]
+  set read_leaf [dict get $read_leaves $name]
+  if { ![regexp {^clknet_leaf_\d+_(.*)$} $read_leaf -> root] } {
+    utl::error FLW 965 "$read_leaf is no leaf net of the tree."
+  }
+  if { ![dict exists $leaves $root] } {
+    dict set leaves $root [leaf_drivers $root]
+  }
+  set box [[$inst findITerm clk0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest {}
+  foreach driver [dict get $leaves $root] {
+    lassign $driver net_name driver_x driver_y
+    if { $net_name in [dict values $read_leaves] } {
+      continue
+    }
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $nearest == {} || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $net_name]
+    }
+  }
+  set write_leaf [lindex $nearest 1]
+  [$inst findITerm clk0] connect [$block findNet $write_leaf]
+  utl::info FLW 964 "$name: read clock from $read_leaf with [dict get $capture_count $name] capture registers, write clock from $write_leaf."
+}
+
+# REPAIR BEHIND THE TREE
+# The port budgets count from the tree's mean arrival, which the constraints
+# find only once the tree is built, so they are read again before setup and
+# hold are repaired.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

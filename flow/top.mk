@@ -1,0 +1,38 @@
+# TOP CLOCK TREE AND GLOBAL ROUTE
+# The tree and the global route from the placed top. The global route stops
+# on any overflow, so the detailed router is reached only by a top that fits.
+.PHONY: grt-celadon_abf cts-report-celadon_abf picture-routed-celadon_abf quick-signoff-celadon_abf
+
+TOP_RESULTS = $(call layout_results,celadon_abf)
+TOP_REPORTS = $(LAYOUT_ROOT)/celadon_abf/reports
+
+grt-celadon_abf: $(PLACED_DEF_celadon_abf)
+	$(call run_steps,celadon_abf,4_1_cts 4_cts 5_1_grt)
+
+# TOP CLOCK REPORT
+# Skew and insertion delay of each clock, from a saved stage of the top
+# (TOP_STAGE, the tree's by default), with each corner in a session of its
+# own so that the partition's latency is its own corner's.
+TOP_STAGE ?= 4_cts
+TOP_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+cts-report-celadon_abf:
+	$(foreach corner,$(TOP_CORNERS),CORNER=$(corner) STAGE=$(TOP_STAGE) RESULTS=$(TOP_RESULTS) \
+	  OUT=$(TOP_REPORTS) SDC=$(SDC_FUNC_celadon_abf) LIBS="$(call libs_celadon_abf,$(corner))" \
+	  $(call pnr_script,flow/scripts/celadon_abf_report_cts.tcl,$(TOP_REPORTS)/clock_$(corner).log) &&) true
+	cat $(foreach corner,$(TOP_CORNERS),$(TOP_REPORTS)/clock_$(corner).txt)
+
+# ROUTED PICTURE
+# Drawn by openroad from the flow's final DEF, once layout-celadon_abf has
+# written it.
+picture-routed-celadon_abf:
+	DEF=$(TOP_RESULTS)/6_final.def LEFS="$(lefs_celadon_abf)" PICTURE=runs/celadon_abf_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/scripts/picture.tcl \
+	  > $(TOP_REPORTS)/picture_routed.log 2>&1
+
+# QUICK SIGN-OFF
+# Slack and electrical checks of the routed top, one sign-off run at a time
+# on the machine.
+quick-signoff-celadon_abf:
+	flock /var/cache/celadon-abf/signoff.lock $(SIGNOFF) run signoff/celadon_abf.toml --only slack,electrical \
+	  --out build/signoff/top_quick
