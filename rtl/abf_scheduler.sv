@@ -266,9 +266,15 @@ module abf_scheduler (
         inject_pending <= 1'b0;
       end
       if (inject_pending) begin
-        cmd_valid[inject_cell] <= 1'b1;
-        cmd_op[2*inject_cell +: 2] <= inject_pending_double ? 2'd3 : 2'd2;
-        cmd_arg[3*inject_cell +: 3] <= {2'd0, inject_im};
+        // A constant part-select a cell: the variable one was read as 0 for
+        // cells 1 to 3 after a netlist rewrite
+        for (int k = 0; k < 4; k++) begin
+          if (inject_cell == 2'(k)) begin
+            cmd_valid[k] <= 1'b1;
+            cmd_op[2*k +: 2] <= inject_pending_double ? 2'd3 : 2'd2;
+            cmd_arg[3*k +: 3] <= {2'd0, inject_im};
+          end
+        end
       end else if (restart_issue) begin
         cmd_valid <= 4'hF;
         cmd_op <= {4{2'd1}};
