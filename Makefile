@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/layout.mk
 include flow/top.mk
+include tb/verify.mk
 include tb/checks.mk
 include flow/check/checks.mk
 

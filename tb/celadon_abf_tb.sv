@@ -940,6 +940,8 @@ module celadon_abf_tb;
   task automatic test_workload();
     localparam int FILL = 32;
     localparam int ROUNDS = 100;
+    localparam int ROUND_LIMIT = 900;
+    int    round_cycles;
     beat_t held [FLUSH_BEATS];
     real   timer_start_ns;
     real   command_ns;
@@ -960,8 +962,11 @@ module celadon_abf_tb;
     send_case_snapshots(0, case_snapshot_count - SUBBANDS);
     while (snap_accept_ns.size() < FILL + SUBBANDS * ROUNDS + 1)
       @(negedge sample_clk);
-    $display("FIGURE round_cycles %0d", core_cycles(snap_accept_ns[FILL], snap_accept_ns[FILL + SUBBANDS * ROUNDS])
-             / ROUNDS);
+    round_cycles = core_cycles(snap_accept_ns[FILL], snap_accept_ns[FILL + SUBBANDS * ROUNDS]) / ROUNDS;
+    $display("FIGURE round_cycles %0d", round_cycles);
+    check(round_cycles <= ROUND_LIMIT,
+          $sformatf("%0d core cycles per round of eight snapshots, above the specification's %0d", round_cycles,
+                    ROUND_LIMIT));
     wait_snapshots_sent(200.0, "workload");
     snap_record_times = 1'b0;
     #(20000.0);
@@ -1262,8 +1267,7 @@ module celadon_abf_tb;
     ring_write(REG_STEER_ADDR, 32'd77);
     for (int n = 0; n < 2 * SUBBANDS; n++)
       send_snapshot(3'(n % SUBBANDS), random_snapshot(20000));
-    repeat (100) @(negedge sample_clk);
-    check(snap_queue.size() == 0, "snapshots still waiting before the ring reset");
+    wait_snapshots_sent(20.0, "snapshots before the ring reset");
     wait_snap_ready(20.0, "before the ring reset");
 
     // RESET
@@ -1383,6 +1387,100 @@ module celadon_abf_tb;
     flush_and_compare(1, "lambda_change subband 0 after resets at minimum length");
   endtask
 
+  // PARKED SNAPSHOT, ONE INJECTED MEMORY AND THE WEIGHT FIFO IN RESET
+  // Subband 3 runs one snapshot, has the next loaded and two more of the case in the FIFO when a COMMAND
+  // restarts it: the first case snapshot is parked and becomes its first update after the restart, and the
+  // second waits at the FIFO head. One single error is injected into u_ram_rot2_im while subbands 0 to 3
+  // run the case, and only that memory's count may rise. In the flush, a long sample reset stops the unit
+  // passes: beats in the FIFO or in passes under way are lost, at most the four that the credit allows,
+  // and every later beat is right.
+  task automatic test_parked();
+    localparam int CREDIT = 4;
+    localparam real SAMPLE_HOLD_NS = 30000.0;
+    logic [31:0] status;
+    real         release_ns;
+    int          received;
+    int          last_position;
+    int          accepted_before;
+    load_case("mvdr_basic");
+    power_up(0, 4 * 64);
+    write_case_settings();
+    clear_counts();
+
+    // RESTART WITH A SNAPSHOT PARKED
+    accepted_before = snap_accepted;
+    send_snapshot(3'd3, random_snapshot(20000));
+    send_snapshot(3'd3, random_snapshot(20000));
+    send_case_subbands(8'h08, 0, 1);
+    while (snap_accepted < accepted_before + 4)
+      @(negedge sample_clk);
+    // The first update takes at least 16 rows of the recurrence, over 4 us, so a restart written now
+    // finds it in flight and the second snapshot loaded.
+    #(1500.0);
+    ring_write(REG_COMMAND, 32'h0800);
+    wait_status_fresh();
+    read_status(status);
+    check(status[STATUS_RESTART_PENDING] && !status[STATUS_CORE_READY],
+          $sformatf("STATUS %h while subband 3 drains for its restart", status));
+    wait_core_ready(100.0, "restart of subband 3 with a parked snapshot");
+    wait_snapshots_sent(20.0, "snapshots of subband 3 behind the restart");
+
+    // ONE MEMORY INJECTED
+    send_case_subbands(8'h07, 0, 1);
+    ring_write(REG_ECC_INJECT, 32'd5);
+    send_case_subbands(8'h0F, 2, case_rounds() - 1);
+    wait_snapshots_sent(200.0, "case of subbands 0 to 3");
+    #(SETTLE_US * 1000.0);
+    wait_status_fresh();
+    for (int m = 0; m < 10; m++)
+      ring_expect(REG_ECC_COUNT + 8'(m), 32'hFFFFFFFF, m == 5 ? 32'h1 : 32'h0,
+                  $sformatf("ECC_COUNT_%0d after one single error injected into memory 5", m));
+
+    // FLUSH WITH THE WEIGHT FIFO IN RESET
+    ring_write(REG_COMMAND, 32'h1);
+    collect_beats(CHANNELS + CHANNELS / 2, 300.0, "flush before the sample reset");
+    void'(compare_beats(case_weights, 0, CHANNELS + CHANNELS / 2, "subbands 0 and 1 before the sample reset"));
+    wgt_lossy = 1'b1;
+    @(negedge sample_clk);
+    #(3.1);
+    sample_rst_n = 1'b0;
+    #(SAMPLE_HOLD_NS);
+    @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+    release_ns = $realtime;
+    received = CHANNELS + CHANNELS / 2;
+    last_position = received - 1;
+    while (last_position < 4 * CHANNELS - 1) begin
+      @(negedge sample_clk);
+      if ($realtime - release_ns > 300000.0) begin
+        fail($sformatf("flush stopped at subband %0d channel %0d after the sample reset", last_position / CHANNELS,
+                       last_position % CHANNELS));
+        finish_run();
+      end
+      while (wgt_received.size() > 0) begin
+        beat_t beat;
+        beat = wgt_received.pop_front();
+        void'(wgt_received_ns.pop_front());
+        // subbands 4 to 7 have no snapshots of the case, so their beats are not compared
+        if (int'({beat.subband, beat.channel}) < 4 * CHANNELS) begin
+          checks = checks + 1;
+          if (int'({beat.subband, beat.channel}) <= last_position)
+            fail($sformatf("beat of subband %0d channel %0d repeated after the sample reset", beat.subband,
+                           beat.channel));
+          else if (beat !== case_weights[int'({beat.subband, beat.channel})])
+            fail($sformatf("subband %0d channel %0d after the sample reset: %h, expected %h", beat.subband,
+                           beat.channel, beat.data, case_weights[int'({beat.subband, beat.channel})].data));
+          received = received + 1;
+        end
+        last_position = int'({beat.subband, beat.channel});
+      end
+    end
+    note($sformatf("%0d of the first %0d beats lost to a sample reset of %0.1f us", 4 * CHANNELS - received,
+                   4 * CHANNELS, SAMPLE_HOLD_NS / 1000.0));
+    check(4 * CHANNELS - received <= CREDIT, $sformatf("%0d beats lost to the sample reset, at most %0d may be",
+                                                       4 * CHANNELS - received, CREDIT));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1392,6 +1490,7 @@ module celadon_abf_tb;
       "sample_reset": test_sample_reset();
       "ring_reset": test_ring_reset();
       "reset_min": test_reset_min();
+      "parked": test_parked();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

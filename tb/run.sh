@@ -19,6 +19,7 @@ top_runs=(
   "+test=sample_reset"
   "+test=ring_reset"
   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5"
+  "+test=parked"
 )
 top_period=10
 rotate_runs=(
