@@ -153,11 +153,39 @@ module rotate_cell_tb;
       $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
+  // OUTPUTS IN RESET
+  // The reset asserts asynchronously, so the valid, enable and event outputs are low from the moment it asserts,
+  // and no SRAM access leaves the cell. At power-up they are judged only after a clock edge in reset, because the
+  // bench and the cell may start together with the reset already low.
+  int   reset_edges;
+  logic reset_asserted_here;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_edges = reset_edges + 1;
+    else
+      reset_edges = 0;
+  end
+
+  function automatic void check_reset_outputs(input string when);
+    logic [10:0] outputs;
+    if (reset_edges == 0 && !reset_asserted_here)
+      return;
+    outputs = {pivot_valid, beam_valid, done_valid, ram_re_rd_en, ram_im_rd_en, ram_re_wr_en, ram_im_wr_en, ecc_corr,
+               ecc_uncorr};
+    if (outputs !== 11'd0)
+      fail($sformatf("%s: pivot, beam, done, read enables, write enables, ecc_corr, ecc_uncorr = %b", when, outputs));
+  endfunction
+
   // SHADOW OF THE CELL
   logic [23:0] r_re [SUBBANDS][16][20];
   logic [23:0] r_im [SUBBANDS][16][20];
   logic [23:0] x_re [SUBBANDS][2][20];
   logic [23:0] x_im [SUBBANDS][2][20];
+
+  // R entries of this cell, as row and column
+  int entry_rows [$];
+  int entry_columns [$];
 
   function automatic logic owned(input int j);
     if (j < 16)
@@ -200,8 +228,9 @@ module rotate_cell_tb;
   int          inject_pending [2];
   int          ecc_corr_count [2];
   int          ecc_uncorr_count [2];
+  int          saturated_writes;
 
-  task automatic expect_write(input int s, input int address, input logic [23:0] re, input logic [23:0] im);
+  function automatic void expect_write(input int s, input int address, input logic [23:0] re, input logic [23:0] im);
     expect_re_valid[address] = 1'b1;
     expect_im_valid[address] = 1'b1;
     expect_re_seen[address] = 1'b0;
@@ -210,7 +239,7 @@ module rotate_cell_tb;
     expect_im[address] = im;
     expect_order[address] = restart_active[s] ? address - s * 52 : row_addresses[s].size();
     row_addresses[s].push_back(address);
-  endtask
+  endfunction
 
   // ROW TRACKING
   logic        row_active [SUBBANDS];
@@ -225,9 +254,14 @@ module rotate_cell_tb;
   logic        done_seen [SUBBANDS];
   int          done_cycle [SUBBANDS];
   int          beat0_cycle [SUBBANDS];
+  int          row_start_cycle [SUBBANDS];
   logic        latency_check [SUBBANDS];
   logic        contention_check [SUBBANDS];
   int          contention_count;
+  int          reset_epoch;
+  int          resets_done;
+  int          entry_beat0_cycle [SUBBANDS];
+  int          entry_pivot_cycle [SUBBANDS];
 
   typedef struct {
     int subband;
@@ -249,21 +283,21 @@ module rotate_cell_tb;
   int          last_elem_cycle [SUBBANDS];
 
   // ELEMENT FORMULAS
-  task automatic element(input logic [23:0] c, input logic [23:0] ls_re, input logic [23:0] ls_im,
-                         input logic [23:0] lc, input logic [23:0] s_re, input logic [23:0] s_im,
-                         input logic [23:0] xr, input logic [23:0] xi, input logic [23:0] rr, input logic [23:0] ri,
-                         output logic [23:0] xo_re, output logic [23:0] xo_im,
-                         output logic [23:0] ro_re, output logic [23:0] ro_im);
+  function automatic void element(input logic [23:0] c, input logic [23:0] ls_re, input logic [23:0] ls_im,
+                                  input logic [23:0] lc, input logic [23:0] s_re, input logic [23:0] s_im,
+                                  input logic [23:0] xr, input logic [23:0] xi, input logic [23:0] rr,
+                                  input logic [23:0] ri, output logic [23:0] xo_re, output logic [23:0] xo_im,
+                                  output logic [23:0] ro_re, output logic [23:0] ro_im);
     xo_re = sum3(mul(c, xr), neg(mul(ls_re, rr)), mul(ls_im, ri));
     xo_im = sum3(mul(c, xi), neg(mul(ls_re, ri)), neg(mul(ls_im, rr)));
     ro_re = sum3(mul(lc, rr), mul(s_re, xr), mul(s_im, xi));
     ro_im = sum3(mul(lc, ri), mul(s_re, xi), neg(mul(s_im, xr)));
-  endtask
+  endfunction
 
   // Expected results of one row of this cell_number, applied to the shadow at once. The next row of the subband is
   // sent only after this one is done, so the shadow is never read ahead of the cell_number.
-  task automatic plan_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
-                          input angle_t a);
+  function automatic void plan_row(input int s, input int mode, input int set, input int i, input int beam,
+                                   input logic entry, input angle_t a);
     logic [23:0] xo_re;
     logic [23:0] xo_im;
     logic [23:0] ro_re;
@@ -322,9 +356,14 @@ module rotate_cell_tb;
         end
       end
     end
-  endtask
+  endfunction
 
   // RANDOM VALUES
+  // exponent ranges of elem values and of the angle's parts
+  int value_low;
+  int value_high;
+  int angle_high;
+
   function automatic logic [23:0] random_value(input int low, input int high);
     if ($urandom_range(99) < 3)
       return FP_ZERO;
@@ -333,16 +372,16 @@ module rotate_cell_tb;
 
   function automatic angle_t random_angle(input int mode);
     angle_t a;
-    a.s_re = random_value(59, 62);
-    a.s_im = random_value(59, 62);
+    a.s_re = random_value(59, angle_high);
+    a.s_im = random_value(59, angle_high);
     if (mode == MODE_UPDATE) begin
-      a.c = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
-      a.lc = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
-      a.cinv = {1'b0, 7'($urandom_range(62, 61)), 16'($urandom)};
-      a.ls_re = random_value(59, 62);
-      a.ls_im = random_value(59, 62);
-      a.sinv_re = random_value(59, 62);
-      a.sinv_im = random_value(59, 62);
+      a.c = {1'b0, 7'($urandom_range(angle_high, 61)), 16'($urandom)};
+      a.lc = {1'b0, 7'($urandom_range(angle_high, 61)), 16'($urandom)};
+      a.cinv = {1'b0, 7'($urandom_range(angle_high, 61)), 16'($urandom)};
+      a.ls_re = random_value(59, angle_high);
+      a.ls_im = random_value(59, angle_high);
+      a.sinv_re = random_value(59, angle_high);
+      a.sinv_im = random_value(59, angle_high);
       if ($urandom_range(99) < 4) begin
         a.c = FP_ONE;
         a.lc = FP_ONE;
@@ -399,6 +438,8 @@ module rotate_cell_tb;
     end
     if (data[23:0] !== wanted)
       fail($sformatf("%s write of R word %0d: %h, expected %h", part == 1 ? "im" : "re", a, data[23:0], wanted));
+    if (wanted[22:0] == 23'h7FFFFF)
+      saturated_writes = saturated_writes + 1;
     // a row's columns are taken in ascending order, and a restart writes in address order
     if (expect_order[a] < last_order[part][a / 52])
       fail($sformatf("%s write of R word %0d out of order in its row or restart", part == 1 ? "im" : "re", a));
@@ -464,6 +505,8 @@ module rotate_cell_tb;
         else begin
           pivot_seen[s] = 1'b1;
           pivot_cycle[s] = cycle;
+          if (pivot_tag[10])
+            entry_pivot_cycle[s] = cycle;
           if (pivot_data !== pivot_value[s])
             fail($sformatf("pivot of tag %h: %h, expected %h", pivot_tag, pivot_data, pivot_value[s]));
           // Under contention the specification gives 9 cycles with no other pivot element ahead and 10 with
@@ -550,6 +593,7 @@ module rotate_cell_tb;
     end else begin
       kind_re = 0;
       kind_im = 0;
+      check_reset_outputs("in reset");
     end
 
     // SRAM MODELS
@@ -580,6 +624,8 @@ module rotate_cell_tb;
       angle_data <= beat.data;
       if (beat.beat == 2'd0)
         beat0_cycle[chosen] = cycle;
+      if (beat.beat == 2'd0 && beat.tag[10])
+        entry_beat0_cycle[chosen] = cycle;
     end else begin
       angle_beat <= 2'($urandom);
       angle_tag <= 13'($urandom);
@@ -639,8 +685,8 @@ module rotate_cell_tb;
         value_re = from_fixed(16'($urandom_range(4095)), 12);
         value_im = neg(from_fixed(16'($urandom_range(4095)), 12));
       end else begin
-        value_re = random_value(52, 62);
-        value_im = random_value(52, 62);
+        value_re = random_value(value_low, value_high);
+        value_im = random_value(value_low, value_high);
       end
       x_re[s][set][4 * q + cell_number] = value_re;
       x_im[s][set][4 * q + cell_number] = value_im;
@@ -652,10 +698,10 @@ module rotate_cell_tb;
     end
   endtask
 
-  task automatic wait_elems(input int s);
+  task automatic wait_elems(input int s, input int epoch);
     int start;
     start = cycle;
-    while (elem_pending[s] > 0) begin
+    while (elem_pending[s] > 0 && epoch == reset_epoch) begin
       @(posedge clk);
       if (cycle - start > WAIT_LIMIT) begin
         fail($sformatf("elem writes of subband %0d never sent", s));
@@ -664,11 +710,11 @@ module rotate_cell_tb;
     end
   endtask
 
-  task automatic run_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
-                         input logic check_latency);
+  // Plans a row and queues its three beats
+  function automatic void start_row(input int s, input int mode, input int set, input int i, input int beam,
+                                    input logic entry, input logic check_latency);
     angle_t      a;
     angle_beat_t beat;
-    int          start;
     a = random_angle(mode);
     row_tag[s] = make_tag(mode, entry, set, s, i, beam);
     plan_row(s, mode, set, i, beam, entry, a);
@@ -678,6 +724,7 @@ module rotate_cell_tb;
     latency_check[s] = check_latency && pivot_expected[s];
     contention_check[s] = !entry && pivot_expected[s];
     row_active[s] = 1'b1;
+    row_start_cycle[s] = cycle;
     beat.tag = row_tag[s];
     beat.beat = 2'd0;
     beat.data = {a.ls_im, a.ls_re, a.c};
@@ -688,15 +735,22 @@ module rotate_cell_tb;
     beat.beat = 2'd2;
     beat.data = {a.sinv_im, a.sinv_re, a.cinv};
     angle_queue[s].push_back(beat);
-    start = cycle;
-    while (!done_seen[s] || (pivot_expected[s] && !pivot_seen[s]) || (beam_expected[s] && !beam_seen[s])) begin
+  endfunction
+
+  // Waits for the row's done, pivot and beam output, then for the time the top takes to send the next angle. A
+  // reset of the cell ends the wait.
+  task automatic finish_row(input int s, input int epoch);
+    while (epoch == reset_epoch
+           && (!done_seen[s] || (pivot_expected[s] && !pivot_seen[s]) || (beam_expected[s] && !beam_seen[s]))) begin
       @(posedge clk);
-      if (cycle - start > WAIT_LIMIT) begin
+      if (cycle - row_start_cycle[s] > WAIT_LIMIT) begin
         fail($sformatf("row tag %h: done %0d pivot %0d/%0d beam %0d/%0d after %0d cycles", row_tag[s],
                        done_seen[s], pivot_seen[s], pivot_expected[s], beam_seen[s], beam_expected[s], WAIT_LIMIT));
         finish_run();
       end
     end
+    if (epoch != reset_epoch)
+      return;
     // a few quiet cycles let a late second pivot, beam or done show as an error
     wait_cycles(2);
     row_active[s] = 1'b0;
@@ -707,58 +761,99 @@ module rotate_cell_tb;
       wait_until_cycle(pivot_cycle[s] + 15);
   endtask
 
+  task automatic run_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
+                         input logic check_latency);
+    int epoch;
+    epoch = reset_epoch;
+    start_row(s, mode, set, i, beam, entry, check_latency);
+    finish_row(s, epoch);
+  endtask
+
   task automatic run_pass(input int s, input int mode, input int set, input int first_row, input int beam,
                           input logic preloaded, input logic check_latency);
+    int epoch;
+    epoch = reset_epoch;
     if (mode == MODE_UPDATE || mode == MODE_STEER) begin
       if (!preloaded)
         load_elems(s, set, mode);
-      wait_elems(s);
+      wait_elems(s, epoch);
       // the pivot of the entry row reaches the top's vectorize cell_number through the feed at the same time
       wait_until_cycle(last_elem_cycle[s] + (check_latency ? 16 : 1 + $urandom_range(6)));
     end
     // the first element's operands are in place for every row but an entry row other than the expected one
-    for (int i = first_row; i < 16; i++)
+    for (int i = first_row; i < 16 && epoch == reset_epoch; i++)
       run_row(s, mode, set, i, beam, i == first_row, check_latency && (i != first_row || i == expected_entry[s]));
-    expected_entry[s] = mode == MODE_UNIT ? (first_row + 1) % 16 : 0;
+    if (epoch == reset_epoch)
+      expected_entry[s] = mode == MODE_UNIT ? (first_row + 1) % 16 : 0;
   endtask
 
-  task automatic run_restart(input int s);
+  // Expected writes of a restart, queued with its command.
+  function automatic void send_restart(input int s);
     command_t command;
-    int start;
     restart_active[s] = 1'b1;
     done_seen[s] = 1'b0;
     row_addresses[s].delete();
     last_order[0][s] = -1;
     last_order[1][s] = -1;
     expected_entry[s] = -1;
-    for (int i = 0; i < 16; i++)
-      for (int j = i + 1; j < 20; j++)
-        if (owned(j)) begin
-          r_re[s][i][j] = FP_ZERO;
-          r_im[s][i][j] = FP_ZERO;
-          expect_write(s, entry_address(s, i, j), FP_ZERO, FP_ZERO);
-        end
-    if (row_addresses[s].size() != entry_count())
-      fail($sformatf("bench: %0d R entries for cell %0d", row_addresses[s].size(), cell_number));
+    foreach (entry_rows[n]) begin
+      r_re[s][entry_rows[n]][entry_columns[n]] = FP_ZERO;
+      r_im[s][entry_rows[n]][entry_columns[n]] = FP_ZERO;
+      expect_write(s, entry_address(s, entry_rows[n], entry_columns[n]), FP_ZERO, FP_ZERO);
+    end
     command.op = 2'd1;
     command.arg = 3'(s);
     command_queue.push_back(command);
-    start = cycle;
-    while (!done_seen[s]) begin
+  endfunction
+
+  function automatic void check_restarted(input int s);
+    int address;
+    foreach (entry_rows[n]) begin
+      address = entry_address(s, entry_rows[n], entry_columns[n]);
+      if (u_ram_re.value(address) !== FP_ZERO || u_ram_im.value(address) !== FP_ZERO)
+        fail($sformatf("R word %0d of subband %0d not zero after restart", address, s));
+    end
+  endfunction
+
+  task automatic wait_restart(input int s, input int start, input int epoch);
+    while (!done_seen[s] && epoch == reset_epoch) begin
       @(posedge clk);
       if (cycle - start > WAIT_LIMIT) begin
         fail($sformatf("restart of subband %0d never reported done", s));
         finish_run();
       end
     end
+  endtask
+
+  task automatic run_restart(input int s);
+    int epoch;
+    epoch = reset_epoch;
+    send_restart(s);
+    wait_restart(s, cycle, epoch);
+    if (epoch != reset_epoch)
+      return;
     wait_cycles(2);
     restart_active[s] = 1'b0;
-    for (int i = 0; i < 16; i++)
-      for (int j = i + 1; j < 20; j++)
-        if (owned(j)) begin
-          if (u_ram_re.value(entry_address(s, i, j)) !== FP_ZERO || u_ram_im.value(entry_address(s, i, j)) !== FP_ZERO)
-            fail($sformatf("R word %0d of subband %0d not zero after restart", entry_address(s, i, j), s));
-        end
+    check_restarted(s);
+  endtask
+
+  // Restarts of all subbands sent in consecutive cycles, as the top does after a core reset.
+  task automatic restart_together();
+    int start;
+    int epoch;
+    epoch = reset_epoch;
+    for (int s = 0; s < SUBBANDS; s++)
+      send_restart(s);
+    start = cycle;
+    for (int s = 0; s < SUBBANDS; s++)
+      wait_restart(s, start, epoch);
+    if (epoch != reset_epoch)
+      return;
+    wait_cycles(2);
+    for (int s = 0; s < SUBBANDS; s++) begin
+      restart_active[s] = 1'b0;
+      check_restarted(s);
+    end
   endtask
 
   // TEST PHASES
@@ -895,6 +990,222 @@ module rotate_cell_tb;
     end
   endtask
 
+  // Delays and pairs of subbands of the arbitration test. The loops have bounds that are not constants, so that
+  // the simulator's compiler does not unroll them with the passes inside.
+  int arbitration_delays;
+  int arbitration_first [$];
+  int arbitration_second [$];
+
+  // Two pivot elements ready in one cycle. After a restart the r of row 0 is read only once the restart is done,
+  // so an update that starts at once keeps its pivot element waiting for a few cycles. An update of another
+  // subband, sent a few cycles later with its operands in place, then meets it for some delay. The older angle
+  // goes first, and the other pivot takes the specification's 10 cycles. Only cell 1 has a pivot element in row 0.
+  task automatic arbitrate(input int first, input int second);
+    int   met;
+    int   set;
+    int   epoch;
+    int   released;
+    logic restarted;
+    int   second_latency;
+    run_pass(first, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+    run_pass(second, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+    met = 0;
+    for (int delay = 1; delay <= arbitration_delays; delay++) begin
+      set = delay % 2;
+      load_elems(first, set, MODE_UPDATE);
+      load_elems(second, set, MODE_UPDATE);
+      wait_elems(first, reset_epoch);
+      wait_elems(second, reset_epoch);
+      wait_cycles(20);
+      restarted = 1'b0;
+      epoch = reset_epoch;
+      fork
+        begin
+          send_restart(first);
+          wait_restart(first, cycle, epoch);
+          restart_active[first] = 1'b0;
+          released = cycle;
+          restarted = 1'b1;
+          run_pass(first, MODE_UPDATE, set, 0, 0, 1'b1, 1'b0);
+        end
+        begin
+          while (!restarted)
+            @(posedge clk);
+          wait_until_cycle(released + delay);
+          run_pass(second, MODE_UPDATE, set, 0, 0, 1'b1, 1'b0);
+        end
+      join
+      second_latency = entry_pivot_cycle[second] - (entry_beat0_cycle[second] + 1);
+      $display("arbitration, delay %0d: row 0 pivots of subband %0d at cycle %0d and %0d at %0d, %0d after its beat 0",
+               delay, first, entry_pivot_cycle[first], second, entry_pivot_cycle[second], second_latency);
+      if (second_latency > PIVOT_LATENCY_LIMIT)
+        fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles from beat 0", delay, second, second_latency));
+      else if (second_latency == PIVOT_LATENCY_LIMIT) begin
+        if (entry_pivot_cycle[first] != entry_pivot_cycle[second] - 1)
+          fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles, but no pivot element went one cycle ahead",
+                         delay, second, second_latency));
+        else
+          met = met + 1;
+      end
+    end
+    $display("arbitration: subbands %0d and %0d had two pivot elements meet at %0d of %0d delays", first, second, met,
+             arbitration_delays);
+    if (met == 0)
+      fail($sformatf("bench: no delay made the pivot elements of subbands %0d and %0d meet", first, second));
+  endtask
+
+  // Values near the top of the range, so that products and sums saturate, and then passes through the results.
+  task automatic phase_range();
+    int saved_idle;
+    saved_idle = idle_percent;
+    idle_percent = 0;
+    value_low = 118;
+    value_high = 127;
+    angle_high = 66;
+    fork
+      run_pass(0, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+      run_pass(5, MODE_UPDATE, 1, 0, 0, 1'b0, 1'b0);
+    join
+    run_pass(0, MODE_UPDATE, 1, 0, 0, 1'b0, 1'b0);
+    run_pass(0, MODE_STEER, 0, 0, cell_number, 1'b0, 1'b0);
+    run_pass(0, MODE_UNIT, 0, 3, 0, 1'b0, 1'b0);
+    run_pass(5, MODE_UNIT, 0, 0, 0, 1'b0, 1'b0);
+    value_low = 52;
+    value_high = 62;
+    angle_high = 62;
+    idle_percent = saved_idle;
+    $display("range: %0d R writes saturated", saturated_writes);
+    if (saturated_writes == 0)
+      fail("bench: no R write saturated in the range test");
+  endtask
+
+  task automatic phase_arbitration();
+    if (cell_number != 1) begin
+      fail("bench: the arbitration test needs +cell=1, the owner of the pivot element of row 0");
+      return;
+    end
+    idle_percent = 0;
+    // pairs of subbands in both orders of their numbers
+    foreach (arbitration_first[n])
+      arbitrate(arbitration_first[n], arbitration_second[n]);
+  endtask
+
+  // A point between clock edges, never on one, where the bench's checks would race the cell's reset
+  task automatic reset_offset();
+    #(period_ns * (0.1 + 0.1 * $urandom_range(3) + 0.5 * $urandom_range(1)));
+  endtask
+
+  // Outputs of the cell after a reset that asserts between clock edges, and the bench's own state cleared with it.
+  task automatic reset_cell(input int hold, input string why);
+    rst_n = 1'b0;
+    reset_asserted_here = 1'b1;
+    reset_epoch = reset_epoch + 1;
+    $display("reset asserted %s, cycle %0d", why, cycle);
+    #(period_ns / 8.0);
+    check_reset_outputs($sformatf("reset asserted %s", why));
+    for (int s = 0; s < SUBBANDS; s++) begin
+      angle_queue[s].delete();
+      row_addresses[s].delete();
+      row_active[s] = 1'b0;
+      restart_active[s] = 1'b0;
+      elem_pending[s] = 0;
+      expected_entry[s] = -1;
+      latency_check[s] = 1'b0;
+      contention_check[s] = 1'b0;
+    end
+    for (int a = 0; a < 512; a++) begin
+      expect_re_valid[a] = 1'b0;
+      expect_im_valid[a] = 1'b0;
+    end
+    elem_queue.delete();
+    command_queue.delete();
+    pivot_log.delete();
+    inject_pending[0] = 0;
+    inject_pending[1] = 0;
+    repeat (hold) @(posedge clk);
+    // the top's synchronizer releases the reset just after a clock edge
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    reset_asserted_here = 1'b0;
+    resets_done = resets_done + 1;
+  endtask
+
+  // After a reset every subband is restarted, the first restart command in the first cycle out of reset, and
+  // a few passes show the cell working again.
+  task automatic recover(input int s);
+    restart_together();
+    fork
+      begin
+        run_pass(s, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+        run_pass(s, MODE_STEER, 1, 0, cell_number, 1'b0, 1'b0);
+        run_pass(s, MODE_UNIT, 1, 14, 0, 1'b0, 1'b0);
+      end
+      run_pass((s + 3) % SUBBANDS, MODE_UPDATE, 1, 0, 0, 1'b0, 1'b0);
+    join
+  endtask
+
+  // Resets in mid-traffic: on an uncorrectable-error pulse, at a random point of updates on four subbands, and
+  // while restarts are writing.
+  task automatic phase_reset();
+    int address;
+    int bit_one;
+    int bit_two;
+    int start;
+    logic pulse;
+
+    // double errors in subband 5, used as read
+    for (int i = 0; i < 8; i++) begin
+      bit_one = $urandom_range(23);
+      bit_two = (bit_one + 1 + $urandom_range(28)) % 30;
+      address = entry_address(5, i, 16 + cell_number);
+      if (i % 2 == 0) begin
+        u_ram_re.flip(address, (32'd1 << bit_one) | (32'd1 << bit_two), 2);
+        r_re[5][i][16 + cell_number] = u_ram_re.value(address);
+      end else begin
+        u_ram_im.flip(address, (32'd1 << bit_one) | (32'd1 << bit_two), 2);
+        r_im[5][i][16 + cell_number] = u_ram_im.value(address);
+      end
+    end
+    fork
+      run_pass(5, MODE_UPDATE, 0, 0, 0, 1'b0, 1'b0);
+    join_none
+    start = cycle;
+    pulse = 1'b0;
+    while (!pulse) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      pulse = ecc_uncorr != 2'b00;
+      if (cycle - start > WAIT_LIMIT) begin
+        fail("bench: no uncorrectable-error pulse to reset on");
+        finish_run();
+      end
+    end
+    reset_cell(5, "during an uncorrectable-error pulse");
+    recover(5);
+
+    // updates of four subbands, reset at a random point
+    for (int s = 0; s < 4; s++) begin
+      fork
+        automatic int subband = 2 * s;
+        run_pass(subband, MODE_UPDATE, s % 2, 0, 0, 1'b0, 1'b0);
+      join_none
+    end
+    wait_cycles(20 + $urandom_range(200));
+    reset_offset();
+    reset_cell(8, "during updates");
+    recover(1);
+
+    // restarts writing
+    for (int s = 0; s < SUBBANDS; s++)
+      send_restart(s);
+    wait_cycles(5 + $urandom_range(150));
+    reset_offset();
+    reset_cell(5, "during restarts");
+    recover(6);
+    if (resets_done != 3)
+      fail($sformatf("bench: %0d of 3 resets made", resets_done));
+  endtask
+
   task automatic finish_run();
     $display("reads of unwritten words: re %0d im %0d; read and write of one word in a cycle: re %0d im %0d",
              u_ram_re.unwritten_reads, u_ram_im.unwritten_reads, u_ram_re.collisions, u_ram_im.collisions);
@@ -933,6 +1244,17 @@ module rotate_cell_tb;
     latency_count = 0;
     contention_count = 0;
     last_elem_any = -2;
+    reset_epoch = 0;
+    value_low = 52;
+    value_high = 62;
+    angle_high = 62;
+    saturated_writes = 0;
+    arbitration_delays = 8;
+    arbitration_first = '{2, 7, 4};
+    arbitration_second = '{6, 0, 3};
+    resets_done = 0;
+    reset_edges = 0;
+    reset_asserted_here = 1'b0;
     for (int s = 0; s < SUBBANDS; s++) begin
       row_active[s] = 1'b0;
       restart_active[s] = 1'b0;
@@ -946,6 +1268,9 @@ module rotate_cell_tb;
       done_cycle[s] = 0;
       pivot_cycle[s] = 0;
       beat0_cycle[s] = 0;
+      row_start_cycle[s] = 0;
+      entry_beat0_cycle[s] = 0;
+      entry_pivot_cycle[s] = 0;
     end
     for (int a = 0; a < 512; a++) begin
       expect_re_valid[a] = 1'b0;
@@ -980,6 +1305,15 @@ module rotate_cell_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
 
+    for (int i = 0; i < 16; i++)
+      for (int j = i + 1; j < 20; j++)
+        if (owned(j)) begin
+          entry_rows.push_back(i);
+          entry_columns.push_back(j);
+        end
+    if (entry_rows.size() != entry_count())
+      fail($sformatf("bench: %0d R entries for cell %0d", entry_rows.size(), cell_number));
+
     if (!check_arithmetic())
       finish_run();
 
@@ -1005,6 +1339,12 @@ module rotate_cell_tb;
       phase_mixed(6);
     if (test == "all" || test == "ecc")
       phase_ecc();
+    if (test == "arbitration")
+      phase_arbitration();
+    if (test == "all" || test == "range")
+      phase_range();
+    if (test == "all" || test == "reset")
+      phase_reset();
     wait_cycles(20);
     $display("cycles %0d, SRAM writes re %0d im %0d", cycle, u_ram_re.writes, u_ram_im.writes);
     finish_run();

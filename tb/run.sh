@@ -28,6 +28,9 @@ rotate_runs=(
   "+cell=2 +seed=3"
   "+cell=3 +seed=4"
   "+cell=3 +seed=5 +idle=0"
+  "+test=arbitration +cell=1"
+  "+test=reset +cell=2 +seed=3"
+  "+test=range +cell=3 +seed=4"
 )
 rotate_period=10
 
