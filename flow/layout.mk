@@ -9,8 +9,9 @@ SYNTH_NETLIST_celadon_abf = build/synth/celadon_abf/celadon_abf.v
 PLACED_DEF_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/3_place.def
 PLACED_DEF_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/3_place.def
 
-# Last netlist of the flow, with scan stitched
-LAYOUT_NETLIST_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/layout.v
+# Last netlist of the flow, with scan stitched: the partition's from its
+# routed database
+LAYOUT_NETLIST_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/6_final.v
 LAYOUT_NETLIST_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/layout.v
 
 FINAL_DEF_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/6_final.def
@@ -75,7 +76,8 @@ lefs_celadon_abf = $(SRAM_LEF_512) $(SRAM_LEF_256) views/abf_pll.lef $(VIEW_LEF_
 # Scripts that each level's placement reads
 PLACE_SCRIPTS = $(addprefix flow/scripts/,pin_utils.tcl scan_swap.tcl scan_stitch.tcl scan_utils.tcl \
   tie_padding.tcl place_repair.tcl report_placed.tcl)
-PLACE_SCRIPTS_rotate_cell = $(PLACE_SCRIPTS) $(wildcard flow/scripts/rotate_cell_*.tcl)
+PLACE_SCRIPTS_rotate_cell = $(PLACE_SCRIPTS) $(addprefix flow/scripts/,rotate_cell_pins.tcl rotate_cell_pdn.tcl \
+  rotate_cell_port_buffers.tcl)
 PLACE_SCRIPTS_celadon_abf = $(PLACE_SCRIPTS) $(wildcard flow/scripts/celadon_abf_*.tcl) flow/scripts/tapcell.tcl \
   flow/scripts/macro_blockages.tcl
 LAYOUT_INPUTS_rotate_cell = $(SYNTH_NETLIST_rotate_cell) $(SDC_FUNC_rotate_cell) $(wildcard flow/rotate_cell/*) $(PLACE_SCRIPTS_rotate_cell)
@@ -105,14 +107,56 @@ $$(PLACED_DEF_$(1)): $(LAYOUT_ROOT)/stamps/place-$(1).sha $$(LAYOUT_INPUTS_$(1))
 	cat $(LAYOUT_ROOT)/$(1)/reports/placed_timing.txt
 
 place-$(1): $$(PLACED_DEF_$(1))
-
-route-$(1): $$(PLACED_DEF_$(1))
-	$$(call run_steps,$(1),$$(ROUTE_STEPS))
-
-layout-$(1): route-$(1)
-	$$(call run_steps,$(1),$$(FINISH_STEPS))
 endef
 $(foreach level,rotate_cell celadon_abf,$(eval $(call place_level,$(level))))
+
+# ROUTE AND FINISH OF THE TOP
+route-celadon_abf: $(PLACED_DEF_celadon_abf)
+	$(call run_steps,celadon_abf,$(ROUTE_STEPS))
+
+layout-celadon_abf: route-celadon_abf
+	$(call run_steps,celadon_abf,$(FINISH_STEPS))
+
+# ROUTE AND FINISH OF THE PARTITION
+# Each stage has a stamp that sums its inputs and the stamp of the stage
+# before it, so a stage is redone only when the content of what it reads
+# changes.
+ROUTED_ODB_rotate_cell = $(call layout_results,rotate_cell)/5_route.odb
+ROUTE_DRC_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/flow/reports/sky130hd/rotate_cell/base/5_route_drc.rpt
+ROUTE_INPUTS_rotate_cell = $(LAYOUT_ROOT)/stamps/place-rotate_cell.sha $(PLACED_DEF_rotate_cell) \
+  $(addprefix flow/scripts/,post_cts.tcl antenna_repair.tcl tie_padding.tcl)
+FINISH_INPUTS_rotate_cell = $(LAYOUT_ROOT)/stamps/route-rotate_cell.sha flow/scripts/rotate_cell_gds_pins.py
+
+$(LAYOUT_ROOT)/stamps/route-rotate_cell.sha: FORCE $(PLACED_DEF_rotate_cell)
+	$(call stamp,$(ROUTE_INPUTS_rotate_cell),$(PNR_VERSION))
+
+# The partition's routes must end with no router violation.
+$(ROUTED_ODB_rotate_cell): $(LAYOUT_ROOT)/stamps/route-rotate_cell.sha
+	rm -f $(ROUTE_DRC_rotate_cell)
+	$(call run_steps,rotate_cell,$(ROUTE_STEPS))
+	test -f $(ROUTE_DRC_rotate_cell)
+	violations=$$(grep -c '^violation type' $(ROUTE_DRC_rotate_cell)); \
+	  echo "router violations: $$violations"; test $$violations -eq 0
+
+route-rotate_cell: $(ROUTED_ODB_rotate_cell)
+
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
+
+$(LAYOUT_ROOT)/stamps/finish-rotate_cell.sha: FORCE $(ROUTED_ODB_rotate_cell)
+	$(call stamp,$(FINISH_INPUTS_rotate_cell),$(PNR_VERSION) $(STREAM_VERSION))
+
+# The final netlist keeps the stitched scan chains and leaves out fill and
+# taps. The GDS is streamed by the flow and then gets its pins as metal.
+$(FINAL_GDS_rotate_cell): $(LAYOUT_ROOT)/stamps/finish-rotate_cell.sha
+	$(call run_steps,rotate_cell,$(FINISH_STEPS) gds)
+	cp $(call layout_results,rotate_cell)/6_final.def $(FINAL_DEF_rotate_cell)
+	cp $(call layout_results,rotate_cell)/6_final.v $(LAYOUT_NETLIST_rotate_cell)
+	klayout -zz -rd source=$(call layout_results,rotate_cell)/6_final.gds -rd target=$@ \
+	  -r flow/scripts/rotate_cell_gds_pins.py
+
+$(FINAL_DEF_rotate_cell) $(LAYOUT_NETLIST_rotate_cell): $(FINAL_GDS_rotate_cell)
+
+layout-rotate_cell: $(FINAL_GDS_rotate_cell)
 
 # ROUTABILITY AT PLACEMENT
 top_layer_rotate_cell = met4
@@ -140,23 +184,39 @@ route-check-rotate_cell: route-rotate_cell
 	  test -f $$drc && echo "router violations: $$(grep -c '^violation type' $$drc)"
 
 # PARTITION VIEWS
-# One session a corner, so that each view keeps its own corner's delays, and
+# One session a corner, so that each view keeps its own corner's delays, on
+# the routed database with its wires extracted by that corner's rules, and
 # constraints without the driving cells, which the top supplies itself.
 VIEW_SDC_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/view.sdc
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+VIEW_INPUTS_rotate_cell = $(LAYOUT_ROOT)/stamps/finish-rotate_cell.sha $(VIEW_SDC_rotate_cell) flow/scripts/write_views.tcl \
+  flow/scripts/rotate_cell_view_check.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(RCX_$(corner)) $(call libs_rotate_cell,$(corner)))
 
 $(VIEW_SDC_rotate_cell): $(SDC_FUNC_rotate_cell)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	test $$(grep -c '^set_driving_cell' $@) -eq 0
 
-views-rotate_cell: $(VIEW_LEF_rotate_cell)
+$(LAYOUT_ROOT)/stamps/views-rotate_cell.sha: FORCE $(FINAL_GDS_rotate_cell) $(VIEW_SDC_rotate_cell)
+	$(call stamp,$(VIEW_INPUTS_rotate_cell),$(PNR_VERSION))
 
-$(VIEW_LEF_rotate_cell): $(PLACED_DEF_rotate_cell) $(VIEW_SDC_rotate_cell) flow/scripts/write_views.tcl
+# The fast view must give the fast clock-to-output; a session with more
+# than one corner loaded gives every view the slow one.
+$(VIEW_LEF_rotate_cell): $(LAYOUT_ROOT)/stamps/views-rotate_cell.sha
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) LEVEL=rotate_cell RESULTS=$(call layout_results,rotate_cell) \
-	  OUT=$(LAYOUT_ROOT)/rotate_cell SDC=$(VIEW_SDC_rotate_cell) LIBS="$(call libs_rotate_cell,$(corner))" \
+	  OUT=$(LAYOUT_ROOT)/rotate_cell SDC=$(VIEW_SDC_rotate_cell) LIBS="$(call libs_rotate_cell,$(corner))" RCX_RULES=$(RCX_$(corner)) \
 	  $(call pnr_script,flow/scripts/write_views.tcl,$(LAYOUT_ROOT)/rotate_cell/reports/views_$(corner).log) &&) true
+	tclsh flow/scripts/rotate_cell_view_check.tcl $(VIEW_LIB_rotate_cell_ss_100C_1v60) $(VIEW_LIB_rotate_cell_ff_n40C_1v95) \
+	  $(LAYOUT_ROOT)/rotate_cell/reports/view_check.txt
+	cat $(LAYOUT_ROOT)/rotate_cell/reports/view_check.txt
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIB_rotate_cell_$(corner))): $(VIEW_LEF_rotate_cell)
+
+views-rotate_cell: $(VIEW_LEF_rotate_cell)
 
 # KIT LIBERTY COPIES
 $(KIT_COPY_DIR)/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib

@@ -25,6 +25,9 @@ place-bands     celadon_abf  placement         +5.020   0        --      37,830 
 place-trunk10   celadon_abf  placement         +0.575   0        --      40,390     --     809,828     place-bands.rst, rejected (IR 6.3%)
 place-r4        rotate_cell  placement         +0.626   0        --      12         --     301,073     route-partition-first.rst
 route-first     rotate_cell  detailed route    +0.415   0        +0.149  19         0      321,632     route-partition-first.rst, timing after the tree
+finish-first    rotate_cell  GDS               +0.369   0        -0.085  --         0      321,632     signoff-rotate_cell.rst, sign-off quick run, hold in shift
+finish-grt      rotate_cell  GDS, views        +0.167   0        +0.132  0          0      320,082     signoff-rotate_cell.rst, rejected
+finish-place    rotate_cell  GDS, views        +0.260   0        +0.129  0          0      318,395     signoff-rotate_cell.rst, sign-off whole run
 route-top       celadon_abf  placement         +0.398   0        --      18,746     --     797,096     route-top-first.rst, core_clk, trial overflow
 route-top       celadon_abf  global route      +0.342   0        +0.138  7,595      --     830,258     route-top-first.rst, behind the tree, global route failed
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

@@ -42,7 +42,9 @@ export PLACE_DENSITY = 0.65
 # take the partition from 61.0% to 60.2% at placement.
 export GPL_KEEP_OVERFLOW = 0
 export DONT_BUFFER_PORTS = 1
-export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+# Outputs whose register also feeds other pins get a buffer of their own
+# (flow/scripts/rotate_cell_port_buffers.tcl).
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/rotate_cell_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
@@ -54,8 +56,14 @@ export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/post_cts.tcl
+# Scan inputs timed for hold behind the tree
+export SCAN_INPUTS = scan_in[*]
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
+
+# FINISH
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0

@@ -5,6 +5,21 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# SCAN INPUTS
+# The functional constraints hold the scan inputs at 0, so their paths into
+# the first flop of each chain got no hold repair and missed hold in shift
+# at sign-off. They are timed here as in shift: no earlier than the mean
+# clock arrival. Their setup belongs to shift, with 20 ns of the 40 ns
+# period, so the late delay is left at 0.
+if { [info exists ::env(SCAN_INPUTS)] } {
+  set scan_inputs [get_ports $::env(SCAN_INPUTS)]
+  set scan_clock [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
+  unset_case_analysis $scan_inputs
+  set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+  set_input_delay {*}$scan_clock -max 0.0 $scan_inputs
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
