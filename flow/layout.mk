@@ -97,7 +97,7 @@ define place_level
 $(LAYOUT_ROOT)/stamps/place-$(1).sha: FORCE $$(LAYOUT_INPUTS_$(1))
 	$$(call stamp,$$(LAYOUT_INPUTS_$(1)),$$(PNR_VERSION))
 
-$$(PLACED_DEF_$(1)): $(LAYOUT_ROOT)/stamps/place-$(1).sha $$(LAYOUT_INPUTS_$(1))
+$$(PLACED_DEF_$(1)): $(LAYOUT_ROOT)/stamps/place-$(1).sha | $$(LAYOUT_INPUTS_$(1))
 	mkdir -p $(call layout_results,$(1)) $(LAYOUT_ROOT)/$(1)/reports
 	cp $$(SYNTH_NETLIST_$(1)) $(call layout_results,$(1))/1_2_yosys.v
 	cp $$(SDC_FUNC_$(1)) $(call layout_results,$(1))/1_2_yosys.sdc
