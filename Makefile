@@ -118,7 +118,8 @@ design: kit-lefs
 bench: kit-lefs
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
 
-# Mutants run at each level whose bench passes; the top's bench does not yet.
+# The top's mutants take about half an hour, beyond CI's time, and run in
+# the top's whole sign-off run.
 MUTANT_LEVELS = rotate_cell
 
 mutants: kit-lefs
@@ -151,8 +152,11 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the run fails if any step failed.
-# The proof comes after the layout, so that it takes the layout's netlist.
-CI_STEPS = lock bench mutants model-test counts place early equiv check-layout
+# The proof comes after the layout, so that it takes the layout's netlist:
+# the partition's from its routed block, the top's from placement until the
+# top routes. The simulation checks read the layout netlists too.
+CI_STEPS = lock bench mutants model-test counts views-rotate_cell place early equiv check-layout \
+  check-final-rotate_cell scan-sim four-state coverage
 
 place: place-rotate_cell place-celadon_abf
 

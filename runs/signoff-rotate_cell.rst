@@ -164,3 +164,43 @@ No ECO stage was needed, since no layout or timing item of the partition
 failed. Not checked: the partition's own static drop at sign-off (the
 flow's estimate, fed at every pin, is 0.09%), metal density, and the top on
 these views.
+
+Whole run: SIGNOFF PASS
+-----------------------
+
+With the bench's current runs (the build that timed out came from a bench
+version since replaced) and the pending rows narrowed to the top, the whole
+run passed at commit aefe722, in func and shift, in 14 minutes on 6 cores:
+
+.. code-block:: sh
+
+   flock /var/cache/celadon-abf/signoff.lock signoff run signoff/rotate_cell.toml --record -j 6
+
+Its figures are in runs/signoff.csv. Excerpts of the report:
+
+.. code-block:: text
+
+   SIGNOFF PASS rotate_cell: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   slack setup/func/ss_100C_1v60   0.25963 ns, g_six.operand_a[1][1] to g_six.g_multiplier[4].u_multiplier.full_product[27]
+   slack hold/func/ff_n40C_1v95    0.12925 ns, angle_tag[8] to angle_tag_q[8]
+   slack setup/shift/ss_100C_1v60  17.865 ns, angle_valid to angle_valid_q
+   clocks port_skew/func/ss/core_clk  0.090786 ns (at most 0.3); 0 of 1374 port registers over
+   clocks slew/func/tt_025C_1v80      103.3 ps (at most 150); 0 of 6304 pins over
+   drc deck        ran 236 KLayout rules (no marker)
+   lvs top/rotate_cell  compared 67857 instances, 26470 nets and 476 ports; 0 opens, 0 shorts
+   ir drop/vccd1   0.0088 % (at most 1), 0.159 mV
+   ir drop/vssd1   0.0085 % (at most 1), 0.153 mV
+   coverage lines     99.311 % (at least 90), 721 of 726
+   coverage branches  97.797 % (at least 90), 222 of 227
+   mutants all        29 of 30 caught; control 20 of 20 caught (1 proved equivalent)
+   rtl registers      5352 of 6313 next states proved equal to the RTL, 0 differences in 64 random runs of 20000 cycles
+   gatesim            6 runs each on the synthesized and final netlists, from seeds 1-3 and all ones
+   power total        22.27 mW on test=latency, func, tt_025C_1v80
+
+The five lines that coverage does not reach are in abf_rot_control.sv:
+op_hold (line 427), constant 0 with six multipliers, and a prefetch asked
+again while its read is in flight (lines 665, 823 to 831), which needs rows
+of one subband less than about 5 cycles apart in one cell; the top never
+sends them so close. The surviving mutant sets beam_tag[5] to 1, which
+changes the tag only while beam_valid is low, where the specification gives
+it no value.
