@@ -479,26 +479,32 @@ Top-level units and schedule
 Snapshots enter through an asynchronous FIFO (4 entries of 515 bits) in the
 north band. Its core side sends each snapshot to the feed as eight 64-bit
 beats (beat n holds channels 2n and 2n+1) with the subband and beat number,
-one beat per cycle while the feed takes them.
+one beat every second cycle while the feed takes them.
 
-The read port is built so that only one beat's wires run from the north band
-to the feed. The head entry is copied into a 512-bit unload register beside
-the FIFO storage, and its 64-bit segments shift one place towards beat 0 for
-each beat that leaves. Two 64-bit stages then carry each beat, with its
-subband and number, to the port register at the top of corridor c2. A stage
-takes the beat behind it when it is empty or its own beat moves on, so the
-feed's beat_ready reaches back to the unload register in the same cycle.
+The read port is built so that only half a beat's wires run from the north
+band to the feed. The head entry is copied into a 512-bit unload register
+beside the FIFO storage. Each beat leaves it as two 32-bit halves, the low
+half (channel 2n) first, and its 64-bit segments shift one place towards
+beat 0 when the high half leaves. Two 32-bit stages then carry each half,
+with its subband, beat number and half number, to the port registers beside
+the feed at the top of corridor c2. There the low half waits in a 32-bit
+register, and the 64-bit port register is loaded from it and the high half.
+A stage takes the half behind it when it is empty or its own half moves on,
+and the last stage passes a low half on at once, so the feed's beat_ready
+reaches back to the unload register in the same cycle. About 40 wires then
+cross the partition row.
 
-- Beat 0 of a snapshot is at the port 4 core cycles after the entry reaches
-  the FIFO head. Consecutive snapshots follow each other with one idle cycle
-  at the port.
-- The entry is popped when beat 7 leaves the unload register, at least 3
-  cycles before the feed takes beat 7. The stages and the port register hold
-  3 beats, so a snapshot whose beat 0 waits at the port keeps its FIFO entry,
-  and the engine holds 4 snapshots when the feed takes none (Celadon-abf
-  interface, Snapshot port).
+- Beat 0 of a snapshot is at the port 5 core cycles after the entry reaches
+  the FIFO head. The beats of a snapshot follow each other every second
+  cycle, and consecutive snapshots follow each other with two idle cycles at
+  the port.
+- The entry is popped when the high half of beat 7 leaves the unload
+  register, at least 3 cycles before the feed takes beat 7. The stages and
+  the port registers hold two and a half beats, so a snapshot whose beat 0
+  waits at the port keeps its FIFO entry, and the engine holds 4 snapshots
+  when the feed takes none (Celadon-abf interface, Snapshot port).
 - A sample reset seen in the core domain empties the unload register, the
-  stages and the port register together with the FIFO, and beat_abort is
+  stages and the port registers together with the FIFO, and beat_abort is
   raised if the feed had taken part of the snapshot.
 
 The feed converts each value to fp24,
@@ -857,14 +863,17 @@ complement and an exponent E in [38:32], so that the weight is
 sample_clk cycle per beat.
 
 The FIFO sits in the north band and the weight arithmetic in the centre band.
-To keep the 163-bit entry off the partition row, the formatter's output is
-registered once more in the centre band and sent north one beam per cycle,
-39 bits with its beam number, into four word registers beside the FIFO. The
-FIFO is written one core cycle after the fourth word, with the subband and
-channel that travel with it. About 49 wires then cross the partition row.
-The launch register adds one core cycle to the weight latency, which no
-budget of this specification limits. The pass credit is returned at the FIFO
-write.
+To keep the 163-bit entry off the partition row, a 20-bit launch register in
+the centre band sends it north in nine transfers into word registers beside
+the FIFO. The first carries the pass's subband and channel and is sent when
+its weights start. Each weight follows as its low half (bits 19 to 0) and, in
+the next cycle, its high half (bits 38 to 20), with its beam and half number.
+The formatter gives at most one weight every second cycle, so the high half
+never meets the next weight. The FIFO is written one core cycle after the
+high half of the fourth weight. About 25 wires then cross the partition row.
+The launch register and the second half add two core cycles to the weight
+latency, which no budget of this specification limits. The pass credit is
+returned at the FIFO write.
 
 Block-float conversion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -898,7 +907,7 @@ The weight unit snoops beat 0 of every steer-pass angle (mode 2) and sums
 n_b as given in Frozen passes, then forms ninv_b after row 15 of steer pass
 b. It holds one set of four norms. For a unit pass it collects the four beam
 outputs (mode 1, row 15), forms w with the norms and writes one FIFO entry
-about 17 core cycles after the last of them. The channel k is the row of the
+about 18 core cycles after the last of them. The channel k is the row of the
 pass's entry angle (mode 1 with the entry bit set). It uses one multiplier,
 one sum3 and one rsqrt in turn, so it relies on the schedule below, which
 assertions in the unit check:
@@ -982,6 +991,12 @@ The widths add up as 40 + 683.1 + 40 + 635 + 40 + 635 + 40 + 683.1 + 40 =
 - The 683 north-edge pins follow the neighbours' order (doc/interface.rst,
   Pin order), about 4.1 um apart. The ring, reset, test and scan pins and
   every supply pin are on the south edge.
+
+Utilization is standard-cell area over free core area. A partition's free core
+is its whole core (target 60%). The top's is its core less the SRAMs, the
+partitions and the PLL with its keep-out, so that it counts only the top's own
+cells (target 55%). Both are measured at placement and again on the routed
+layout.
 
 Power grid
 ~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Snapshot input stage, snapshot FIFO and the core-side read port of eight 64-bit beats.
+// Snapshot input stage, snapshot FIFO and the core-side read port of eight 64-bit beats in 32-bit halves.
 module abf_snap_port (
   input  logic         scan_en,
 
@@ -120,42 +120,53 @@ module abf_snap_port (
   assign snap_ready = ready_register && !snap_hold;
 
   // READ PORT
-  // The row is copied into an unload register beside the storage, whose 64-bit segments shift towards beat 0,
-  // and two stages carry each beat to the port register, so no wire spans more than about one beat's pins.
-  // beat_ready reaches back through every stage in the same cycle.
+  // The row is copied into an unload register beside the storage, whose 64-bit segments shift towards beat 0.
+  // Each beat leaves it as two 32-bit halves, low half first, and two stages carry the halves to the port
+  // registers beside the feed, where the low half waits for the high one. beat_ready reaches back through every
+  // stage in the same cycle.
   logic        unload_valid;
   logic [2:0]  unload_index;
+  logic        unload_half;
   logic [2:0]  unload_subband;
   logic [63:0] unload_data [8];
   logic        unload_load;
+  logic        unload_take;
   logic        unload_shift;
 
   localparam int STAGES = 2;
+  localparam int LAST = STAGES - 1;
 
   logic        stage_valid [STAGES];
   logic [2:0]  stage_index [STAGES];
+  logic        stage_half [STAGES];
   logic [2:0]  stage_subband [STAGES];
-  logic [63:0] stage_data [STAGES];
+  logic [31:0] stage_data [STAGES];
   logic        stage_take [STAGES];
   logic        source_valid [STAGES];
   logic [2:0]  source_index [STAGES];
+  logic        source_half [STAGES];
   logic [2:0]  source_subband [STAGES];
-  logic [63:0] source_data [STAGES];
+  logic [31:0] source_data [STAGES];
 
   logic        transfer;
   logic        advance;
+  logic        low_load;
   logic        load;
   logic        partial;
-  logic        sent;
+  logic        port_sent;
 
   assign transfer = beat_valid && beat_ready;
   assign advance = !beat_valid || beat_ready;
-  assign load = advance && stage_valid[STAGES - 1];
-  assign partial = transfer ? (beat_index != 3'd7) : sent;
+  assign low_load = stage_valid[LAST] && !stage_half[LAST];
+  assign load = advance && stage_valid[LAST] && stage_half[LAST];
+  assign partial = transfer ? (beat_index != 3'd7) : port_sent;
 
   // UNLOAD REGISTER
-  // The entry is popped as beat 7 leaves, so a snapshot whose beat 0 waits at the port keeps its FIFO entry
+  // The entry is popped as the high half of beat 7 leaves, so a snapshot whose beat 0 waits at the port keeps its
+  // FIFO entry
   assign unload_load = !unload_valid && !read_empty;
+  assign unload_take = unload_valid && stage_take[0];
+  assign unload_shift = unload_take && unload_half;
   assign read_enable = unload_shift && (unload_index == 3'd7);
 
   for (genvar segment = 0; segment < 8; segment++) begin : g_unload
@@ -192,28 +203,29 @@ module abf_snap_port (
     end
   end
 
-  // BEAT CHAIN
-  assign unload_shift = unload_valid && stage_take[0];
-
+  // HALF-BEAT CHAIN
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic        stage_clk;
     logic [2:0]  held_subband;
-    logic [63:0] held_data;
+    logic [31:0] held_data;
 
     if (stage == 0) begin : g_first
       assign source_valid[stage] = unload_valid;
       assign source_index[stage] = unload_index;
+      assign source_half[stage] = unload_half;
       assign source_subband[stage] = unload_subband;
-      assign source_data[stage] = unload_data[0];
+      assign source_data[stage] = unload_half ? unload_data[0][63:32] : unload_data[0][31:0];
     end else begin : g_next
       assign source_valid[stage] = stage_valid[stage - 1];
       assign source_index[stage] = stage_index[stage - 1];
+      assign source_half[stage] = stage_half[stage - 1];
       assign source_subband[stage] = stage_subband[stage - 1];
       assign source_data[stage] = stage_data[stage - 1];
     end
 
-    if (stage == STAGES - 1) begin : g_last
-      assign stage_take[stage] = !stage_valid[stage] || advance;
+    // A low half always moves on into the port's low register
+    if (stage == LAST) begin : g_last
+      assign stage_take[stage] = !stage_valid[stage] || !stage_half[stage] || advance;
     end else begin : g_inner
       assign stage_take[stage] = !stage_valid[stage] || stage_take[stage + 1];
     end
@@ -234,68 +246,90 @@ module abf_snap_port (
     assign stage_data[stage] = held_data;
   end
 
-  // PORT REGISTERS
+  // CONTROL REGISTERS
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       unload_valid <= 1'b0;
       unload_index <= 3'd0;
+      unload_half <= 1'b0;
       for (int stage = 0; stage < STAGES; stage++) begin
         stage_valid[stage] <= 1'b0;
         stage_index[stage] <= 3'd0;
+        stage_half[stage] <= 1'b0;
       end
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
       beat_subband <= 3'd0;
-      sent <= 1'b0;
+      port_sent <= 1'b0;
       beat_abort <= 1'b0;
     end else if (read_clear) begin
       unload_valid <= 1'b0;
       unload_index <= 3'd0;
+      unload_half <= 1'b0;
       for (int stage = 0; stage < STAGES; stage++) begin
         stage_valid[stage] <= 1'b0;
         stage_index[stage] <= 3'd0;
+        stage_half[stage] <= 1'b0;
       end
       beat_valid <= 1'b0;
       beat_index <= 3'd0;
-      sent <= 1'b0;
+      port_sent <= 1'b0;
       beat_abort <= partial;
     end else begin
-      sent <= partial;
+      port_sent <= partial;
       beat_abort <= 1'b0;
       if (unload_load) begin
         unload_valid <= 1'b1;
         unload_index <= 3'd0;
-      end else if (unload_shift) begin
-        unload_valid <= (unload_index != 3'd7);
-        unload_index <= unload_index + 3'd1;
+        unload_half <= 1'b0;
+      end else if (unload_take) begin
+        unload_valid <= !(unload_half && (unload_index == 3'd7));
+        unload_index <= unload_index + {2'd0, unload_half};
+        unload_half <= !unload_half;
       end
       for (int stage = 0; stage < STAGES; stage++) begin
         if (stage_take[stage]) begin
           stage_valid[stage] <= source_valid[stage];
           stage_index[stage] <= source_index[stage];
+          stage_half[stage] <= source_half[stage];
         end
       end
       if (load) begin
         beat_valid <= 1'b1;
-        beat_index <= stage_index[STAGES - 1];
-        beat_subband <= stage_subband[STAGES - 1];
+        beat_index <= stage_index[LAST];
+        beat_subband <= stage_subband[LAST];
       end else if (advance) begin
         beat_valid <= 1'b0;
       end
     end
   end
 
-  logic beat_clk;
+  // PORT REGISTERS
+  // These registers sit beside the feed, so that only half a beat crosses the partition row
+  logic        port_low_clk;
+  logic [31:0] port_low;
+  logic        port_clk;
 
-  abf_clock_gate u_beat_gate (
+  abf_clock_gate u_port_low_gate (
+    .clk(core_clk),
+    .enable(low_load),
+    .test_enable(scan_en),
+    .gated_clk(port_low_clk)
+  );
+
+  always_ff @(posedge port_low_clk) begin
+    port_low <= stage_data[LAST];
+  end
+
+  abf_clock_gate u_port_gate (
     .clk(core_clk),
     .enable(load),
     .test_enable(scan_en),
-    .gated_clk(beat_clk)
+    .gated_clk(port_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    beat_data <= stage_data[STAGES - 1];
+  always_ff @(posedge port_clk) begin
+    beat_data <= {stage_data[LAST], port_low};
   end
 
   // CHECKS

@@ -356,15 +356,18 @@ module abf_weight_out (
   logic        format_valid;
   logic [1:0]  format_beam;
   logic        launch_valid;
+  logic        launch_header;
+  logic        launch_half;
   logic [1:0]  launch_beam;
-  logic [38:0] launch_field;
+  logic [19:0] launch_part;
+  logic        launch_low;
 
   for (genvar k = 0; k < 4; k++) begin : g_beam
     assign beam_fire[k] = beam_valid[k] && (beam_tag[13 * k + 12 -: 2] == MODE_UNIT);
   end
 
-  // The slots are free once the last weight of the group is launched
-  assign group_done = launch_valid && (launch_beam == 2'd3);
+  // The slots are free once the last half of the group is launched
+  assign group_done = launch_valid && launch_half && (launch_beam == 2'd3);
   assign slot_kept = group_done ? 4'd0 : slot_full;
   assign group_first = (slot_kept == 4'd0) && (beam_fire != 4'd0);
   assign group_start = (slot_full == 4'hF) && !weight_busy;
@@ -422,15 +425,11 @@ module abf_weight_out (
       weight_pair_beam <= 2'd0;
       format_valid <= 1'b0;
       format_beam <= 2'd0;
-      launch_valid <= 1'b0;
-      launch_beam <= 2'd0;
     end else begin
       weight_pair <= (product_kind[1] == OP_WEIGHT_IM);
       weight_pair_beam <= product_beam[1];
       format_valid <= weight_pair;
       format_beam <= weight_pair_beam;
-      launch_valid <= format_valid;
-      launch_beam <= format_beam;
       slot_full <= slot_kept | beam_fire;
       if (group_first) begin
         group_subband <= first_subband;
@@ -448,50 +447,105 @@ module abf_weight_out (
   end
 
   // WEIGHT LAUNCH
-  logic launch_clk;
+  // The launch register sends 20 bits a cycle north: the subband and channel of a group when its weights start,
+  // then each weight as its low half [19:0] and in the next cycle its high half [38:20]. Weights leave the
+  // formatter at least two cycles apart, so the high half never meets the next weight.
+  logic        launch_clk;
+  logic        launch_load;
+  logic        launch_high_clk;
+  logic [18:0] launch_high;
+
+  assign launch_low = launch_valid && !launch_header && !launch_half;
+  assign launch_load = group_start || format_valid || launch_low;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      launch_valid <= 1'b0;
+      launch_header <= 1'b0;
+      launch_half <= 1'b0;
+      launch_beam <= 2'd0;
+    end else begin
+      launch_valid <= launch_load;
+      launch_header <= group_start;
+      launch_half <= launch_low;
+      if (format_valid) begin
+        launch_beam <= format_beam;
+      end
+    end
+  end
 
   abf_clock_gate u_launch_gate (
     .clk(core_clk),
-    .enable(format_valid),
+    .enable(launch_load),
     .test_enable(scan_en),
     .gated_clk(launch_clk)
   );
 
   always_ff @(posedge launch_clk) begin
-    launch_field <= weight_field;
+    if (group_start) begin
+      launch_part <= {13'd0, group_subband, group_channel};
+    end else if (launch_low) begin
+      launch_part <= {1'b0, launch_high};
+    end else begin
+      launch_part <= weight_field[19:0];
+    end
+  end
+
+  abf_clock_gate u_launch_high_gate (
+    .clk(core_clk),
+    .enable(format_valid),
+    .test_enable(scan_en),
+    .gated_clk(launch_high_clk)
+  );
+
+  always_ff @(posedge launch_high_clk) begin
+    launch_high <= weight_field[38:20];
   end
 
   // WORD ASSEMBLY
-  // These registers sit beside the FIFO, so that one weight a cycle crosses the partition row and not the whole word.
-  // The FIFO write follows the last weight by one cycle.
+  // These registers sit beside the FIFO, so that half a weight a cycle crosses the partition row and not the whole
+  // word. The FIFO write follows the high half of the fourth weight by one cycle.
   logic [38:0] weight_word [4];
   logic [2:0]  word_subband;
   logic [3:0]  word_channel;
   logic        group_write;
 
   for (genvar k = 0; k < 4; k++) begin : g_word
-    logic        row_clk;
-    logic [38:0] row_data;
+    logic        low_clk;
+    logic        high_clk;
+    logic [19:0] low_data;
+    logic [18:0] high_data;
 
-    abf_clock_gate u_gate (
+    abf_clock_gate u_low_gate (
       .clk(core_clk),
-      .enable(launch_valid && (launch_beam == k)),
+      .enable(launch_low && (launch_beam == k)),
       .test_enable(scan_en),
-      .gated_clk(row_clk)
+      .gated_clk(low_clk)
     );
 
-    always_ff @(posedge row_clk) begin
-      row_data <= launch_field;
+    abf_clock_gate u_high_gate (
+      .clk(core_clk),
+      .enable(launch_valid && launch_half && (launch_beam == k)),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_data <= launch_part;
     end
 
-    assign weight_word[k] = row_data;
+    always_ff @(posedge high_clk) begin
+      high_data <= launch_part[18:0];
+    end
+
+    assign weight_word[k] = {high_data, low_data};
   end
 
-  // group_subband and group_channel can change for the next pass at this same edge
+  // The next group's header comes at least one cycle after the FIFO write
   always_ff @(posedge core_clk) begin
-    if (group_done) begin
-      word_subband <= group_subband;
-      word_channel <= group_channel;
+    if (launch_valid && launch_header) begin
+      word_subband <= launch_part[6:4];
+      word_channel <= launch_part[3:0];
     end
   end
 
@@ -606,6 +660,11 @@ module abf_weight_out (
   beat_without_pass: assert property (
     @(posedge core_clk) disable iff (core_in_reset)
     group_write |-> (in_flight != 3'd0)
+  );
+
+  launch_collision: assert property (
+    @(posedge core_clk) disable iff (core_in_reset)
+    $onehot0({group_start, format_valid, launch_low})
   );
 
   beam_into_busy_slot: assert property (
