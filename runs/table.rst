@@ -30,4 +30,6 @@ finish-grt      rotate_cell  GDS, views        +0.167   0        +0.132  0      
 finish-place    rotate_cell  GDS, views        +0.260   0        +0.129  0          0      318,395     signoff-rotate_cell.rst, sign-off whole run
 route-top       celadon_abf  placement         +0.398   0        --      18,746     --     797,096     route-top-first.rst, core_clk, trial overflow
 route-top       celadon_abf  global route      +0.342   0        +0.138  7,595      --     830,258     route-top-first.rst, behind the tree, global route failed
+route-top-2     celadon_abf  global route      +0.336   0        +0.141  8,149      --     817,638     route-top-second.rst, behind the tree, global route failed
+route-stacks    celadon_abf  global route      --       --       --      3,388      --     --          route-top-second.rst, narrow trunk stacks and trial buses, not kept (grid 4.1%)
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

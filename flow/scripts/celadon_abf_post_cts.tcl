@@ -79,6 +79,35 @@ foreach name $::srams_off_clock {
   utl::info FLW 964 "$name: read clock from $read_leaf with [dict get $capture_count $name] capture registers, write clock from $write_leaf."
 }
 
+# SCAN INPUT DELAY
+# A scan input that enters a chain's first register directly misses hold in
+# shift mode by about 0.2 ns, the tree's latency at that register, since
+# the flow repairs hold with the functional constraints only, where the scan
+# inputs are held. Each such input gets one delay cell, which shift mode's
+# setup slack of over 4 ns easily carries. The cells are kept from the
+# repair below, which otherwise sized them up into buffers or removed them.
+set delayed_inputs 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_in\[*\]} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  set net [$bterm getNet]
+  set scan_data_loads 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      incr scan_data_loads
+    }
+  }
+  if { $scan_data_loads == 0 } {
+    continue
+  }
+  set delay_cell [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$net getName] \
+    -buffer_name scan_in_delay -net_name scan_in_delayed]
+  $delay_cell setDoNotTouch true
+  incr delayed_inputs
+}
+utl::info FLW 966 "Delay cells on $delayed_inputs scan inputs that enter a register directly."
+
 # REPAIR BEHIND THE TREE
 # The port budgets count from the tree's mean arrival, which the constraints
 # find only once the tree is built, so they are read again before setup and

@@ -8,11 +8,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Unit patterns on instance names, in order; the first match decides. The
 # weight FIFO's word registers sit beside it in the north band, so that one
-# launched weight a cycle crosses the partition row, not the whole word. The
+# launched half weight a cycle crosses the partition row, not the whole word,
+# and the snapshot port's beat registers sit beside the feed in the centre
+# band, so that one half beat a cycle crosses it the other way. The
 # ring crossing's core-side registers go to the centre band with the units
 # that read them, so that only its 36-bit message and handshake cross the
 # south partition row, not the 130 bits of settings that it fans out to.
 set unit_bands {
+  {^u_snap_port\.(beat_|port_|u_port_)} centre
   {^u_snap_port\.} north
   {^u_weight_out\.u_fifo\.} north
   {^u_weight_out\.(wgt_|u_output_gate)} north
