@@ -29,9 +29,10 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - Recurrence assertion of 28 cycles in the vectorize cell, checked in
        every top bench run and under full load in test=workload. The cell's
        10-cycle segment: the rotate_cell bench runs (FIGURE pivot_latency 9,
-       at most one cycle more per competing pivot). A directed case with two
-       pivots in one cycle: not yet run; two pivots meet only by chance in
-       test=workload.
+       at most one cycle more per competing pivot). Two pivots in one cycle:
+       the partition bench's run test=arbitration makes two subbands' pivot
+       elements meet in cell 1 and bounds the later one at 10 cycles; at the
+       top two pivots meet only by chance in test=workload.
    * - 2
      - Five 416.54 um macros with 40 um gaps need 2,243 um of the west column
        against 2,090 um between the bands. P2, the MX copy of P0, puts its
@@ -52,8 +53,14 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - The snapshot FIFO stays in the north band and sends eight 64-bit beats
        per snapshot down c2. Weights go up c3 one complex value per cycle.
        North-south signals use met2 and met3.
-     - Global route of the top with no overflow, recorded in runs/. Run
-       place-first overflows by 197,617, so the fix is not shown yet (open).
+     - Global route of the top with no overflow, recorded in runs/: not
+       reached (open). The overflow fell from 197,617 (place-first) to
+       37,830 with the units held to their bands (place-bands) and to 7,595
+       to 8,149 after the clock tree with the weight word built in the north
+       band and the snapshot read mux replaced by an unload chain
+       (route-top-first, route-top-second). The via stacks under the
+       corridor trunks block met2 in every band; narrowing them halves the
+       overflow but the grid run then reads 4.1% (route-top-second).
    * - 4
      - The flush is in neither budget. Cell 3 has 356 flush elements per
        subband, 2,848 for all eight, against 68 spare cycles per round, and
@@ -94,8 +101,9 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - Bench runs with each reset alone in mid-traffic and in each cycle of a
        transfer, checking that no snapshot or weight is torn, lost or
        duplicated: test=core_reset, test=sample_reset, test=ring_reset and
-       test=reset_min. The sign-off crossing check on a routed netlist: not
-       yet run.
+       test=reset_min. The sign-off crossing check on the routed partition
+       passes (runs/signoff-rotate_cell.rst); on the routed top: not yet
+       run.
    * - 7
      - With the PLL control flops on a ring chain, a checkerboard shift
        toggles the reset bit and the divider together, so the divider changes
@@ -132,7 +140,10 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        may move to 2.5% and 0.5%, with vdda checked at 2%.
      - Power-grid run on the first placed top database (make ir-celadon_abf,
        runs/grid-first.rst: 0.87% on vccd1, 1.07% on vssd1, 0.00% on vdda).
-       The sign-off IR check at the first full run: not yet run.
+       The same grid with via stacks narrowed under the trunks reads 4.1%
+       (route-top-second), so the placed figure may be optimistic. The
+       partition's own drop at sign-off is 0.009% (signoff-rotate_cell). The
+       sign-off IR check on the routed top: not yet run (open).
    * - R1
      - Beam columns never forget rounding errors. The fp24 rotations are not
        exactly unitary, and no later update corrects an error in z_b, so z_b

@@ -1071,3 +1071,11 @@ scan_out[31:0]         out   per chain   as scan_in
 =====================  ====  ==========  =================================================
 
 Supplies: vccd1 and vssd1 for the core, vdda and vssa for abf_pll alone.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 1021d7b (rtl/ and the generated
+rsqrt table). From then on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message and in
+runs/. Testbenches, constraints and the layout are not frozen.
