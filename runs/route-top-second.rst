@@ -174,3 +174,32 @@ Detailed routing, antenna repair on the detailed routes, fill, the GDS
 merge, the routed picture and the quick sign-off run still wait for a
 global route without overflow. The floorplan check passes every item on
 e24's placement (the placement that e25's tree starts from).
+
+On the frozen RTL
+-----------------
+
+With the RTL frozen at 1021d7b (snapshot beats cross the partition row as
+32-bit halves, weights as 20-bit halves, the snapshot port's beat registers
+beside the feed) and the committed grid, the committed scripts give:
+
+.. code-block:: sh
+
+   make synth-celadon_abf place-celadon_abf check-layout route-trial-celadon_abf
+   make grt-celadon_abf cts-report-celadon_abf
+
+.. code-block:: text
+
+   synthesis       50,824 cells, 13,301 registers
+   placement       core_clk WNS +0.495 ns; routing trial overflow 12,634; floorplan check passes
+   global route    after the tree: 6,473 (met1 881, met2 3,106, met3 1,232, met4 726, met5 528)
+                   tightest gcell (2111.4, 1490.4), c3's south mouth, 426%; 3.8% of the die over 100%
+   behind the tree ss: setup +0.373 ns, hold +0.513 ns; ff: setup +3.271 ns, hold +0.133 ns (func)
+   core_clk        ss skew 0.574 ns over 10,083 registers, partitions' pins at 4.183 ns against a
+                   register mean of 4.327 ns; SRAM clocks within 0.088 ns of their capture registers
+
+The top is still not detail-routed. The narrow trunk stacks are the next
+change to take, once the grid's drop with them is understood: the grid run
+gives 0.55% with full-width stacks and 4.1% with narrow ones, for the same
+trunks and the same via count, and a hand estimate of the trunks' own
+resistance (about 6.3 ohm over the die height for an 18 um trunk) points to
+the higher figure. Sign-off's IR check on a routed top will decide.

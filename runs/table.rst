@@ -32,4 +32,7 @@ route-top       celadon_abf  placement         +0.398   0        --      18,746 
 route-top       celadon_abf  global route      +0.342   0        +0.138  7,595      --     830,258     route-top-first.rst, behind the tree, global route failed
 route-top-2     celadon_abf  global route      +0.336   0        +0.141  8,149      --     817,638     route-top-second.rst, behind the tree, global route failed
 route-stacks    celadon_abf  global route      --       --       --      3,388      --     --          route-top-second.rst, narrow trunk stacks and trial buses, not kept (grid 4.1%)
+route-frozen    celadon_abf  placement         +0.495   0        --      12,634     --     --          route-top-second.rst, frozen RTL 1021d7b, trial overflow
+route-frozen    celadon_abf  global route      +0.373   0        +0.133  6,473      --     --          route-top-second.rst, frozen RTL, behind the tree, failed
+sign-rc         rotate_cell  sign-off          +0.260   0        +0.129  0          0      310,119     signoff-rotate_cell.rst, SIGNOFF PASS at aefe722
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
