@@ -176,10 +176,16 @@ module celadon_abf_tb;
   packet_t    ring_received [$];
   packet_t    ring_current;
 
+  // Bytes seen while the ring reset pin is low are not packets. A netlist
+  // that starts with its flops at 1 can show ring_out_valid high at a
+  // falling edge before its first rising one, since the simulator gives the
+  // reset held low from time 0 no edge to clear it on.
   always @(negedge ring_clk) begin
     if (ring_rst_n === 1'b0 && checks_armed && (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00))
       fail("ring_out_valid or ring_out_data not 0 during the ring reset");
-    if (ring_out_valid === 1'b1) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_current.length = 0;
+    end else if (ring_out_valid === 1'b1) begin
       ring_current.bytes[ring_current.length] = ring_out_data;
       ring_current.length = ring_current.length + 1;
       if (ring_current.length == 6) begin
