@@ -118,8 +118,8 @@ design: kit-lefs
 bench: kit-lefs
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
 
-# The top's mutants take about half an hour, beyond CI's time, and run in
-# the top's whole sign-off run.
+# The top's mutants take about ten minutes on ten cores, beyond CI's time,
+# and run in the top's whole sign-off run.
 MUTANT_LEVELS = rotate_cell
 
 mutants: kit-lefs

@@ -35,4 +35,5 @@ route-stacks    celadon_abf  global route      --       --       --      3,388  
 route-frozen    celadon_abf  placement         +0.495   0        --      12,634     --     --          route-top-second.rst, frozen RTL 1021d7b, trial overflow
 route-frozen    celadon_abf  global route      +0.373   0        +0.133  6,473      --     --          route-top-second.rst, frozen RTL, behind the tree, failed
 sign-rc         rotate_cell  sign-off          +0.260   0        +0.129  0          0      310,119     signoff-rotate_cell.rst, SIGNOFF PASS at aefe722
+sign-top        celadon_abf  sign-off          --       --       --      --         --     --          signoff-top-first.rst, SIGNOFF FAIL at 43ed70c, layout open
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
