@@ -77,8 +77,9 @@ export HOLD_SLACK_MARGIN = 0.15
 export CTS_ARGS = -no_gate_clones
 
 # ROUTING
-# Global routing stops on any overflow, so that no crowded top goes on to
-# the detailed router.
+# Global routing stops where the wires need more than a layer's tracks. An
+# overflow within the layers' 20% reserve goes on to the detailed router,
+# whose violations decide.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
 

@@ -56,16 +56,21 @@ foreach layer {met4 met5} {
 # CORE GRID
 define_pdn_grid -name core_grid -voltage_domains Core
 
-# Trunks fill each channel, one per net with 1 um to the macros and 2 um
-# between them, about 85 um of met4 a net in all. They are drawn first, so
-# that the regular straps give way to them.
+# Trunks fill each margin, one per net with 1 um to the macros and 2 um
+# between them. In the three corridors they are 12 um wide and leave about
+# 14 met4 tracks for the wires that cross the partition rows, since met2
+# alone could not carry them. They are drawn first, so that the regular
+# straps give way to them.
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
-foreach channel $channels {
+foreach channel $channels kind {margin corridor corridor corridor margin} {
   lassign $channel left right
   # The grid builder keeps each strap's centre plus its width inside the
   # core, which narrows the trunks of the east margin.
   set width [expr { floor(min(($right - $left - 4.0) / 2.0, ($core_right - $left - 3.0) / 2.5) * 10.0) / 10.0 }]
+  if { $kind eq "corridor" } {
+    set width [expr { min($width, 12.0) }]
+  }
   foreach net {vccd1 vssd1} centre [list [expr { $left + 1.0 + $width / 2.0 }] [expr { $left + 3.0 + 1.5 * $width }]] {
     add_pdn_stripe -grid core_grid -layer met4 -nets $net -width $width -pitch 100.0 -number_of_straps 1 \
       -offset [expr { $centre - $core_left }]
@@ -85,7 +90,9 @@ add_pdn_stripe -grid core_grid -layer met5 -nets vssd1 -width 18.0 -pitch 100.0 
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.60 -offset 13.80
 add_pdn_stripe -grid core_grid -layer met5 -width 3.20 -pitch 40.80 -offset 20.40
-add_pdn_connect -grid core_grid -layers {met1 met4}
+# A stack as wide as a trunk leaves a met2 bar under it on every rail,
+# which no wire of the band can cross, so the stacks are six cuts wide.
+add_pdn_connect -grid core_grid -layers {met1 met4} -max_columns 6
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # MACRO GRIDS
