@@ -1096,9 +1096,51 @@ module celadon_abf_tb;
   endtask
 
   // CORE RESET ALONE
-  // In mid-update and in the middle of a flush. Settings are written while the core is in reset (review
-  // finding 8), a steering word right after is refused, a snapshot offered across the release is taken once
-  // the core is ready, and the weights after it are those of a fresh restart (second review).
+  // First, three steering words of subbands 0 and 1 are written wrong and then right again, each right one
+  // just ahead of a core reset, which comes as early as the specification still has the word written and not
+  // flagged. A LAMBDA write 0, 1 or 2 ring cycles before each steering word sets the crossing's phase. Then a
+  // core reset in mid-update and in the middle of a flush. Settings are written while the core is in reset
+  // (review finding 8), a steering word right after is refused, a snapshot offered across the release is
+  // taken once the core is ready, and the weights after it are those of a fresh restart (second review),
+  // with the three words that came just ahead of the resets.
+  localparam real STEER_DELIVERY = 3.0 * RING_PERIOD;     // edge 5 to the core taking the word
+  localparam real STEER_SETTLE = RING_PERIOD;             // no flag, and 4 core cycles to the SRAM write
+  localparam real CORE_REQUEST_DELAY = 2.0 * SAMPLE_PERIOD;  // at least, pin to the internal core reset
+  localparam real STEER_RESET_DELAY = STEER_DELIVERY + STEER_SETTLE - CORE_REQUEST_DELAY + 2.0;
+
+  task automatic steer_word_before_core_reset(input int address, input int idle_cycles);
+    logic [7:0]  bytes [6];
+    logic [31:0] status;
+    packet_t     packet;
+    logic        ok;
+    real         last_byte_ns;
+    ring_write(REG_STEER_ADDR, 32'(address));
+    pack_bytes(bytes, TYPE_WRITE, NODE, REG_LAMBDA, {8'd0, case_settings[0]});
+    ring_drive(bytes, 6, 1'b0);
+    for (int n = 0; n < idle_cycles; n++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+    end
+    pack_bytes(bytes, TYPE_WRITE, NODE, REG_STEER_DATA, {8'd0, case_steering[address]});
+    ring_drive(bytes, 6, 1'b1);
+    last_byte_ns = ring_last_byte_ns;
+    #(last_byte_ns + STEER_RESET_DELAY - $realtime);
+    core_rst_n = 1'b0;
+    #(CORE_RESET_MIN);
+    core_rst_n = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      ring_wait_packet(packet, ok);
+      check(ok && packet.length == 6 && packet.bytes[0] == {TYPE_ACKNOWLEDGE, NODE},
+            "LAMBDA or steering write ahead of a core reset not acknowledged");
+    end
+    wait_core_ready(400.0, $sformatf("after a core reset behind a steering word, %0d idle ring cycles", idle_cycles));
+    read_status(status);
+    check(!status[STATUS_STEER_REFUSED],
+          $sformatf("steering word %0d flagged in STATUS.steer_refused, though the core reset came %0.1f ns after its last byte",
+                    address, STEER_RESET_DELAY));
+    ring_expect(REG_STEER_ADDR, 32'hFFFFFFFF, 32'(address + 1), "STEER_ADDR after a steering word ahead of a core reset");
+  endtask
+
   task automatic test_core_reset();
     real         fall_ns;
     real         release_ns;
@@ -1107,8 +1149,18 @@ module celadon_abf_tb;
     packet_t     packet;
     logic        ok;
     int          beats_before;
+    int          steer_words [3];
+    steer_words = '{1, 18, 99};
     load_case("lambda_change");
     power_up(0, 2 * 64);
+
+    // STEERING WORDS JUST AHEAD OF CORE RESETS
+    foreach (steer_words[n]) begin
+      ring_write(REG_STEER_ADDR, 32'(steer_words[n]));
+      ring_write(REG_STEER_DATA, {8'd0, case_steering[steer_words[n]] ^ 24'h0A50A5});
+    end
+    foreach (steer_words[n])
+      steer_word_before_core_reset(steer_words[n], n);
     ring_write(REG_ECC_INJECT, 32'd8);
 
     // TRAFFIC AND A FLUSH
@@ -1172,63 +1224,82 @@ module celadon_abf_tb;
   endtask
 
   // SAMPLE RESET ALONE
-  // Snapshot 3 of subband s is hit by a sample reset of minimum length, asserted s sample cycles after the
-  // edge that took it, for s = 0 to 6. A snapshot is offered in the first sample cycle after each release.
-  // Each subband's weights must be those with the snapshot or those without it, and the later snapshots must
-  // all count (second review). A last sample reset hits the weight beats of subband 7.
+  // Snapshots 3 and 5 of subbands 0 to 6 are hit by sample resets of minimum length, the first at 4 ns after
+  // the edge that took it and each next one sample cycle later. The fourteen resets reach from the input
+  // register through every beat of the read port's transfer to the feed and beyond its last beat. A snapshot is
+  // offered in the first sample cycle after each release. Each subband's weights must be those of one of the
+  // four outcomes of its two hit snapshots, and the later snapshots must all count (second review). A last
+  // sample reset hits the weight beats of subband 7.
+  task automatic sample_reset_hit(input int subband, input int line, input real offset_ns);
+    real edge_ns;
+    send_snapshot(3'(subband), case_snapshots[line * SUBBANDS + subband][511:0]);
+    wait_offer_taken(edge_ns);
+    #(edge_ns - $realtime + offset_ns);
+    sample_rst_n = 1'b0;
+    #(SAMPLE_RESET_MIN);
+    @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+    send_snapshot(3'(subband), case_snapshots[(line + 1) * SUBBANDS + subband][511:0]);
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      @(negedge sample_clk);
+      #(1.0);
+      check(snap_ready !== 1'b1, $sformatf("snap_ready high after sample edge %0d after the sample reset", edge_count));
+    end
+    wait_snap_ready(20.0, "after a sample reset");
+    wait_snapshots_sent(20.0, "snapshot offered in the first cycle after a sample reset");
+    #(3000.0);
+  endtask
+
   task automatic test_sample_reset();
-    localparam int LOST = 3;
-    beat_t lost [FLUSH_BEATS];
-    real   edge_ns;
+    localparam int FIRST = 3;
+    localparam int SECOND = 5;
+    localparam int HITS = 7;
+    beat_t outcomes [4][FLUSH_BEATS];
+    string outcome_names [4];
     real   release_ns;
     int    outcome;
     int    received_before;
+    outcome_names = '{"both kept", "snapshot 3 lost", "snapshot 5 lost", "both lost"};
     load_case("sample_reset");
-    load_expected("weights_lost.hex", lost, FLUSH_BEATS);
+    outcomes[0] = case_weights;
+    load_expected("weights_lost.hex", outcomes[1], FLUSH_BEATS);
+    load_expected("weights_lost_5.hex", outcomes[2], FLUSH_BEATS);
+    load_expected("weights_lost_3_5.hex", outcomes[3], FLUSH_BEATS);
     power_up(0, 512);
     write_case_settings();
-    send_case_subbands(8'hFF, 0, LOST - 1);
+    send_case_subbands(8'hFF, 0, FIRST - 1);
     wait_snapshots_sent(100.0, "first rounds");
     #(10000.0);
 
     // SWEEP OVER THE TRANSFER
-    for (int s = 0; s < 7; s++) begin
-      send_snapshot(3'(s), case_snapshots[LOST * SUBBANDS + s][511:0]);
-      wait_offer_taken(edge_ns);
-      #(edge_ns - $realtime + s * SAMPLE_PERIOD + 4.0);
-      sample_rst_n = 1'b0;
-      #(SAMPLE_RESET_MIN);
-      @(negedge sample_clk);
-      sample_rst_n = 1'b1;
-      release_ns = $realtime;
-      send_snapshot(3'(s), case_snapshots[(LOST + 1) * SUBBANDS + s][511:0]);
-      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
-        @(negedge sample_clk);
-        #(1.0);
-        check(snap_ready !== 1'b1, $sformatf("snap_ready high after sample edge %0d after the sample reset", edge_count));
-      end
-      wait_snap_ready(20.0, "after a sample reset");
-      wait_snapshots_sent(20.0, "snapshot offered in the first cycle after a sample reset");
-      #(3000.0);
-    end
-    send_snapshot(3'd7, case_snapshots[LOST * SUBBANDS + 7][511:0]);
-    send_snapshot(3'd7, case_snapshots[(LOST + 1) * SUBBANDS + 7][511:0]);
-    send_case_subbands(8'hFF, LOST + 2, case_rounds() - 1);
+    for (int s = 0; s < HITS; s++)
+      sample_reset_hit(s, FIRST, 4.0 + s * SAMPLE_PERIOD);
+    send_snapshot(3'd7, case_snapshots[FIRST * SUBBANDS + 7][511:0]);
+    send_snapshot(3'd7, case_snapshots[(FIRST + 1) * SUBBANDS + 7][511:0]);
+    wait_snapshots_sent(20.0, "subband 7 between the sweeps");
+    #(3000.0);
+    for (int s = 0; s < HITS; s++)
+      sample_reset_hit(s, SECOND, 4.0 + (HITS + s) * SAMPLE_PERIOD);
+    send_snapshot(3'd7, case_snapshots[SECOND * SUBBANDS + 7][511:0]);
+    send_snapshot(3'd7, case_snapshots[(SECOND + 1) * SUBBANDS + 7][511:0]);
+    send_case_subbands(8'hFF, SECOND + 2, case_rounds() - 1);
     wait_snapshots_sent(100.0, "last rounds");
     #(SETTLE_US * 1000.0);
 
     // WEIGHTS
     ring_write(REG_COMMAND, 32'h1);
-    collect_beats(7 * CHANNELS + 4, 500.0, "flush after the sample resets");
-    for (int s = 0; s < 7; s++) begin
-      outcome = differences(case_weights, s * CHANNELS, CHANNELS) == 0 ? 1
-              : differences(lost, s * CHANNELS, CHANNELS) == 0 ? 0 : -1;
+    collect_beats(HITS * CHANNELS + 4, 500.0, "flush after the sample resets");
+    for (int s = 0; s < HITS; s++) begin
+      outcome = -1;
+      for (int n = 3; n >= 0; n--)
+        if (differences(outcomes[n], s * CHANNELS, CHANNELS) == 0)
+          outcome = n;
       checks = checks + 1;
       if (outcome < 0)
-        fail($sformatf("subband %0d: weights neither with nor without the snapshot hit %0d sample cycles after its edge",
-                       s, s));
+        fail($sformatf("subband %0d: weights match no outcome of its snapshots hit %0d and %0d sample cycles after their edges",
+                       s, s, HITS + s));
       else
-        note($sformatf("sample reset %0d cycles after the edge: snapshot %s", s, outcome == 1 ? "kept" : "lost"));
+        note($sformatf("sample resets %0d and %0d cycles after the edge: %s", s, HITS + s, outcome_names[outcome]));
     end
     void'(compare_beats(case_weights, 7 * CHANNELS, 4, "subband 7 before the sample reset"));
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 which_bench=${1:-all}
 filter=${2:-}
-build=build/tb/run
+build=${BENCH_BUILD:-build/tb/run}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 srams=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
@@ -39,7 +39,7 @@ build_bench() {
   local top=$1
   shift
   mkdir -p "$build/$top"
-  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 -j 2 \
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 -j "${BENCH_JOBS:-2}" \
     --top-module "$top" -Mdir "$build/$top" "$@" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" > "$build/$top/build.log" 2>&1
   if [ ! -x "$build/$top/V$top" ]; then

@@ -15,8 +15,9 @@ LAMBDA = 0.99
 DELTA = 2.0 ** -8
 WORKLOAD_ROUNDS = 106
 WORKLOAD_SEED = 7
-RESET_ROUNDS = 6
+RESET_ROUNDS = 8
 RESET_LOST = 3
+RESET_SECOND = 5
 RESET_SEED = 11
 
 
@@ -74,19 +75,24 @@ def workload_case():
     return files
 
 
-# weights_lost.hex: the beats of a flush where snapshot 3 of every subband was lost to a sample reset.
+# weights_lost.hex, weights_lost_5.hex and weights_lost_3_5.hex: the beats of a flush where snapshot 3, snapshot 5
+# or both of every subband were lost to sample resets.
 def sample_reset_case():
     engine, settings = new_engine()
-    lost_engine = copy.deepcopy(engine)
+    lost_sets = {"weights_lost.hex": {RESET_LOST}, "weights_lost_5.hex": {RESET_SECOND},
+                 "weights_lost_3_5.hex": {RESET_LOST, RESET_SECOND}}
+    lost_engines = {name: copy.deepcopy(engine) for name in lost_sets}
     snapshots = []
     for index, words in enumerate(snapshot_rounds(RESET_SEED, RESET_ROUNDS)):
         for subband, snap_data in enumerate(words):
             engine.update(subband, snap_data)
-            if index != RESET_LOST:
-                lost_engine.update(subband, snap_data)
+            for name, lost in lost_sets.items():
+                if index not in lost:
+                    lost_engines[name].update(subband, snap_data)
             snapshots.append(f"{subband:x}{snap_data:0128x}")
     files = common_files(settings, snapshots, beat_lines(engine, range(SUBBANDS)))
-    files["weights_lost.hex"] = beat_lines(lost_engine, range(SUBBANDS))
+    for name, lost_engine in lost_engines.items():
+        files[name] = beat_lines(lost_engine, range(SUBBANDS))
     return files
 
 
