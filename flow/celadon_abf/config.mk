@@ -90,3 +90,5 @@ export ADDITIONAL_GDS = $(PARTITION)/6_final.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 export GDS_ALLOW_EMPTY = abf_pll
+export PWR_NETS_VOLTAGES = vccd1 1.8
+export GND_NETS_VOLTAGES = vssd1 0.0
