@@ -9,10 +9,10 @@ SYNTH_NETLIST_celadon_abf = build/synth/celadon_abf/celadon_abf.v
 PLACED_DEF_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/3_place.def
 PLACED_DEF_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/3_place.def
 
-# Last netlist of the flow, with scan stitched: the partition's from its
-# routed database
+# Last netlist of the flow, with scan stitched, from each level's routed
+# database
 LAYOUT_NETLIST_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/6_final.v
-LAYOUT_NETLIST_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/layout.v
+LAYOUT_NETLIST_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/6_final.v
 
 FINAL_DEF_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/6_final.def
 FINAL_DEF_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/6_final.def
@@ -43,8 +43,8 @@ SDC_FUNC_celadon_abf = constraints/celadon_abf.func.sdc
 SDC_SHIFT_celadon_abf = constraints/celadon_abf.shift.sdc
 
 # LAYOUT TARGETS
-.PHONY: place-rotate_cell place-celadon_abf route-rotate_cell route-celadon_abf
-.PHONY: layout-rotate_cell layout-celadon_abf views-rotate_cell check-layout picture-celadon_abf ir-celadon_abf
+.PHONY: place-rotate_cell place-celadon_abf route-rotate_cell
+.PHONY: layout-rotate_cell views-rotate_cell check-layout picture-celadon_abf ir-celadon_abf
 .PHONY: route-trial-rotate_cell route-trial-celadon_abf
 
 # Threads for each level; the two levels run side by side.
@@ -109,13 +109,6 @@ $$(PLACED_DEF_$(1)): $(LAYOUT_ROOT)/stamps/place-$(1).sha | $$(LAYOUT_INPUTS_$(1
 place-$(1): $$(PLACED_DEF_$(1))
 endef
 $(foreach level,rotate_cell celadon_abf,$(eval $(call place_level,$(level))))
-
-# ROUTE AND FINISH OF THE TOP
-route-celadon_abf: $(PLACED_DEF_celadon_abf)
-	$(call run_steps,celadon_abf,$(ROUTE_STEPS))
-
-layout-celadon_abf: route-celadon_abf
-	$(call run_steps,celadon_abf,$(FINISH_STEPS))
 
 # ROUTE AND FINISH OF THE PARTITION
 # Each stage has a stamp that sums its inputs and the stamp of the stage

@@ -1,13 +1,50 @@
 # TOP CLOCK TREE AND GLOBAL ROUTE
 # The tree and the global route from the placed top. The global route stops
 # on any overflow, so the detailed router is reached only by a top that fits.
-.PHONY: grt-celadon_abf cts-report-celadon_abf picture-routed-celadon_abf quick-signoff-celadon_abf
+.PHONY: grt-celadon_abf route-celadon_abf layout-celadon_abf cts-report-celadon_abf picture-routed-celadon_abf quick-signoff-celadon_abf
 
 TOP_RESULTS = $(call layout_results,celadon_abf)
 TOP_REPORTS = $(LAYOUT_ROOT)/celadon_abf/reports
 
 grt-celadon_abf: $(PLACED_DEF_celadon_abf)
 	$(call run_steps,celadon_abf,4_1_cts 4_cts 5_1_grt)
+
+# TOP ROUTE AND FINISH
+# Stamped as the partition's stages are: the tree, global and detailed
+# routing redo only when the placement or their scripts change, and the
+# routes must end with no router violation.
+ROUTED_ODB_celadon_abf = $(TOP_RESULTS)/5_route.odb
+ROUTE_DRC_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/flow/reports/sky130hd/celadon_abf/base/5_route_drc.rpt
+ROUTE_INPUTS_celadon_abf = $(LAYOUT_ROOT)/stamps/place-celadon_abf.sha $(PLACED_DEF_celadon_abf) \
+  $(addprefix flow/scripts/,celadon_abf_pre_cts.tcl celadon_abf_post_cts.tcl antenna_repair.tcl tie_padding.tcl)
+
+$(LAYOUT_ROOT)/stamps/route-celadon_abf.sha: FORCE $(PLACED_DEF_celadon_abf)
+	$(call stamp,$(ROUTE_INPUTS_celadon_abf),$(PNR_VERSION))
+
+$(ROUTED_ODB_celadon_abf): $(LAYOUT_ROOT)/stamps/route-celadon_abf.sha
+	rm -f $(ROUTE_DRC_celadon_abf)
+	$(call run_steps,celadon_abf,$(ROUTE_STEPS))
+	test -f $(ROUTE_DRC_celadon_abf)
+	violations=$$(grep -c '^violation type' $(ROUTE_DRC_celadon_abf)); \
+	  echo "router violations: $$violations"; test $$violations -eq 0
+
+route-celadon_abf: $(ROUTED_ODB_celadon_abf)
+
+# The GDS merges the partition's GDS with its pins as metal, and the SRAMs'.
+FINISH_INPUTS_celadon_abf = $(LAYOUT_ROOT)/stamps/route-celadon_abf.sha $(FINAL_GDS_rotate_cell)
+
+$(LAYOUT_ROOT)/stamps/finish-celadon_abf.sha: FORCE $(ROUTED_ODB_celadon_abf) $(FINAL_GDS_rotate_cell)
+	$(call stamp,$(FINISH_INPUTS_celadon_abf),$(PNR_VERSION) $(STREAM_VERSION))
+
+$(FINAL_GDS_celadon_abf): $(LAYOUT_ROOT)/stamps/finish-celadon_abf.sha
+	$(call run_steps,celadon_abf,$(FINISH_STEPS) gds)
+	cp $(TOP_RESULTS)/6_final.def $(FINAL_DEF_celadon_abf)
+	cp $(TOP_RESULTS)/6_final.v $(LAYOUT_NETLIST_celadon_abf)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(FINAL_DEF_celadon_abf) $(LAYOUT_NETLIST_celadon_abf): $(FINAL_GDS_celadon_abf)
+
+layout-celadon_abf: $(FINAL_GDS_celadon_abf)
 
 # TOP CLOCK REPORT
 # Skew and insertion delay of each clock, from a saved stage of the top
