@@ -57,8 +57,8 @@ foreach layer {met4 met5} {
 define_pdn_grid -name core_grid -voltage_domains Core
 
 # Trunks fill each margin, one per net with 1 um to the macros and 2 um
-# between them. In the three corridors they are 12 um wide and leave about
-# 14 met4 tracks for the wires that cross the partition rows, since met2
+# between them. In the three corridors they are 14 um wide and leave about
+# nine met4 tracks for the wires that cross the partition rows, since met2
 # alone could not carry them. They are drawn first, so that the regular
 # straps give way to them.
 set core_left [um [$core xMin]]
@@ -69,7 +69,7 @@ foreach channel $channels kind {margin corridor corridor corridor margin} {
   # core, which narrows the trunks of the east margin.
   set width [expr { floor(min(($right - $left - 4.0) / 2.0, ($core_right - $left - 3.0) / 2.5) * 10.0) / 10.0 }]
   if { $kind eq "corridor" } {
-    set width [expr { min($width, 12.0) }]
+    set width [expr { min($width, 14.0) }]
   }
   foreach net {vccd1 vssd1} centre [list [expr { $left + 1.0 + $width / 2.0 }] [expr { $left + 3.0 + 1.5 * $width }]] {
     add_pdn_stripe -grid core_grid -layer met4 -nets $net -width $width -pitch 100.0 -number_of_straps 1 \

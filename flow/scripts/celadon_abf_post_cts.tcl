@@ -76,6 +76,18 @@ foreach name $::srams_off_clock {
   }
   set write_leaf [lindex $nearest 1]
   [$inst findITerm clk0] connect [$block findNet $write_leaf]
+
+  # A clock buffer beside the leaf's driver takes the long wire to the
+  # write pin, so that the leaf's own registers keep a sharp edge.
+  set driver_location {}
+  foreach driver [dict get $leaves $root] {
+    if { [lindex $driver 0] eq $write_leaf } {
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set driver_location [list [expr { [lindex $driver 1] / double($dbu) }] [expr { [lindex $driver 2] / double($dbu) }]]
+    }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $name/clk0] -location $driver_location \
+    -buffer_name write_clock_buffer -net_name write_clock
   utl::info FLW 964 "$name: read clock from $read_leaf with [dict get $capture_count $name] capture registers, write clock from $write_leaf."
 }
 

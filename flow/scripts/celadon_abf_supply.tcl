@@ -20,17 +20,19 @@ proc supply_pin { net_name layer x1 y1 x2 y2 } {
 }
 
 # CORE SUPPLY PINS
-# Each trunk that starts at the core's south edge, on its first rail, runs
-# on to the die edge, where it gets a met4 pin. The east margin's trunks
-# start above the PLL and get none. No supply pin lies on another edge.
+# Each trunk and each met4 strap of the south band that starts at the core's
+# south edge, on its first rail, runs on to the die edge, where it gets a
+# met4 pin, so that the band's straps take current in as well as the trunks'
+# feet. The east margin's trunks start above the PLL and get none. No supply
+# pin lies on another edge.
 set core_bottom [expr { [[$block getCoreArea] yMin] + 10 * $dbu }]
-set trunk_width [expr { 10 * $dbu }]
+set strap_width [expr { 3 * $dbu / 2 }]
 foreach net_name {vccd1 vssd1} {
   set net [$block findNet $net_name]
   set feet {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { ![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box dx] >= $trunk_width && [$box yMin] <= $core_bottom } {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box dx] >= $strap_width && [$box yMin] <= $core_bottom } {
         lappend feet [list [$box xMin] [$box yMin] [$box xMax]]
       }
     }
