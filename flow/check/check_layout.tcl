@@ -485,6 +485,12 @@ proc check_keep_out { block } {
   }
   expect pll_grid_cut_out {$over_pll == 0} "$over_pll core supply shapes over the PLL"
 
+  # The blockages bind only the steps after placement, and the final DEF
+  # carries no layer blockages, so they are checked on the placed layout.
+  global stage
+  if { $stage ne "placed" } {
+    return
+  }
   set placement 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
