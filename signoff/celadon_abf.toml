@@ -65,6 +65,11 @@ gated_by = ["u_regfile.pll_bypass", "u_regfile.pll_reset"]
 reason = "the core reset pin and PLL lock form the core reset request, which a sample-clock synchronizer takes; lock also reaches the ring's status synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.pll_reset"]
+reason = "the PLL reset bit, a ring register, stops the PLL's clock in bypass and so enters the core reset request, which the sample-clock synchronizer takes"
+
+[[crossing]]
 scheme = "static"
 from = ["u_regfile.pll_bypass"]
 reason = "PLL bypass, a ring register in the core reset request, changes only while the PLL is held in reset, when the request is already set"
