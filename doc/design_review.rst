@@ -53,14 +53,15 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - The snapshot FIFO stays in the north band and sends eight 64-bit beats
        per snapshot down c2. Weights go up c3 one complex value per cycle.
        North-south signals use met2 and met3.
-     - Global route of the top with no overflow, recorded in runs/: not
-       reached (open). The overflow fell from 197,617 (place-first) to
-       37,830 with the units held to their bands (place-bands) and to 7,595
-       to 8,149 after the clock tree with the weight word built in the north
-       band and the snapshot read mux replaced by an unload chain
-       (route-top-first, route-top-second). The via stacks under the
-       corridor trunks block met2 in every band; narrowing them halves the
-       overflow but the grid run then reads 4.1% (route-top-second).
+     - Global route of the top after the tree: 721 tracks over the adjusted
+       capacity on 505 gcell edges, all within the layers' 20% reserve, and
+       no router violation after detailed routing (runs/route-top-third.rst,
+       layout12). From 197,617 (place-first) the overflow fell with the units
+       held to their bands (37,830, place-bands), the weight word built in
+       the north band and the snapshot unload chain (7,595 to 8,149,
+       route-top-first, route-top-second), and trunk stacks six cuts wide
+       with 12 to 14 um corridor trunks, which give the corridors met4
+       tracks (6,473 to 679 and 721, route-top-third).
    * - 4
      - The flush is in neither budget. Cell 3 has 356 flush elements per
        subband, 2,848 for all eight, against 68 spare cycles per round, and
@@ -138,12 +139,14 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        signals on met2 and met3 there. A met5 bus above the keep-out feeds the
        east trunks. If the partition's own drop is well under 1%, the split
        may move to 2.5% and 0.5%, with vdda checked at 2%.
-     - Power-grid run on the first placed top database (make ir-celadon_abf,
-       runs/grid-first.rst: 0.87% on vccd1, 1.07% on vssd1, 0.00% on vdda).
-       The same grid with via stacks narrowed under the trunks reads 4.1%
-       (route-top-second), so the placed figure may be optimistic. The
-       partition's own drop at sign-off is 0.009% (signoff-rotate_cell). The
-       sign-off IR check on the routed top: not yet run (open).
+     - Sign-off's ir check on the routed top, fed at its south-edge pins:
+       2.182% on vccd1 and 2.269% on vssd1 with 12 um corridor trunks and
+       the partitions' power not counted (sign-top2), 2.706% and 2.937% with
+       14 um trunks, a pin on every south-band strap and each partition at
+       its own run's 22.27 mW (sign-top3). Open: the narrower trunks that the
+       route needs leave the top's share missed. The project's grid run
+       reads 6.2% and 6.7% with 10% activity on every net (make
+       check-final). The partition's own drop is 0.009% (sign-rc).
    * - R1
      - Beam columns never forget rounding errors. The fp24 rotations are not
        exactly unitary, and no later update corrects an error in z_b, so z_b

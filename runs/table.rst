@@ -36,4 +36,11 @@ route-frozen    celadon_abf  placement         +0.495   0        --      12,634 
 route-frozen    celadon_abf  global route      +0.373   0        +0.133  6,473      --     --          route-top-second.rst, frozen RTL, behind the tree, failed
 sign-rc         rotate_cell  sign-off          +0.260   0        +0.129  0          0      310,119     signoff-rotate_cell.rst, SIGNOFF PASS at aefe722
 sign-top        celadon_abf  sign-off          --       --       --      --         --     --          signoff-top-first.rst, SIGNOFF FAIL at 43ed70c, layout open
+grt-base        celadon_abf  global route      --       --       --      6,473      --     --          route-top-third.rst, committed scripts at f05e25a reproduced
+full1           celadon_abf  global route      -0.57    --       --      679        --     --          route-top-third.rst, six-cut stacks, 12 um trunks, within reserve
+layout9         celadon_abf  GDS               -0.60    -28.73   --      505        0      --          route-top-third.rst, flow's final report, SRAM strap trims
+sign-top2       celadon_abf  sign-off          -0.396   --       +0.124  --         0      827,180     route-top-third.rst, SIGNOFF FAIL at 89ae3c4
+sign-rc2        rotate_cell  sign-off          +0.260   0        +0.129  0          0      310,119     route-top-third.rst, SIGNOFF PASS at 89ae3c4
+layout12        celadon_abf  GDS               -0.62    -44.37   --      721        0      --          route-top-third.rst, flow's final report, 14 um trunks, south pins
+sign-top3       celadon_abf  sign-off          -0.563   --       +0.127  --         0      828,679     route-top-third.rst, SIGNOFF FAIL at ab25075, 7 open misses
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
