@@ -82,12 +82,6 @@ export CTS_ARGS = -no_gate_clones
 # whose violations decide.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
-# The flow's estimates at global route miss the extracted wires by far:
-# the first routed tops missed setup by 0.40 to 0.56 ns and the slew limit
-# at about 1,400 pins at sign-off. Slew, setup and hold are repaired again
-# on the detailed routes with their extracted parasitics, and the top is
-# routed again.
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route_eco.tcl
 
 # FINISHING
 # The partition's GDS has its pin shapes copied to the pin datatype, so that
