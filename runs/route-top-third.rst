@@ -91,8 +91,17 @@ ways to close them were tried:
   0.67 ns in a scratch timing run (eco1), but the detailed router did not
   converge on the rerouted nets: 1 to 140 markers over 38 passes at the
   north mouth of corridor c1 (eco3, full3), where the repair put its new
-  buffers. A second round broke the routes further. The stage was not
-  kept.
+  buffers. A second round broke the routes further. With the new cells
+  kept out of the soft-blocked mouths and every signal routed again on the
+  updated guides, the router ended with no violation and the stage's own
+  timing read +0.93 ns (eco5, layout13, commit 2864de4). Sign-off on that
+  layout (sign-top4, stopped after its timing checks) read setup at
+  -2.211 ns at ss over 146 endpoints, worst from the weight FIFO's read
+  pointer synchronizer to pass_ready, and slew over 0.5 ns at 1,366 pins,
+  and flat timing fell from -0.777 to -2.163 ns: the stage repaired against
+  parasitics that sign-off does not see. It was taken out again (commit
+  7b249b1). Why the in-flow extraction reads about 1.2 ns better than
+  sign-off on the same routes is not found.
 - Repair margins in the flow: SLEW_MARGIN 50 found 127,072 slew misses at
   global route and added 81,700 buffers, after which global routing failed
   (layout10); SLEW_MARGIN 20 with CAP_MARGIN 20 and 0.3 ns of setup margin

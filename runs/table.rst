@@ -43,4 +43,5 @@ sign-top2       celadon_abf  sign-off          -0.396   --       +0.124  --     
 sign-rc2        rotate_cell  sign-off          +0.260   0        +0.129  0          0      310,119     route-top-third.rst, SIGNOFF PASS at 89ae3c4
 layout12        celadon_abf  GDS               -0.62    -44.37   --      721        0      --          route-top-third.rst, flow's final report, 14 um trunks, south pins
 sign-top3       celadon_abf  sign-off          -0.563   --       +0.127  --         0      828,679     route-top-third.rst, SIGNOFF FAIL at ab25075, 7 open misses
+sign-top4       celadon_abf  sign-off          -2.211   --       --      --         0      --          route-top-third.rst, ECO stage at 2864de4, timing checks only, taken out
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
