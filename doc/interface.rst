@@ -649,27 +649,26 @@ snap_data therefore runs channel 0 to 15, I before Q within a channel, and
 wgt_data runs beam 0 to 3, I, Q and E within a beam.
 
 The south edge holds the ring, the resets, the test ports and the supplies,
-89 signal pins from west to east:
+89 signal pins on met2 in seven groups, 3.68 um apart within a group. Each
+scan chain's scan_in and scan_out pins stand side by side, in that order,
+near the units that the chain runs through.
 
-==========  ====================================  =====
-positions   pins                                  count
-==========  ====================================  =====
-0           ring_clk                              1
-1           ring_rst_n                            1
-2           ring_in_valid                         1
-3-10        ring_in_data[0] to ring_in_data[7]    8
-11          ring_out_valid                        1
-12-19       ring_out_data[0] to ring_out_data[7]  8
-20          core_rst_n                            1
-21          test_mode                             1
-22          test_clk                              1
-23          scan_en                               1
-24-55       scan_in[0] to scan_in[31]             32
-56-87       scan_out[0] to scan_out[31]           32
-88          ref_clk                               1
-==========  ====================================  =====
+=============  ================================================  =====
+first pin, um  pins, west to east                                count
+=============  ================================================  =====
+60             ring_clk, ring_rst_n, ring_in_valid,              20
+               ring_in_data[0] to [7], ring_out_valid,
+               ring_out_data[0] to [7]
+650            chains 0 to 3 and 8 to 11                         16
+800            core_rst_n, test_mode, scan_en                    3
+830            chains 16 to 27                                   24
+1460           chains 28 to 31                                   8
+2010           chains 4 to 7 and 12 to 15                        16
+2600           test_clk, ref_clk                                 2
+=============  ================================================  =====
 
-ref_clk sits at the east end of the signal pins, next to the PLL in the
-south-east corner. vccd1 and vssd1 have several pins each along the south
-edge, west of the PLL too, placed by the power grid. vdda and vssa have their
-own pins below the PLL and never join the core grid.
+test_clk and ref_clk sit at the east end of the signal pins, next to the
+PLL and its clock mux in the south-east corner. vccd1 and vssd1 have a met4
+pin at the foot of each corridor and margin trunk and of each met4 strap of
+the south band, west of the PLL, placed with the power grid. vdda and vssa
+have their own pins below the PLL and never join the core grid.
