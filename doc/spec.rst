@@ -685,6 +685,12 @@ reset seen in the core domain.
   (not lock). Lock is forced only while the PLL runs in bypass, with bypass
   set and pll_reset clear. pll_reset stops the PLL's clock in bypass too, so
   setting it always resets the core.
+- The request has three sources with no common clock: the pin, lock, and the
+  forced lock, which a ring_clk register takes from bypass and pll_reset. Each
+  passes a two-flop sample_clk synchronizer of its own, and the request is
+  formed from their outputs, so that no glitch of logic between two of them
+  can be sampled. A change of bypass or pll_reset reaches the request one
+  ring_clk cycle later than a change of the pin or of lock.
 - The core reset request first passes a sample_clk synchronizer, whose output
   drops snap_ready. Only that output asserts the internal core reset, so no
   snapshot is accepted once the core logic is in reset, and the few accepted

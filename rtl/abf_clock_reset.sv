@@ -22,8 +22,11 @@ module abf_clock_reset (
   output logic snap_hold
 );
 
-  logic core_request;          // core reset pin or lost lock
-  logic core_request_sample;   // the request after the sample synchronizer
+  logic core_request_sample;   // core reset pin or lost lock, in the sample domain
+  logic pin_request_sample;    // the core reset pin after its sample synchronizer
+  logic lock_sample;           // PLL lock after its sample synchronizer
+  logic lock_forced;           // ring register: lock forced in bypass
+  logic lock_forced_sample;    // the forced lock after its sample synchronizer
   logic core_hold;             // sample-side register that resets the core
   logic core_hold_n;
   logic core_sample_sync;
@@ -56,15 +59,41 @@ module abf_clock_reset (
 
   // CORE RESET REQUEST
   // Lock is forced in bypass, where the PLL need not report it, but not while
-  // pll_reset stops the PLL's clock in bypass too.
-  assign core_request = !core_rst_n_pin || !(pll_lock || (pll_bypass && !pll_reset));
+  // pll_reset stops the PLL's clock in bypass too. Its two ring registers may
+  // change on one edge, so their product is registered on ring_clk first.
+  // The pin, lock and the forced lock come from three unrelated sources: each
+  // passes a sample-clock synchronizer of its own, and the request is formed
+  // from their outputs, so no glitch of one source's logic can be sampled.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      lock_forced <= 1'b0;
+    end else begin
+      lock_forced <= pll_bypass && !pll_reset;
+    end
+  end
 
-  abf_sync u_core_request_sync (
+  abf_sync u_core_pin_sync (
     .clk   (sample_clk),
     .rst_n (1'b1),
-    .d     (core_request),
-    .q     (core_request_sample)
+    .d     (!core_rst_n_pin),
+    .q     (pin_request_sample)
   );
+
+  abf_sync u_lock_sync (
+    .clk   (sample_clk),
+    .rst_n (1'b1),
+    .d     (pll_lock),
+    .q     (lock_sample)
+  );
+
+  abf_sync u_lock_forced_sync (
+    .clk   (sample_clk),
+    .rst_n (1'b1),
+    .d     (lock_forced),
+    .q     (lock_forced_sample)
+  );
+
+  assign core_request_sample = pin_request_sample || !(lock_sample || lock_forced_sample);
 
   // SAMPLE-SIDE HOLD
   // core_hold stays set until the sample side has seen the core in reset, so

@@ -60,19 +60,8 @@ reason = "the sample and ring reset pins, and the sample-side hold that asserts 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "u_pll.lock"]
-gated_by = ["u_regfile.pll_bypass", "u_regfile.pll_reset"]
-reason = "the core reset pin and PLL lock form the core reset request, which a sample-clock synchronizer takes; lock also reaches the ring's status synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regfile.pll_reset"]
-reason = "the PLL reset bit, a ring register, stops the PLL's clock in bypass and so enters the core reset request, which the sample-clock synchronizer takes"
-
-[[crossing]]
-scheme = "static"
-from = ["u_regfile.pll_bypass"]
-reason = "PLL bypass, a ring register in the core reset request, changes only while the PLL is held in reset, when the request is already set"
+from = ["core_rst_n", "u_pll.lock", "u_clock_reset.lock_forced"]
+reason = "the core reset pin, PLL lock and the forced lock (a ring register: bypass set and the PLL reset bit clear) each pass a sample-clock synchronizer of their own, whose outputs form the core reset request; lock also reaches the ring's status synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
