@@ -57,10 +57,11 @@ foreach layer {met4 met5} {
 define_pdn_grid -name core_grid -voltage_domains Core
 
 # Trunks fill each margin, one per net with 1 um to the macros and 2 um
-# between them. In the three corridors they are 14 um wide and leave about
-# nine met4 tracks for the wires that cross the partition rows, since met2
-# alone could not carry them. They are drawn first, so that the regular
-# straps give way to them.
+# between them. In the three corridors they are 10 um wide and leave about
+# twenty met4 tracks for the wires that cross the partition rows, since met2
+# alone could not carry them: at 14 um (nine tracks) a placement of four more
+# registers left 98 gcell edges of corridors c2 and c3 short of tracks. They
+# are drawn first, so that the regular straps give way to them.
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 foreach channel $channels kind {margin corridor corridor corridor margin} {
@@ -69,7 +70,7 @@ foreach channel $channels kind {margin corridor corridor corridor margin} {
   # core, which narrows the trunks of the east margin.
   set width [expr { floor(min(($right - $left - 4.0) / 2.0, ($core_right - $left - 3.0) / 2.5) * 10.0) / 10.0 }]
   if { $kind eq "corridor" } {
-    set width [expr { min($width, 14.0) }]
+    set width [expr { min($width, 10.0) }]
   }
   foreach net {vccd1 vssd1} centre [list [expr { $left + 1.0 + $width / 2.0 }] [expr { $left + 3.0 + 1.5 * $width }]] {
     add_pdn_stripe -grid core_grid -layer met4 -nets $net -width $width -pitch 100.0 -number_of_straps 1 \

@@ -14,7 +14,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # ring crossing's core-side registers go to the centre band with the units
 # that read them, so that only its 36-bit message and handshake cross the
 # south partition row, not the 130 bits of settings that it fans out to.
+# The forced-lock register of the core reset request is a ring register and
+# stays with the ring in the south band; left free, the placer drew it to
+# its synchronizer in the north band, with the ring clock behind it.
 set unit_bands {
+  {^u_clock_reset\.lock_forced([^a-z_]|$)} south
   {^u_snap_port\.(beat_|port_|u_port_)} centre
   {^u_snap_port\.} north
   {^u_weight_out\.u_fifo\.} north
