@@ -34,6 +34,10 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
 LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 
+# The router's own repair on extracted parasitics, after the top's detailed
+# routing
+export ROUTED_REPAIR_TCL = $(abspath tools/route_repair.tcl)
+
 # $(call pnr_script,SCRIPT,LOG): a Tcl script in the router, without its shell
 pnr_script = $(PNR) -exit -no_init -no_splash -threads 8 $(1) > $(2) 2>&1
 

@@ -1,0 +1,13 @@
+# Hook after detailed routing (POST_DETAIL_ROUTE_TCL): laypnr's own repair
+# on extracted parasitics. Each round repairs setup, hold, slew and load on
+# the kit's extraction rules for the slow corner, routes the changed nets
+# and extracts again, and a round that loses or leaves router markers is
+# undone. The routes must end with no marker.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.02 \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt]
+set markers [finish_route]
+if { $markers > 0 } {
+  error "The routed repair left $markers router markers."
+}
