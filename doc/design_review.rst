@@ -53,15 +53,17 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - The snapshot FIFO stays in the north band and sends eight 64-bit beats
        per snapshot down c2. Weights go up c3 one complex value per cycle.
        North-south signals use met2 and met3.
-     - Global route of the top after the tree: 721 tracks over the adjusted
-       capacity on 505 gcell edges, all within the layers' 20% reserve, and
-       no router violation after detailed routing (runs/route-top-third.rst,
-       layout12). From 197,617 (place-first) the overflow fell with the units
+     - Global route of the top after the tree: 648 tracks over the adjusted
+       capacity on 437 gcell edges, all within the layers' 20% reserve, and
+       no router violation after detailed routing (runs/route-top-fourth.rst,
+       route-s5c and sign-top5). From 197,617 (place-first) the overflow fell with the units
        held to their bands (37,830, place-bands), the weight word built in
        the north band and the snapshot unload chain (7,595 to 8,149,
        route-top-first, route-top-second), and trunk stacks six cuts wide
        with 12 to 14 um corridor trunks, which give the corridors met4
-       tracks (6,473 to 679 and 721, route-top-third).
+       tracks (6,473 to 679 and 721, route-top-third). With the RTL change of
+       8237e21, 14 um trunks left 98 gcell edges short of tracks; the trunks
+       are now 10 um (route-top-fourth).
    * - 4
      - The flush is in neither budget. Cell 3 has 356 flush elements per
        subband, 2,848 for all eight, against 68 spare cycles per round, and
@@ -102,9 +104,9 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - Bench runs with each reset alone in mid-traffic and in each cycle of a
        transfer, checking that no snapshot or weight is torn, lost or
        duplicated: test=core_reset, test=sample_reset, test=ring_reset and
-       test=reset_min. The sign-off crossing check on the routed partition
-       passes (runs/signoff-rotate_cell.rst); on the routed top: not yet
-       run.
+       test=reset_min. The sign-off crossing check passes on the routed
+       partition (runs/signoff-rotate_cell.rst) and on the routed top
+       (sign-top5, runs/route-top-fourth.rst).
    * - 7
      - With the PLL control flops on a ring chain, a checkerboard shift
        toggles the reset bit and the divider together, so the divider changes
@@ -143,10 +145,12 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        2.182% on vccd1 and 2.269% on vssd1 with 12 um corridor trunks and
        the partitions' power not counted (sign-top2), 2.706% and 2.937% with
        14 um trunks, a pin on every south-band strap and each partition at
-       its own run's 22.27 mW (sign-top3). Open: the narrower trunks that the
-       route needs leave the top's share missed. The project's grid run
-       reads 6.2% and 6.7% with 10% activity on every net (make
-       check-final). The partition's own drop is 0.009% (sign-rc).
+       its own run's 22.27 mW (sign-top3), and 2.954% and 3.341% with 10 um
+       trunks (sign-top5). Open: the narrower trunks that the route needs
+       leave the top's share missed, and on vssd1 also the requirement's 3%
+       for both levels. The project's grid run reads 6.7% and 7.5% with 10%
+       activity on every net (make check-final). The partition's own drop is
+       0.009% (sign-rc).
    * - R1
      - Beam columns never forget rounding errors. The fp24 rotations are not
        exactly unitary, and no later update corrects an error in z_b, so z_b

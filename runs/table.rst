@@ -44,4 +44,9 @@ sign-rc2        rotate_cell  sign-off          +0.260   0        +0.129  0      
 layout12        celadon_abf  GDS               -0.62    -44.37   --      721        0      --          route-top-third.rst, flow's final report, 14 um trunks, south pins
 sign-top3       celadon_abf  sign-off          -0.563   --       +0.127  --         0      828,679     route-top-third.rst, SIGNOFF FAIL at ab25075, 7 open misses
 sign-top4       celadon_abf  sign-off          -2.211   --       --      --         0      --          route-top-third.rst, ECO stage at 2864de4, timing checks only, taken out
+route-s5a       celadon_abf  global route      --       --       --      2,439      --     --          route-top-fourth.rst, RTL 8237e21, 167 edges short of tracks
+route-s5b       celadon_abf  global route      --       --       --      2,144      --     --          route-top-fourth.rst, forced lock in the south band, 98 edges short
+route-s5c       celadon_abf  detailed route    -0.09    -0.89    +0.11   648        0      --          route-top-fourth.rst, 10 um corridor trunks, scratch extraction
+layout-s5h      celadon_abf  GDS               +0.15    0        --      648        0      --          route-top-fourth.rst, flow's final report after the routed repair
+sign-top5       celadon_abf  sign-off          +0.212   0        +0.110  --         0      825,110     route-top-fourth.rst, SIGNOFF FAIL at 30686cb, 5 open misses
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
