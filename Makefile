@@ -154,7 +154,7 @@ model-test:
 # Every step runs even after a failure, and the run fails if any step failed.
 # The proof comes after the layout, so that it takes each level's netlist
 # from its routed block. The simulation checks read the layout netlists too.
-CI_STEPS = lock bench mutants model-test counts views-rotate_cell place layout-celadon_abf early equiv \
+CI_STEPS = lock bench mutants model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
   check-layout check-final scan-sim four-state coverage
 
 place: place-rotate_cell place-celadon_abf

@@ -1,7 +1,7 @@
 # TOP CLOCK TREE AND GLOBAL ROUTE
 # The tree and the global route from the placed top. The global route stops
 # on any overflow, so the detailed router is reached only by a top that fits.
-.PHONY: grt-celadon_abf route-celadon_abf layout-celadon_abf cts-report-celadon_abf picture-routed-celadon_abf quick-signoff-celadon_abf
+.PHONY: grt-celadon_abf route-celadon_abf layout-celadon_abf views-celadon_abf cts-report-celadon_abf picture-routed-celadon_abf quick-signoff-celadon_abf
 
 TOP_RESULTS = $(call layout_results,celadon_abf)
 TOP_REPORTS = $(LAYOUT_ROOT)/celadon_abf/reports
@@ -74,3 +74,33 @@ picture-routed-celadon_abf:
 quick-signoff-celadon_abf:
 	flock /var/cache/celadon-abf/signoff.lock $(SIGNOFF) run signoff/celadon_abf.toml --only slack,electrical \
 	  --out build/signoff/top_quick
+
+# TOP VIEWS
+# The block's abstract and one timing view a corner for the chip that
+# places it, each corner in a session of its own, from the routed top with
+# its wires extracted by that corner's rules and from constraints without
+# the driving cells. Stamped as the partition's views are.
+VIEW_SDC_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/view.sdc
+VIEW_LEF_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/celadon_abf.lef
+VIEW_LIB_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/celadon_abf_$(1).lib
+VIEW_INPUTS_celadon_abf = $(LAYOUT_ROOT)/stamps/finish-celadon_abf.sha $(VIEW_SDC_celadon_abf) flow/scripts/write_views.tcl \
+  flow/scripts/rotate_cell_view_check.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(RCX_$(corner)) $(call libs_celadon_abf,$(corner)))
+
+$(VIEW_SDC_celadon_abf): $(SDC_FUNC_celadon_abf)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	test $$(grep -c '^set_driving_cell' $@) -eq 0
+
+$(LAYOUT_ROOT)/stamps/views-celadon_abf.sha: FORCE $(FINAL_GDS_celadon_abf) $(VIEW_SDC_celadon_abf)
+	$(call stamp,$(VIEW_INPUTS_celadon_abf),$(PNR_VERSION))
+
+$(VIEW_LEF_celadon_abf): $(LAYOUT_ROOT)/stamps/views-celadon_abf.sha
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) LEVEL=celadon_abf RESULTS=$(TOP_RESULTS) \
+	  OUT=$(LAYOUT_ROOT)/celadon_abf SDC=$(VIEW_SDC_celadon_abf) LIBS="$(call libs_celadon_abf,$(corner))" RCX_RULES=$(RCX_$(corner)) \
+	  $(call pnr_script,flow/scripts/write_views.tcl,$(TOP_REPORTS)/views_$(corner).log) &&) true
+	tclsh flow/scripts/rotate_cell_view_check.tcl $(call VIEW_LIB_celadon_abf,ss_100C_1v60) $(call VIEW_LIB_celadon_abf,ff_n40C_1v95) \
+	  $(TOP_REPORTS)/view_check.txt
+	cat $(TOP_REPORTS)/view_check.txt
+
+views-celadon_abf: $(VIEW_LEF_celadon_abf)
