@@ -132,7 +132,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# PLL bypass, a ring register, in the core reset request that the sample
-# side synchronizes; it changes only while the PLL is held in reset.
+# The forced PLL lock, a ring register, into its sample-clock synchronizer
+# of the core reset request
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sample_clk]

@@ -120,6 +120,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks test_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ring_clk]
 
-# PLL bypass in the core reset request that the sample side synchronizes
+# The forced PLL lock, a ring register, into its sample-clock synchronizer
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sample_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sample_clk]
