@@ -82,11 +82,11 @@ export CTS_ARGS = -no_gate_clones
 # whose violations decide.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
-# Timing, slew and load are repaired once more on the detailed routes with
-# extracted parasitics (the router's own repair, named by the tools' make
-# include): the global routes' estimates left setup and slew short at
-# sign-off.
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+# After detailed routing the SRAM read clock leaves get strong drivers, and
+# timing, slew and load are repaired once more on the routes with extracted
+# parasitics (the router's own repair, named by the tools' make include):
+# the global routes' estimates left setup and slew short at sign-off.
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_post_route.tcl
 
 # FINISHING
 # The partition's GDS has its pin shapes copied to the pin datatype, so that

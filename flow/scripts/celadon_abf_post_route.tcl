@@ -1,0 +1,53 @@
+set block [ord::get_db_block]
+
+# READ CLOCK LEAVES
+# Each SRAM's read clock pin hangs on the leaf of its capture registers,
+# which sign-off then found at 182 ps of clock slew at tt against 150. The
+# leaves' drivers become the strongest clock buffer once the routes stand,
+# so that only these cells, the neighbours that legalization moves and their
+# nets change; their nets are routed again.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set drivers {}
+foreach inst [$block getInsts] {
+  if { ![string match sky130_sram_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [[[$inst findITerm clk1] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne $strong } {
+      lappend drivers [$iterm getInst]
+    }
+  }
+}
+set drivers [lsort -unique $drivers]
+
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+foreach inst $drivers {
+  $inst swapMaster $strong
+}
+detailed_placement
+set changed $drivers
+foreach inst [$block getInsts] {
+  if { [dict exists $locations [$inst getName]] && [dict get $locations [$inst getName]] ne [$inst getLocation] } {
+    lappend changed $inst
+  }
+}
+set rerouted {}
+foreach inst [lsort -unique $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
+utl::info FLW 975 "[llength $drivers] read clock leaf drivers made clkbuf_16, [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $rerouted]] nets routed again."
+
+# REPAIR ON THE ROUTES
+source $::env(ROUTED_REPAIR_TCL)
