@@ -146,7 +146,7 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        the partitions' power not counted (sign-top2), 2.706% and 2.937% with
        14 um trunks, a pin on every south-band strap and each partition at
        its own run's 22.27 mW (sign-top3), and 2.954% and 3.341% with 10 um
-       trunks (sign-top5). Open: the narrower trunks that the route needs
+       trunks (sign-top5; 2.954% and 3.340% in sign-top6). Open: the narrower trunks that the route needs
        leave the top's share missed, and on vssd1 also the requirement's 3%
        for both levels. The project's grid run reads 6.7% and 7.5% with 10%
        activity on every net (make check-final). The partition's own drop is

@@ -9,8 +9,11 @@ the three sources now passes a synchronizer of its own, and bypass with
 pll_reset clear is registered on ring_clk first (doc/spec.rst, Resets).
 The top was then placed and routed again, and a repair on the detailed
 routes was added to the flow. The whole sign-off run on the result
-(sign-top5, commit 30686cb) passes setup, hold and the crossings, and
-leaves five misses, listed at the end.
+(sign-top5, commit 30686cb) passes setup, hold and the crossings and leaves
+five misses. Its clock-slew miss led to strong drivers on the SRAM read
+clock leaves after routing; the run on that layout (sign-top6, commit
+bd35360) passes the clock checks too and leaves four misses, listed at the
+end.
 
 .. code-block:: sh
 
@@ -18,7 +21,8 @@ leaves five misses, listed at the end.
    flock /var/cache/celadon-abf/signoff.lock signoff run signoff/celadon_abf.toml --record -j 8
 
 On 8 threads the top takes about 25 minutes from the netlist to the GDS,
-seven of them in the repair on the detailed routes.
+seven of them in the repair on the detailed routes. The top's whole sign-off
+run takes about 31 minutes with -j 8.
 
 Global route
 ------------
@@ -79,31 +83,49 @@ into the router, -2.21 ns. The in-flow extraction agrees with sign-off to
 about 0.05 ns; the loss of that ECO stage came from its reroute, which
 left repair buffers 0.6 pF of wire apart.
 
+Read clock leaves
+-----------------
+
+sign-top5 found 37 SRAM capture registers at 181.6 ps of clock slew at tt
+against 150. Each SRAM's read clock pin hangs on the leaf of its capture
+registers, and those nine leaves had buf_6 to buf_12 drivers. Upsized to
+clkbuf_16 on sign-top5's layout, the registers read 115 ps by the flow's tt
+extraction (from 171). Made before routing (exp2), the same change moved
+the routed repair's end from +0.06 to -0.15 ns, because the placement and
+routes after it came out otherwise. The flow now upsizes the drivers after
+detailed routing (flow/scripts/celadon_abf_post_route.tcl), legalizes, and
+routes again only the nets of the cells that changed (12 cells, 23 nets),
+ahead of the routed repair, which then ends at +0.058 ns.
+
 Sign-off
 --------
 
 The partition's run (sign-rc2) stands: its GDS and RTL did not change.
 
-=================  ==========================  ==========================
-check              sign-top3 (ab25075)         sign-top5 (30686cb)
-=================  ==========================  ==========================
-slack              setup -0.563 ns, 113        pass: setup +0.212 ns at
-                   endpoints                   ss, hold +0.110 ns at ff
-crossings          reset request can glitch    pass
-electrical         slew 1,379 pins at ss,      slew 338 pins at ss (worst
-                   SRAM outputs 30 pins        1.11 ns) and 41 at tt, SRAM
-                                               outputs 30 pins
-clocks             162.6 ps at 29 registers    181.6 ps at 37 registers
-ir                 2.706% / 2.937%             2.954% / 3.341%
-antenna            39 nets                     42 nets
-rtl                2,143 differ, 607           2,144 differ, 597
-                   undecided                   undecided
-drc, lvs, levels,  pass                        pass
+=================  ====================  ====================  ====================
+check              sign-top3 (ab25075)   sign-top5 (30686cb)   sign-top6 (bd35360)
+=================  ====================  ====================  ====================
+slack              setup -0.563 ns, 113  pass: setup +0.212    pass: setup +0.262
+                   endpoints             ns at ss, hold        ns at ss, hold
+                                         +0.110 ns at ff       +0.105 ns at ff
+crossings          reset request can     pass                  pass
+                   glitch
+electrical         slew 1,379 pins at    slew 338 pins at ss   slew 356 pins at ss
+                   ss, SRAM outputs 30   (worst 1.11 ns), 41   (worst 1.108 ns), 45
+                   pins                  at tt, SRAM outputs   at tt, SRAM outputs
+                                         30 pins               30 pins
+clocks             162.6 ps at 29        181.6 ps at 37        pass: 134.1 ps at
+                   registers             registers             worst
+ir                 2.706% / 2.937%       2.954% / 3.341%       2.954% / 3.340%
+antenna            39 nets               42 nets               42 nets
+rtl                2,143 differ, 607     2,144 differ, 597     2,144 differ, 597
+                   undecided             undecided             undecided
+drc, lvs, levels,  pass                  pass                  pass
 routing, equiv,
 gatesim, bench
-coverage,          pass (28 of 30, 15 of 20)   pass (28 of 30, 15 of 20)
-mutants
-=================  ==========================  ==========================
+coverage,          pass (28 of 30, 15    pass (28 of 30, 15    pass (28 of 30, 15
+mutants            of 20)                of 20)                of 20)
+=================  ====================  ====================  ====================
 
 .. code-block:: text
 
@@ -114,18 +136,31 @@ mutants
    slew/func/tt_025C_1v80 181.63 ps (at most 150), u_ram_rot0_re.rd_data[14]$_DFF_P_/CLK; 37 of 13306 pins over
    SIGNOFF FAIL celadon_abf (not signed off): 23 passed; failed: crossings, slack; open: rtl, antenna, ir, clocks, electrical
 
-The two failures are the pending rows of crossings and slack, which sign-off
-fails because nothing fails under them any more; the rows are now removed,
-so the same results read SIGNOFF OPEN. Power at the workload is 268.8 mW,
-cell area 825,110 um2 (42.3% of the free core by make check-final).
+sign-top6:
 
-Outside sign-off, on the same layout: eqcheck proves the routed netlist
+.. code-block:: text
+
+   setup/func/ss_100C_1v60 0.26246 ns (at least 0)
+   slew/func/tt_025C_1v80 134.06 ps (at most 150), u_vectorize.u_prefetch.u_mul_llr.full_product[21]$_DFF_P_/CLK; 0 of 13306 pins over
+   slew/func/ss_100C_1v60 356 pins over; worst load_slew49880/A 1.108 ns (at most 0.5), _042129_/B 1.108 ns (at most 0.5)
+   SIGNOFF FAIL celadon_abf (not signed off): 25 passed; failed: clocks; open: rtl, antenna, ir, electrical
+
+The failures of each run are the pending rows of the checks that now pass
+(crossings and slack in sign-top5, clocks in sign-top6), which sign-off
+fails because nothing fails under them any more. Those rows are removed,
+so the same results read SIGNOFF OPEN. At sign-top6 power at the workload
+is 268.7 mW and cell area 824,377 um2.
+
+Outside sign-off, on sign-top5's layout (and again on sign-top6's where
+noted): eqcheck proves the routed netlist
 equal to the RTL (make equiv), the scan shift and four-state runs pass, and
 check-final passes except its two listed drop items (6.73% and 7.45% with
-10% activity on every net). Flat timing (make flat-timing) finds core_clk
-setup at +0.056 ns at ss in func, and no miss at ff or in shift; the
-partition budgets are met except u_rotate0's report outputs, whose top
-share took 6.97 of its 5.5 ns while the whole path keeps 0.97 ns of slack.
+10% activity on every net; 6.73% and 7.45% on sign-top6's too). Flat
+timing (make flat-timing) finds core_clk setup at +0.056 ns at ss in func
+on both layouts, and no miss at ff or in shift; the partition budgets are
+met except u_rotate0's report outputs, whose top share took 6.97 (6.57 on
+sign-top6's layout) of its 5.5 ns while the whole path keeps 0.97 (1.38) ns
+of slack.
 
 Tried and not kept
 ------------------
@@ -150,11 +185,11 @@ Tried and not kept
 Open
 ----
 
-- Static drop 2.954% and 3.341% against 2.0%, now above the requirement's
+- Static drop 2.954% and 3.340% against 2.0%, now above the requirement's
   3% on the core rail for vssd1. The trunks that feed the north SRAMs run
   in the margins and in corridors c1 and c3, which routing needs at 10 um.
 - Antennas (42 nets) at SRAM and partition inputs in row-less channels.
-- Slew at 338 pins, the steer SRAM's outputs over their load limit, and
-  clock slew at the SRAM capture registers.
+- Slew at 356 pins at ss, and the steer SRAM's outputs over their load
+  limit.
 - The rtl check's register results, against a passing eqcheck proof; the
   pending row starts with 'tool:'.

@@ -49,4 +49,6 @@ route-s5b       celadon_abf  global route      --       --       --      2,144  
 route-s5c       celadon_abf  detailed route    -0.09    -0.89    +0.11   648        0      --          route-top-fourth.rst, 10 um corridor trunks, scratch extraction
 layout-s5h      celadon_abf  GDS               +0.15    0        --      648        0      --          route-top-fourth.rst, flow's final report after the routed repair
 sign-top5       celadon_abf  sign-off          +0.212   0        +0.110  --         0      825,110     route-top-fourth.rst, SIGNOFF FAIL at 30686cb, 5 open misses
+layout-s5m      celadon_abf  GDS               +0.19    0        --      648        0      --          route-top-fourth.rst, read clock leaves upsized after routing, flow's final report
+sign-top6       celadon_abf  sign-off          +0.262   0        +0.105  --         0      824,377     route-top-fourth.rst, SIGNOFF FAIL at bd35360, 4 open misses
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
