@@ -1085,3 +1085,9 @@ The RTL of both levels is frozen at commit 1021d7b (rtl/ and the generated
 rsqrt table). From then on an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message and in
 runs/. Testbenches, constraints and the layout are not frozen.
+
+Changes since the freeze:
+
+- 8237e21: the core reset request's three sources pass synchronizers of
+  their own (Resets), for sign-off's crossing report on the routed top
+  (runs/route-top-fourth.rst).
