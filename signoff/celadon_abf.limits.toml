@@ -92,4 +92,4 @@ max = 900
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6550000
