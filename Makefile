@@ -101,11 +101,16 @@ equiv: $(foreach level,$(LEVELS),equiv-$(level))
 # KIT COPIES
 # The SRAM LEFs carry no antenna figures, so the layout and sign-off read
 # copies that give each input pin a gate area, and the router can protect it.
+# Each pin's area is the sum of W x L of the transistor gates that its net
+# reaches in the kit's SRAM netlist, followed through subcircuits up to the
+# first gates.
+SRAM_SPICE_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice
+
 kit-lefs: $(SRAM_LEF_512) $(SRAM_LEF_256)
 
-$(KIT_COPY_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+$(KIT_COPY_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef $(SRAM_SPICE_DIR)/%.spice flow/scripts/sram_antenna.py
 	mkdir -p $(@D)
-	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	python3 flow/scripts/sram_antenna.py $(SRAM_SPICE_DIR)/$*.spice $< $@
 	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
 
 # SIGN-OFF

@@ -293,6 +293,12 @@ Rotate cell SRAM address (both macros of a pair use the same address):
 Diagonal: s*16 + i. Steering: s*64 + b*16 + channel, with I in bits [11:0]
 and Q in [23:12] as 12-bit two's complement.
 
+The kit's SRAM LEFs give no antenna figures. The layout and sign-off read
+copies in which each input pin carries the gate area of the transistors that
+its net reaches first in the kit's SRAM netlist: 0.600 um2 on the data,
+address, mask, chip-select and write-enable pins (one flip-flop input each)
+and 0.222 um2 on the clock pins (one inverter), in both macros.
+
 Partition interface (rotate_cell)
 ---------------------------------
 
