@@ -148,8 +148,8 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
        its own run's 22.27 mW (sign-top3), and 2.954% and 3.341% with 10 um
        trunks (sign-top5; 2.954% and 3.340% in sign-top6). Open: the narrower trunks that the route needs
        leave the top's share missed, and on vssd1 also the requirement's 3%
-       for both levels. The project's grid run reads 6.7% and 7.5% with 10%
-       activity on every net (make check-final). The partition's own drop is
+       for both levels. The project's drop screen reads 6.7% and 7.5% with
+       10% activity on every net (make drop-screen). The partition's own drop is
        0.009% (sign-rc).
    * - R1
      - Beam columns never forget rounding errors. The fp24 rotations are not

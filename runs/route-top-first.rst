@@ -203,9 +203,9 @@ ff. At ss 57 core_clk registers lie 0.3 to 0.58 ns after the mean (SRAM
 capture registers, the feed's steering writes, the diagonal write stage),
 all others within 0.3 ns. In e14 one gated unload segment of the snapshot
 port (64 registers) stood 0.76 ns late, and in e15 one gated row of the
-weight FIFO (163) about 1 ns late; repair_clock_tree on the e15 tree
-changed nothing on core_clk. The tree builder balances gated branches only
-coarsely, so this spread moves from run to run.
+weight FIFO (163) about 1 ns late; the router's own clock-tree repair on the
+e15 tree changed nothing on core_clk. The tree builder balances gated
+branches only coarsely, so this spread moves from run to run.
 
 ======  ========  ==========  ==========
 corner  mode      setup WNS   hold WNS

@@ -49,8 +49,8 @@ exp1 (scratch)         c1 and c3 back at 14 um             94 edges short at c3
 =====================  ==================================  ==========================
 
 "Over reserve" counts tracks beyond the layers' 20% reserve on edges that
-still have free tracks (GRT-9010); the detailed router ends with no
-violation on route-s5c and on the committed layout.
+still have free tracks, as the router reports them; the detailed router
+ends with no violation on route-s5c and on the committed layout.
 
 Repair on the detailed routes
 -----------------------------
@@ -152,10 +152,10 @@ so the same results read SIGNOFF OPEN. At sign-top6 power at the workload
 is 268.7 mW and cell area 824,377 um2.
 
 Outside sign-off, on sign-top5's layout (and again on sign-top6's where
-noted): eqcheck proves the routed netlist
-equal to the RTL (make equiv), the scan shift and four-state runs pass, and
-check-final passes except its two listed drop items (6.73% and 7.45% with
-10% activity on every net; 6.73% and 7.45% on sign-top6's too). Flat
+noted): the equivalence checker proves the routed netlist equal to the RTL
+(make equiv), the scan shift and four-state runs pass, and check-final
+passes except its two listed drop items (6.73% and 7.45% with 10% activity
+on every net; 6.73% and 7.45% on sign-top6's too). Flat
 timing (make flat-timing) finds core_clk setup at +0.056 ns at ss in func
 on both layouts, and no miss at ff or in shift; the partition budgets are
 met except u_rotate0's report outputs, whose top share took 6.97 (6.57 on
@@ -191,5 +191,5 @@ Open
 - Antennas (42 nets) at SRAM and partition inputs in row-less channels.
 - Slew at 356 pins at ss, and the steer SRAM's outputs over their load
   limit.
-- The rtl check's register results, against a passing eqcheck proof; the
+- The rtl check's register results, against a passing equivalence proof; the
   pending row starts with 'tool:'.

@@ -158,8 +158,8 @@ both floorplans match, met4 to met5 included), and those stacks join the
 trunks to rails, which run east-west, so they should not make that gradient
 disappear. With the wide stacks and every vccd1 trunk cut from y 500 to 600
 um (a scratch run), the grid run still solved, through the partitions'
-supply pins alone (PSM-9097), and read 67.2 mV. We take the 0.55% figure to
-be unsafe until sign-off's ir check has read the grid. The design review's
+supply pins alone (the router warned of that), and read 67.2 mV. We take
+the 0.55% figure to be unsafe until sign-off's ir check has read the grid. The design review's
 estimate for these trunks (2.3 to 2.5%) lies between the two readings.
 
 The narrow or split stacks stay out of the committed grid, because the

@@ -49,8 +49,8 @@ across the north row's lower edge against 275 tracks. Six-cut stacks
 clear met2 in the bands, and narrower corridor trunks give met4 tracks to
 the corridors. With 12 um trunks the flow's global route after the tree
 ended at 679 tracks over the adjusted capacity on 495 gcell edges, all of
-them with free tracks (GRT-9010), so the route went on to the detailed
-router (run full1). The committed layout uses 14 um trunks (see the drop
+them with free tracks by the router's report, so the route went on to the
+detailed router (run full1). The committed layout uses 14 um trunks (see the drop
 below) and ends at 721 tracks on 505 edges, again all within the reserve
 (run layout12). The flow stops only where wires need more than a layer's
 tracks.

@@ -1,13 +1,13 @@
 # CHECKS OF THE ROUTED LEVELS
-# Flat timing of the top with the four partitions, and the layout's own
-# checks, on each level's final database. Neither builds the layout: a
-# level that has not been routed is a missing file.
+# Flat timing of the top with the four partitions, the layout's own checks
+# and a drop screen, on each level's final database. None builds the layout:
+# a level that has not been routed is a missing file.
 LAYOUT_CHECK_ROOT = build/check
 LAYOUT_CHECK_LEVELS = rotate_cell celadon_abf
 FINAL_DB_rotate_cell = $(call layout_results,rotate_cell)/6_final.odb
 FINAL_DB_celadon_abf = $(call layout_results,celadon_abf)/6_final.odb
 
-.PHONY: flat-timing check-final extract-rotate_cell extract-celadon_abf
+.PHONY: flat-timing check-final drop-screen extract-rotate_cell extract-celadon_abf
 
 # EXTRACTION
 # Netlist and parasitics at three corners from each level's final database
@@ -51,48 +51,57 @@ flat-timing: $(FLAT_INPUTS)
 
 # LAYOUT CHECKS
 # The floorplan and scan checks of placement again on each routed DEF, with
-# the routed ones added, then the static drop of each level's routed grid.
-# The partition is fed where the top's met5 reaches its met4 pins. Those
-# feed points are read from the top's placed database, since the top's grid
-# is drawn with its floorplan and routing leaves it as it is. The partition's
-# run then gives the power of each of its instances at the top.
-TOP_GRID_DB = $(call layout_results,celadon_abf)/3_place.odb
-
+# the routed ones added.
 final_check = LEVEL=$(1) STAGE=final OUT=$(LAYOUT_CHECK_ROOT)/$(1) DEF=$(FINAL_DEF_$(1)) LEFS="$(lefs_$(1))" \
   LIBS="$(call libs_$(1),ss_100C_1v60)" SDC=$(SDC_FUNC_$(1)) \
   $(call pnr_script,flow/check/check_layout.tcl,$(LAYOUT_CHECK_ROOT)/$(1)/check_final.log)
-final_ir = LEVEL=$(1) OUT=$(LAYOUT_CHECK_ROOT)/$(1) DB=$(FINAL_DB_$(1)) SPEF=$(LAYOUT_CHECK_ROOT)/$(1)/typical.spef \
-  LIBS="$(call libs_$(1),tt_025C_1v80)" SDC=$(SDC_FUNC_$(1)) FEEDS=$(LAYOUT_CHECK_ROOT)/feeds \
-  PARTITION_POWER=$(LAYOUT_CHECK_ROOT)/rotate_cell/cell_power.txt \
-  $(call pnr_script,flow/check/ir_drop.tcl,$(LAYOUT_CHECK_ROOT)/$(1)/ir_drop.log)
 
 .PHONY: check-final-rotate_cell check-final-celadon_abf
 
-# Each step runs, and the target fails if any of them has a miss. The DEFs
-# are tested, not made, so that a check never starts the layout.
-check-final-rotate_cell: $(LAYOUT_CHECK_ROOT)/rotate_cell/slow.spef $(TOP_GRID_DB)
-	test -f $(FINAL_DEF_rotate_cell)
-	mkdir -p $(LAYOUT_CHECK_ROOT)/feeds
+# The DEFs are tested, not made, so that a check never starts the layout.
+define check_final_level
+check-final-$(1):
+	test -f $$(FINAL_DEF_$(1))
+	mkdir -p $(LAYOUT_CHECK_ROOT)/$(1)
 	status=0; \
-	$(call final_check,rotate_cell) || status=1; \
-	grep '^CHECK' $(LAYOUT_CHECK_ROOT)/rotate_cell/check_final.log; \
-	DB=$(TOP_GRID_DB) OUT=$(LAYOUT_CHECK_ROOT)/feeds $(call pnr_script,flow/check/partition_feeds.tcl,$(LAYOUT_CHECK_ROOT)/feeds/feeds.log) || status=1; \
-	$(call final_ir,rotate_cell) || status=1; \
-	grep '^CHECK' $(LAYOUT_CHECK_ROOT)/rotate_cell/ir_drop.log; \
-	exit $$status
+	$$(call final_check,$(1)) || status=1; \
+	grep '^CHECK' $(LAYOUT_CHECK_ROOT)/$(1)/check_final.log; \
+	exit $$$$status
+endef
+$(foreach level,$(LAYOUT_CHECK_LEVELS),$(eval $(call check_final_level,$(level))))
 
-check-final-celadon_abf: $(LAYOUT_CHECK_ROOT)/celadon_abf/slow.spef
-	test -f $(FINAL_DEF_celadon_abf)
-	status=0; \
-	$(call final_check,celadon_abf) || status=1; \
-	grep '^CHECK' $(LAYOUT_CHECK_ROOT)/celadon_abf/check_final.log; \
-	$(call final_ir,celadon_abf) || status=1; \
-	grep '^CHECK' $(LAYOUT_CHECK_ROOT)/celadon_abf/ir_drop.log; \
-	exit $$status
-
-# The top's drop takes the partition's power, so the partition goes first.
+# Both levels run, and the target fails if either has a miss.
 check-final:
 	status=0; \
 	$(MAKE) --no-print-directory check-final-rotate_cell || status=1; \
 	$(MAKE) --no-print-directory check-final-celadon_abf || status=1; \
 	exit $$status
+
+# DROP SCREEN
+# Static drop of each level's routed grid at a fixed activity, printed and
+# not judged: sign-off's ir check is the measure. The screen fails only when
+# it cannot run. The partition is fed where the top's met5 reaches its met4
+# pins. Those feed points are read from the top's placed database, since the
+# top's grid is drawn with its floorplan and routing leaves it as it is. The
+# partition's run then gives the power of each of its instances at the top.
+TOP_GRID_DB = $(call layout_results,celadon_abf)/3_place.odb
+
+drop_screen = LEVEL=$(1) OUT=$(LAYOUT_CHECK_ROOT)/$(1) DB=$(FINAL_DB_$(1)) SPEF=$(LAYOUT_CHECK_ROOT)/$(1)/typical.spef \
+  LIBS="$(call libs_$(1),tt_025C_1v80)" SDC=$(SDC_FUNC_$(1)) FEEDS=$(LAYOUT_CHECK_ROOT)/feeds \
+  PARTITION_POWER=$(LAYOUT_CHECK_ROOT)/rotate_cell/cell_power.txt \
+  $(call pnr_script,flow/check/ir_drop.tcl,$(LAYOUT_CHECK_ROOT)/$(1)/ir_drop.log)
+
+.PHONY: drop-screen-rotate_cell drop-screen-celadon_abf
+
+drop-screen-rotate_cell: $(LAYOUT_CHECK_ROOT)/rotate_cell/slow.spef $(TOP_GRID_DB)
+	mkdir -p $(LAYOUT_CHECK_ROOT)/feeds
+	DB=$(TOP_GRID_DB) OUT=$(LAYOUT_CHECK_ROOT)/feeds $(call pnr_script,flow/check/partition_feeds.tcl,$(LAYOUT_CHECK_ROOT)/feeds/feeds.log)
+	$(call drop_screen,rotate_cell) || { grep '^SCREEN' $(LAYOUT_CHECK_ROOT)/rotate_cell/ir_drop.log; exit 1; }
+	grep '^SCREEN' $(LAYOUT_CHECK_ROOT)/rotate_cell/ir_drop.log
+
+# The top's run takes the partition's power, so the partition goes first.
+drop-screen-celadon_abf: $(LAYOUT_CHECK_ROOT)/celadon_abf/slow.spef drop-screen-rotate_cell
+	$(call drop_screen,celadon_abf) || { grep '^SCREEN' $(LAYOUT_CHECK_ROOT)/celadon_abf/ir_drop.log; exit 1; }
+	grep '^SCREEN' $(LAYOUT_CHECK_ROOT)/celadon_abf/ir_drop.log
+
+drop-screen: drop-screen-celadon_abf

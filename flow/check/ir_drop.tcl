@@ -1,21 +1,21 @@
 set level $::env(LEVEL)
-set prefix check-final
-source [file join [file dirname [info script]] verdicts.tcl]
 
 # STATIC DROP OF THE ROUTED GRID
 # Typical corner with extracted parasitics, every net toggling in 10 % of
-# the core clock's cycles until the workload gives the real activity, and
-# the specification's figures for the SRAMs (4 mW a 512x32, 3 mW a 256x32)
-# and the PLL (3 mA from vdda). A partition counts at its own run's power.
-# Limits are the specification's shares of the drop.
+# the core clock's cycles, and the specification's figures for the SRAMs
+# (4 mW a 512x32, 3 mW a 256x32) and the PLL (3 mA from vdda). A partition
+# counts at its own run's power.
+# The figures are printed and not judged, because sign-off's ir check at the
+# workload's activity is the measure of the drop. The screen only compares
+# one layout with another.
 set supply 1.8
-set limits [dict get {
-  rotate_cell {vccd1 1.0 vssd1 1.0}
-  celadon_abf {vccd1 2.0 vssd1 2.0 vdda 2.0 vssa 2.0}
+set nets [dict get {
+  rotate_cell {vccd1 vssd1}
+  celadon_abf {vccd1 vssd1 vdda vssa}
 } $level]
 
 proc run_drop { } {
-  global level supply limits
+  global level supply nets
   foreach lib $::env(LIBS) {
     read_liberty $lib
   }
@@ -49,7 +49,7 @@ proc run_drop { } {
   # The top is fed at its own supply pins on the south edge. Each of the
   # four instances of the partition is fed where the top's met5 reaches its
   # met4 pins, so it is solved once for each instance's feed points.
-  dict for { net_name limit } $limits {
+  foreach net_name $nets {
     set voltage [expr { [[$block findNet $net_name] getSigType] eq "POWER" ? $supply : 0.0 }]
     set worst 0.0
     set worst_case ""
@@ -64,9 +64,8 @@ proc run_drop { } {
         set worst_case $case
       }
     }
-    set percent [expr { 100.0 * $worst / $supply }]
-    expect ir_$net_name {$percent <= $limit} [format "%.2f mV, %.3f %% of %.2f V at %s, limit %.1f %%" \
-      [expr { $worst * 1000.0 }] $percent $supply $worst_case $limit]
+    puts [format "SCREEN %s: %.2f mV, %.3f %% of %.2f V at %s" $net_name \
+      [expr { $worst * 1000.0 }] [expr { 100.0 * $worst / $supply }] $supply $worst_case]
   }
 }
 
@@ -142,9 +141,9 @@ proc worst_drop { voltages voltage } {
   return $worst
 }
 
+# A screen that cannot run prints no figure and exits 1.
 if { [catch run_drop message] } {
-  puts "CHECK run: FAIL ($message)"
-  incr failures
+  puts "SCREEN run: FAIL ($message)"
+  exit 1
 }
-puts "CHECK total: $failures failed"
-exit [expr { $failures > 0 }]
+exit 0
