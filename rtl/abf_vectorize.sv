@@ -56,7 +56,7 @@ module abf_vectorize (
   // Stage n holds the row whose pivot was selected n cycles before.
   localparam int LAST = 11;
 
-  logic        stage_valid [0:LAST];
+  logic [LAST:0] stage_valid;        // packed, so that every RTL reader numbers its bits by stage
   logic [12:0] stage_tag   [0:LAST];
   logic [47:0] stage_p;
 
