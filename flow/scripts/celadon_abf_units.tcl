@@ -17,8 +17,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The forced-lock register of the core reset request is a ring register and
 # stays with the ring in the south band; left free, the placer drew it to
 # its synchronizer in the north band, with the ring clock behind it.
+# The error-event registers of the counters face the partitions' error pins
+# in the centre band, so that those outputs end within the partition budget
+# and only registered events cross the south partition row.
 set unit_bands {
   {^u_clock_reset\.lock_forced([^a-z_]|$)} south
+  {^u_ecc_counters\.(corrected|uncorrectable)_event([^a-z_]|$)} centre
   {^u_snap_port\.(beat_|port_|u_port_)} centre
   {^u_snap_port\.} north
   {^u_weight_out\.u_fifo\.} north
