@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include flow/pll.mk
 include flow/top.mk
 include tb/verify.mk
 include tb/checks.mk
@@ -123,12 +124,17 @@ design: kit-lefs
 bench: kit-lefs
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
 
-# The top's mutants take about ten minutes on ten cores, beyond CI's time,
-# and run in the top's whole sign-off run.
-MUTANT_LEVELS = rotate_cell
+# The partition's mutants run as a CI step. The top's take about half an
+# hour on four threads, so CI runs them beside the layout steps.
+MUTANT_THREADS = 4
 
-mutants: kit-lefs
-	$(foreach level,$(MUTANT_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only mutants --out build/signoff/$(level).mutants &&) true
+define mutants_level
+mutants-$(1): kit-lefs
+	$(SIGNOFF) run signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants -j $(MUTANT_THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call mutants_level,$(level))))
+
+mutants: mutants-rotate_cell
 
 # The early checks take the placed DEF where the layout has written one.
 define early_level
@@ -146,10 +152,19 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
-# The partition's run must pass before the top's, which reads its result.
-signoff: layout-rotate_cell views-rotate_cell layout-celadon_abf
-	$(MAKE) signoff-rotate_cell
-	$(MAKE) signoff-celadon_abf
+# The partition's run must pass before the top's, which reads its result,
+# and the top's rebuilt check reads the PLL views built again. The project's
+# own scripts follow; every step runs, and the target fails if any failed.
+SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing
+
+signoff: layout-rotate_cell views-rotate_cell layout-celadon_abf views-celadon_abf pll-views
+	@failed=; \
+	for step in signoff-rotate_cell signoff-celadon_abf $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
 
 # MODEL
 model-test:
@@ -161,15 +176,24 @@ model-test:
 # from its routed block. The simulation checks read the layout netlists too.
 CI_STEPS = lock bench mutants model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
   check-layout check-final scan-sim four-state coverage
+CI_BACKGROUND = mutants-celadon_abf
 
 place: place-rotate_cell place-celadon_abf
 
+# The background step starts once the kit copies exist, which the steps
+# would otherwise write beside it, and its log follows the other steps'.
 ci:
 	@failed=; \
+	$(MAKE) --no-print-directory kit-lefs || failed=kit-lefs; \
+	mkdir -p build/ci; \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > build/ci/$(CI_BACKGROUND).log 2>&1 & background=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "=== $(CI_BACKGROUND)"; \
+	wait $$background || failed="$$failed $(CI_BACKGROUND)"; \
+	cat build/ci/$(CI_BACKGROUND).log; \
 	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; \
 	echo "CI PASSED"
 

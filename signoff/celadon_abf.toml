@@ -103,3 +103,14 @@ reason = "the scan chains are stitched after the floorplan, so the synthesized n
 [[mutants.keep]]
 module = "abf_pll"
 reason = "the behavioural model of the PLL black box makes its clock from delays"
+
+# REBUILT VIEWS
+# The PLL's committed LEF and Liberty against a fresh run of their generator
+# (make pll-views).
+[[rebuilt]]
+committed = "views/abf_pll.lef"
+built = "build/pll/abf_pll.lef"
+
+[[rebuilt]]
+committed = "views/abf_pll_*.lib"
+built = "build/pll/abf_pll_*.lib"
