@@ -18,10 +18,12 @@ export FF_N40C_1V95_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export LIB_FILES = $(SS_100C_1V60_LIB_FILES)
 
 # FLOORPLAN
-# The outline is the plan's 635 x 800 um. The core keeps one row and six
-# sites clear of the edge for the pins.
-export DIE_AREA = 0 0 635 800
-export CORE_AREA = 2.76 2.72 632.24 797.28
+# The plan's 635 um width, and a height that gives the routed cells of the
+# 635 x 800 um block (318,395 um2 with taps) 60% of the core: 311 rows, a
+# 635 x 851.36 um die. The core keeps one row and six sites clear of the
+# edge for the pins.
+export DIE_AREA = 0 0 635 851.36
+export CORE_AREA = 2.76 2.72 632.24 848.64
 export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/rotate_cell_pins.tcl
 export PDN_TCL = $(LAYOUT_SCRIPTS)/rotate_cell_pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -10,12 +10,12 @@ source $::env(LAYOUT_SCRIPTS)/pin_utils.tcl
 # ends instead of running along it, which leaves the corridor to the buses
 # that cross the partition row.
 set sram_step 1.36
-set read_centre 415.0
+set die_height [expr { [[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+set read_centre [expr { $die_height / 2.0 + 15.0 }]
 set read_ports [ports_in_order {ram_im_rd_en ram_im_rd_data* ram_re_rd_data* ram_re_rd_en}]
 set read_top [expr { $read_centre + $sram_step * ([llength $read_ports] - 1) / 2.0 }]
 place_pin_row $read_ports west met3 $read_top -$sram_step
 
-set die_height [expr { [[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set end_offset 10.0
 place_pin_row [ports_in_order {ram_im_wr_data* ram_im_wr_addr* ram_im_wr_en ram_im_rd_addr*}] west met3 \
   [expr { $die_height - $end_offset }] -$sram_step

@@ -25,4 +25,28 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers inserted: $port_buffers"
 
+# INPUT DIODES
+# Every input net gets a diode at its pin. The top's wires to these pins
+# cross channels without rows, where no diode of the top's can stand, and
+# the diode's area in the abstract lets the top's antenna check count it.
+# The clock pin is left to the tree, whose root buffer stands at it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set input_diodes 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" } {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set diode [odb::dbInst_create $block $diode_master input_diode_$input_diodes]
+  [$diode findITerm DIODE] connect $net
+  $diode setLocation [expr { min(max([$box xMin], 5520), [[$block getDieArea] xMax] - 8000) }] \
+    [expr { min(max([$box yMin], 5440), [[$block getDieArea] yMax] - 8160) }]
+  $diode setPlacementStatus PLACED
+  incr input_diodes
+}
+global_connect
+puts "input diodes inserted: $input_diodes"
+
 source $::env(LAYOUT_SCRIPTS)/tie_padding.tcl
