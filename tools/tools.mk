@@ -41,6 +41,9 @@ export ROUTED_REPAIR_TCL = $(abspath tools/route_repair.tcl)
 # $(call pnr_script,SCRIPT,LOG): a Tcl script in the router, without its shell
 pnr_script = $(PNR) -exit -no_init -no_splash -threads 8 $(1) > $(2) 2>&1
 
+# $(call pnr_script_threads,SCRIPT,LOG,THREADS): the same on a given number of threads
+pnr_script_threads = $(PNR) -exit -no_init -no_splash -threads $(3) $(1) > $(2) 2>&1
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(SIM_VERSION) $(EQUIV_VERSION) $(PNR_VERSION)
 
 # SCAN AND FOUR-STATE SIMULATION
