@@ -5,6 +5,7 @@ include flow/top.mk
 include tb/verify.mk
 include tb/checks.mk
 include flow/check/checks.mk
+include flow/handoff.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -155,7 +156,7 @@ early: $(foreach level,$(LEVELS),signoff-early-$(level))
 # The partition's run must pass before the top's, which reads its result,
 # and the top's rebuilt check reads the PLL views built again. The project's
 # own scripts follow; every step runs, and the target fails if any failed.
-SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing
+SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing handoff model-check
 
 signoff: layout-rotate_cell views-rotate_cell layout-celadon_abf views-celadon_abf pll-views
 	@failed=; \
