@@ -9,6 +9,13 @@ synth = "build/synth/rotate_cell/rotate_cell.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# POWER
+# Named because the default is the first run: cell 3 has the most entries, and the window holds all eight subbands busy.
+[power]
+workload = "test=sustained,cell=3"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rotate_cell.func.sdc"]

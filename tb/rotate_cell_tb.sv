@@ -45,6 +45,7 @@ module rotate_cell_tb;
   int    cell_number;
   int    seed;
   int    idle_percent;
+  logic  hold_idle_inputs;  // idle buses keep their last beat instead of random bits
   int    timeout_us;
   string test;
 
@@ -273,6 +274,15 @@ module rotate_cell_tb;
   int          latency_max;
   int          latency_count;
 
+  // SUSTAINED RATE
+  int          sustained_updates [SUBBANDS];
+  logic        sustained_window;
+  int          sustained_from_cycle;
+  int          sustained_to_cycle;
+  realtime     sustained_from_ns;
+  realtime     sustained_to_ns;
+  int          sustained_writes;
+
   // BUS QUEUES
   angle_beat_t angle_queue [SUBBANDS][$];
   elem_write_t elem_queue [$];
@@ -491,6 +501,8 @@ module rotate_cell_tb;
         note_double_error(0, int'(ram_re_wr_addr));
       if (kind_im == 2)
         note_double_error(1, int'(ram_im_wr_addr));
+      if (sustained_window && ram_re_wr_en && int'(ram_re_wr_addr) < WORKING_BASE)
+        sustained_writes = sustained_writes + 1;
 
       // PIVOTS
       if (pivot_valid) begin
@@ -626,7 +638,7 @@ module rotate_cell_tb;
         beat0_cycle[chosen] = cycle;
       if (beat.beat == 2'd0 && beat.tag[10])
         entry_beat0_cycle[chosen] = cycle;
-    end else begin
+    end else if (!hold_idle_inputs) begin
       angle_beat <= 2'($urandom);
       angle_tag <= 13'($urandom);
       angle_data <= {$urandom, $urandom, 8'($urandom)};
@@ -643,7 +655,7 @@ module rotate_cell_tb;
       elem_data <= elem.data;
       elem_pending[elem.subband] = elem_pending[elem.subband] - 1;
       last_elem_cycle[elem.subband] = cycle;
-    end else begin
+    end else if (!hold_idle_inputs) begin
       elem_tag <= 7'($urandom);
       elem_data <= {$urandom, 16'($urandom)};
     end
@@ -655,13 +667,14 @@ module rotate_cell_tb;
       cmd_valid <= 1'b1;
       cmd_op <= command.op;
       cmd_arg <= command.arg;
-    end else begin
+    end else if (!hold_idle_inputs) begin
       cmd_op <= 2'($urandom);
       cmd_arg <= 3'($urandom);
     end
 
     // SCAN PATH IDLE
-    scan_in <= 4'($urandom);
+    if (!hold_idle_inputs)
+      scan_in <= 4'($urandom);
 
     cycle = cycle + 1;
   end
@@ -1079,6 +1092,105 @@ module rotate_cell_tb;
       fail("bench: no R write saturated in the range test");
   endtask
 
+  // One subband of the sustained run: updates back to back, with the next snapshot written into the other
+  // working set while the present update runs, as the top's scheduler keeps every subband.
+  task automatic sustained_script(input int s, input int updates);
+    int set;
+    int epoch;
+    epoch = reset_epoch;
+    set = 0;
+    load_elems(s, set, MODE_UPDATE);
+    for (int n = 0; n < updates && epoch == reset_epoch; n++) begin
+      wait_elems(s, epoch);
+      wait_until_cycle(last_elem_cycle[s] + 1);
+      for (int i = 0; i < 16 && epoch == reset_epoch; i++) begin
+        run_row(s, MODE_UPDATE, set, i, 0, i == 0, 1'b0);
+        if (i == 0 && n + 1 < updates)
+          load_elems(s, 1 - set, MODE_UPDATE);
+      end
+      set = 1 - set;
+      sustained_updates[s] = sustained_updates[s] + 1;
+      sustained_mark(updates);
+    end
+  endtask
+
+  // The window opens when every subband has finished its first update and closes when the first subband has
+  // finished its last, so all eight compete for the multipliers throughout.
+  function automatic void sustained_mark(input int updates);
+    int fewest;
+    int most;
+    fewest = updates;
+    most = 0;
+    foreach (sustained_updates[s]) begin
+      if (sustained_updates[s] < fewest)
+        fewest = sustained_updates[s];
+      if (sustained_updates[s] > most)
+        most = sustained_updates[s];
+    end
+    if (fewest >= 1 && sustained_from_cycle < 0) begin
+      sustained_from_cycle = cycle;
+      sustained_from_ns = $realtime;
+      sustained_writes = 0;
+      sustained_window = 1'b1;
+    end
+    if (most == updates && sustained_window) begin
+      sustained_to_cycle = cycle;
+      sustained_to_ns = $realtime;
+      sustained_window = 1'b0;
+    end
+  endfunction
+
+  // Every subband updated back to back. Each element writes one R word, so the R writes in the window count the
+  // elements. The specification's round of eight updates in 900 cycles sets the least rate of this cell.
+  task automatic phase_sustained(input int updates);
+    int  entries;
+    int  cycles;
+    real rate;
+    real least_rate;
+    real round_cycles;
+    idle_percent = 0;
+    // This run gives the partition's power, so its idle buses hold their last beat as the top's bus registers
+    // do. Random bits there would switch the input registers in every cycle.
+    hold_idle_inputs = 1'b1;
+    sustained_from_cycle = -1;
+    sustained_to_cycle = -1;
+    sustained_window = 1'b0;
+    scripts_running = SUBBANDS;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      sustained_updates[s] = 0;
+      fork
+        automatic int subband = s;
+        begin
+          sustained_script(subband, updates);
+          scripts_running = scripts_running - 1;
+        end
+      join_none
+    end
+    while (scripts_running > 0)
+      @(posedge clk);
+
+    entries = SUBBANDS * entry_count();
+    cycles = sustained_to_cycle - sustained_from_cycle;
+    if (sustained_from_cycle < 0 || sustained_to_cycle < 0 || cycles < 2 * 900) begin
+      fail($sformatf("bench: sustained window from cycle %0d to %0d is under two rounds", sustained_from_cycle,
+                     sustained_to_cycle));
+      return;
+    end
+    rate = real'(sustained_writes) / real'(cycles);
+    least_rate = real'(entries) / 900.0;
+    round_cycles = real'(entries) / rate;
+    $display("sustained: %0d elements in %0d cycles (%0.0f to %0.0f ns), %0.4f per cycle, one every %0.3f cycles",
+             sustained_writes, cycles, sustained_from_ns, sustained_to_ns, rate, 1.0 / rate);
+    $display("sustained: %0d elements a round at this rate take %0.1f cycles, at most 900 (%0.4f per cycle)",
+             entries, round_cycles, least_rate);
+    $display("FIGURE round_cycles %0d", $rtoi(round_cycles + 0.5));
+    $display("FIGURE sustained_from_ns %0d", $rtoi(sustained_from_ns));
+    $display("FIGURE sustained_to_ns %0d", $rtoi(sustained_to_ns));
+    if (rate < least_rate)
+      fail($sformatf("sustained rate %0.4f elements per cycle, below the %0.4f of a 900-cycle round", rate,
+                     least_rate));
+  endtask
+
   task automatic phase_arbitration();
     if (cell_number != 1) begin
       fail("bench: the arbitration test needs +cell=1, the owner of the pivot element of row 0");
@@ -1253,6 +1365,9 @@ module rotate_cell_tb;
     arbitration_first = '{2, 7, 4};
     arbitration_second = '{6, 0, 3};
     resets_done = 0;
+    hold_idle_inputs = 1'b0;
+    sustained_window = 1'b0;
+    sustained_writes = 0;
     reset_edges = 0;
     reset_asserted_here = 1'b0;
     for (int s = 0; s < SUBBANDS; s++) begin
@@ -1345,6 +1460,8 @@ module rotate_cell_tb;
       phase_range();
     if (test == "all" || test == "reset")
       phase_reset();
+    if (test == "sustained")
+      phase_sustained(10);
     wait_cycles(20);
     $display("cycles %0d, SRAM writes re %0d im %0d", cycle, u_ram_re.writes, u_ram_im.writes);
     finish_run();
