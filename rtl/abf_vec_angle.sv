@@ -94,6 +94,9 @@ module abf_vec_angle (
   logic [2:0]      offset;
   logic            grant;
   logic [2:0]      grant_subband;
+  logic [7:0]      first_rotated;
+  logic [15:0]     select_shifted;
+  logic [7:0]      grant_select;     // one-hot form of grant_subband
   logic [1:0]      grant_beat;
 
   always_comb begin
@@ -123,7 +126,16 @@ module abf_vec_angle (
     end
     grant = (request != '0);
     grant_subband = pointer + offset;
-    grant_beat = beat_next[grant_subband];
+
+    // The operands are selected by the one-hot grant, which skips the encode
+    // and decode of grant_subband on the path to the operand registers.
+    first_rotated = rotated[7:0] & ~(rotated[7:0] - 8'd1);
+    select_shifted = {first_rotated, first_rotated} << pointer;
+    grant_select = grant ? select_shifted[15:8] : 8'd1 << pointer;
+    grant_beat = '0;
+    for (int s = 0; s < 8; s++) begin
+      grant_beat |= grant_select[s] ? beat_next[s] : 2'd0;
+    end
   end
 
   // STATE
@@ -170,29 +182,47 @@ module abf_vec_angle (
   end
 
   // BEAT OPERANDS
-  // c = Lc = cinv = 1.0 in frozen passes and where t is zero, formed as 1.0 * 1.0
-  logic        grant_frozen;
-  logic        grant_unit;
-  logic [23:0] real_factor;
-  logic [47:0] complex_factor;
+  // c = Lc = cinv = 1.0 in frozen passes and where t is zero, formed as 1.0 * 1.0. Each subband forms its
+  // own factors from its own next beat, and the grant picks one set.
+  logic [7:0]       subband_unit;
+  logic [7:0][23:0] subband_real;
+  logic [7:0][47:0] subband_complex;
+  logic             grant_unit;
+  logic [23:0]      real_factor;
+  logic [47:0]      complex_factor;
+  logic [23:0]      grant_y;
+  logic [12:0]      grant_tag;
 
   always_comb begin
-    grant_frozen = (hold_tag[grant_subband][12:11] != 2'd0);
-    grant_unit = grant_frozen || hold_tzero[grant_subband];
-    case (grant_beat)
-      2'd0: begin
-        real_factor = hold_lr[grant_subband];
-        complex_factor = grant_frozen ? hold_p[grant_subband] : hold_lp[grant_subband];
-      end
-      2'd1: begin
-        real_factor = hold_llr[grant_subband];
-        complex_factor = hold_p[grant_subband];
-      end
-      default: begin
-        real_factor = hold_r[grant_subband];
-        complex_factor = hold_linvp[grant_subband];
-      end
-    endcase
+    for (int s = 0; s < 8; s++) begin
+      subband_unit[s] = (hold_tag[s][12:11] != 2'd0) || hold_tzero[s];
+      case (beat_next[s])
+        2'd0: begin
+          subband_real[s] = hold_lr[s];
+          subband_complex[s] = (hold_tag[s][12:11] != 2'd0) ? hold_p[s] : hold_lp[s];
+        end
+        2'd1: begin
+          subband_real[s] = hold_llr[s];
+          subband_complex[s] = hold_p[s];
+        end
+        default: begin
+          subband_real[s] = hold_r[s];
+          subband_complex[s] = hold_linvp[s];
+        end
+      endcase
+    end
+    grant_unit = 1'b0;
+    real_factor = '0;
+    complex_factor = '0;
+    grant_y = '0;
+    grant_tag = '0;
+    for (int s = 0; s < 8; s++) begin
+      grant_unit |= grant_select[s] && subband_unit[s];
+      real_factor |= grant_select[s] ? subband_real[s] : 24'd0;
+      complex_factor |= grant_select[s] ? subband_complex[s] : 48'd0;
+      grant_y |= grant_select[s] ? hold_y[s] : 24'd0;
+      grant_tag |= grant_select[s] ? hold_tag[s] : 13'd0;
+    end
   end
 
   logic [23:0] operand_real_a;
@@ -205,11 +235,11 @@ module abf_vec_angle (
 
   always_ff @(posedge clk) begin
     operand_real_a <= grant_unit ? ONE : real_factor;
-    operand_real_b <= grant_unit ? ONE : hold_y[grant_subband];
+    operand_real_b <= grant_unit ? ONE : grant_y;
     operand_complex <= complex_factor;
-    operand_y <= hold_y[grant_subband];
+    operand_y <= grant_y;
     bus_beat[1] <= grant_beat;
-    bus_tag[1] <= hold_tag[grant_subband];
+    bus_tag[1] <= grant_tag;
     bus_beat[2] <= bus_beat[1];
     bus_tag[2] <= bus_tag[1];
     angle_beat <= bus_beat[2];
