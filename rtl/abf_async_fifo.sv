@@ -67,9 +67,13 @@ module abf_async_fifo #(
     .q(read_gray_synced)
   );
 
+  // Full is read from the Gray pointers, a whole FIFO apart when the top two
+  // bits differ and the rest agree, which keeps the level's subtraction off
+  // the path to the row clock gates.
   assign read_binary_synced = to_binary(read_gray_synced);
   assign wr_level = write_binary - read_binary_synced;
-  assign wr_full = (wr_level == (ADDRESS_BITS + 1)'(DEPTH));
+  localparam logic [ADDRESS_BITS:0] FULL_FLIP = (ADDRESS_BITS + 1)'(3) << (ADDRESS_BITS - 1);
+  assign wr_full = (write_gray == (read_gray_synced ^ FULL_FLIP));
   assign push = wr_en && !wr_full && !wr_clear;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
