@@ -77,7 +77,8 @@ set_output_delay {*}$ring -max 18.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan outputs: chains 0 to 27 end in the core domain, 28 to 30 in the sample
-# domain and 31 in the ring domain. They carry chain data only in shift mode.
+# domain and 31 in the ring domain. Each passes a gate with scan_en after
+# stitching, so in functional mode they are held low.
 set core_scan_out {}
 for {set chain 0} {$chain < 28} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
@@ -89,11 +90,6 @@ set_output_delay {*}$sample -max 18.0 $sample_scan_out
 set_output_delay {*}$sample -min 0.0 $sample_scan_out
 set_output_delay {*}$ring -max 18.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[31]}]
-
-# In functional mode nothing reads the scan outputs, so they keep the 18 ns
-# budget of every port over three cycles of their chain's clock.
-set_multicycle_path -setup 3 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 2 -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS
 # Each reset pin is asserted at any time and released through a synchronizer

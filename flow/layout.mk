@@ -78,7 +78,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,pin_utils.tcl scan_swap.tcl scan_stitc
   tie_padding.tcl place_repair.tcl report_placed.tcl)
 PLACE_SCRIPTS_rotate_cell = $(PLACE_SCRIPTS) $(addprefix flow/scripts/,rotate_cell_pins.tcl rotate_cell_pdn.tcl \
   rotate_cell_port_buffers.tcl)
-PLACE_SCRIPTS_celadon_abf = $(PLACE_SCRIPTS) $(wildcard flow/scripts/celadon_abf_*.tcl) flow/scripts/tapcell.tcl \
+PLACE_SCRIPTS_celadon_abf = $(PLACE_SCRIPTS) $(wildcard flow/scripts/celadon_abf_*.tcl) flow/scripts/tapcell.tcl flow/scripts/band_join.tcl \
   flow/scripts/macro_blockages.tcl
 LAYOUT_INPUTS_rotate_cell = $(SYNTH_NETLIST_rotate_cell) $(SDC_FUNC_rotate_cell) $(wildcard flow/rotate_cell/*) $(PLACE_SCRIPTS_rotate_cell)
 LAYOUT_INPUTS_celadon_abf = $(SYNTH_NETLIST_celadon_abf) $(SDC_FUNC_celadon_abf) $(wildcard flow/celadon_abf/*) $(PLACE_SCRIPTS_celadon_abf) \

@@ -32,10 +32,13 @@ export FF_N40C_1V95_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(c
 export LIB_FILES = $(SS_100C_1V60_LIB_FILES)
 
 # FLOORPLAN
-# The plan's 2836 x 2425 um die. The core keeps two rows and ten sites clear
-# of the edge for the pins.
-export DIE_AREA = 0 0 2836 2425
-export CORE_AREA = 4.6 5.44 2831.4 2419.56
+# The plan's 2836 um width. The partitions at their own 60% (851.36 um) and
+# the write and read channels of the hole SRAMs took the height of the north
+# band, where the snapshot wires then overflowed global routing, so the die
+# is 2468 um high, the most that the 7 mm2 outline allows at this width. The
+# core keeps two rows and ten sites clear of the edge for the pins.
+export DIE_AREA = 0 0 2836 2468
+export CORE_AREA = 4.6 5.44 2831.4 2462.56
 export FOOTPRINT_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pins.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_SCRIPTS)/macro_blockages.tcl
@@ -48,7 +51,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # SCAN
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_scan_stitch.tcl
 export SCAN_PLAN = $(PROJECT_ROOT)/flow/celadon_abf/scan_plan.tcl
 
 # PLACEMENT
@@ -73,8 +76,11 @@ export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 # Left free, the tree builder moved the core clock's test mux to the die
 # centre and copied it there, so that the PLL drove 1.4 mm of wire. The mux
-# stays one cell, fixed beside the PLL.
-export CTS_ARGS = -no_gate_clones
+# stays one cell, fixed beside the PLL. Unbounded, the core tree clocked the
+# angle unit's beat registers 0.7 ns after the operand registers that they
+# feed, on paths of about 9 ns of logic; bounded at 0.3 ns, setup after
+# global routing went from -0.91 to -0.13 ns on the same placement.
+export CTS_ARGS = -no_gate_clones -max_skew 0.3
 
 # ROUTING
 # Global routing stops where the wires need more than a layer's tracks. An

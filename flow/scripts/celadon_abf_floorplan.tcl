@@ -6,8 +6,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # few microns at most, onto the grids given below.
 set margin 40.0
 set corridor 40.0
-set south_band 205.0
-set centre_band 490.0
+set south_band 182.0
+set centre_band 460.0
 set keep_out 15.0
 
 # SRAM top edges 0.8 um above a multiple of 6.9 um route well.
@@ -171,26 +171,22 @@ foreach inst $sram_512 {
 
 # HOLES
 # The steering SRAM fills the west hole between pairs 0 and 2, the diagonal
-# SRAM the east hole between pairs 1 and 3. Each top edge goes on the grid
-# where the two channels left are most even, the larger one on the read side.
-# The diagonal SRAM stands at the column's east end, so that the 203 um left
-# beside c3 joins the centre band. With the macro at the west end, the logic
-# in the hole east of it reached the centre band only through the two
-# channels round the macro, and global routing overflowed by about 4,000
-# along them.
-proc hole_fill { bottom top height grid offset } {
-  set best {}
-  for { set step [expr { int(ceil(($bottom + $height - $offset) / $grid)) }] } \
-      { $step * $grid + $offset <= $top } { incr step } {
-    set edge [expr { $step * $grid + $offset }]
-    set above [expr { $top - $edge }]
-    set below [expr { $edge - $height - $bottom }]
-    set score [expr { min($above, $below) }]
-    if { $best == {} || $score > [lindex $best 0] + 0.01 || (abs($score - [lindex $best 0]) <= 0.01 && $above > [lindex $best 2]) } {
-      set best [list $score $edge $above]
-    }
+# SRAM the east hole between pairs 1 and 3. Both read upward, and each
+# stands as low as its write channel allows, so that the read channel above
+# it holds its capture registers beside the read pins. A write channel of
+# 24 um keeps rows with taps inside the halos, for the diodes and repeaters
+# of the write port. The diagonal SRAM stands at the column's east end, so
+# that the 203 um left beside c3 joins the centre band. With the macro at the
+# west end, the logic in the hole east of it reached the centre band only
+# through the two channels round the macro, and global routing overflowed by
+# about 4,000 along them.
+set write_channel 24.0
+proc hole_fill { bottom top height grid offset write_channel } {
+  set edge [expr { ceil(($bottom + $write_channel + $height - $offset) / $grid) * $grid + $offset }]
+  if { $edge > $top } {
+    utl::error FLW 941 "A hole of [expr { $top - $bottom }] um is too low for a macro of $height um."
   }
-  return [expr { [lindex $best 1] - $height }]
+  return [expr { $edge - $height }]
 }
 
 proc pair_limits { pair_box index } {
@@ -202,7 +198,7 @@ foreach inst $sram_512 {
   if { [string match *u_ram_steer* [$inst getName]] } {
     set hole_bottom [lindex [pair_limits $pair_box 2] 1]
     set hole_top [lindex [pair_limits $pair_box 0] 0]
-    place_at $inst $west_column [hole_fill $hole_bottom $hole_top $sram_height $sram_grid $sram_offset] R0
+    place_at $inst $west_column [hole_fill $hole_bottom $hole_top $sram_height $sram_grid $sram_offset $write_channel] R0
   }
 }
 set diagonal [lindex [insts_of sky130_sram_1kbyte_*] 0]
@@ -213,7 +209,7 @@ set diagonal_x [snap [expr { $east_column + $sram_width - $diagonal_width }] $si
 if { $diagonal_x + $diagonal_width > $east_column + $sram_width } {
   set diagonal_x [expr { $diagonal_x - $site_width }]
 }
-place_at $diagonal $diagonal_x [hole_fill $hole_bottom $hole_top $diagonal_height $sram_grid $sram_offset] MY
+place_at $diagonal $diagonal_x [hole_fill $hole_bottom $hole_top $diagonal_height $sram_grid $sram_offset $write_channel] MY
 
 # PLL
 # Flush with the core's south-east corner. The keep-out around it holds no
@@ -249,8 +245,8 @@ $clock_mux setPlacementStatus FIRM
 # CAPTURE REGISTERS
 # Read data arrives after the falling edge, so each SRAM's capture registers
 # are held near its read port by a region that other cells may share: each
-# pair SRAM to its half of the read gap, and each hole SRAM, whose channels
-# are too narrow for rows, to the corridor beside the read end of its side.
+# pair SRAM to its half of the read gap, and each hole SRAM to the read
+# channel above it.
 foreach inst [insts_of sky130_sram_*] {
   set wrapper [regsub {\.u_sram$} [$inst getName] {}]
   set box [$inst getBBox]
@@ -261,14 +257,8 @@ foreach inst [insts_of sky130_sram_*] {
   if { [regexp {^u_ram_rot} $wrapper] } {
     set reach [expr { ($reads_up ? 1 : -1) * $read_gap / 2.0 }]
   } else {
-    set reach [expr { $reads_up ? -100.0 : 100.0 }]
-    if { $x1 < $west_x } {
-      set x1 $x2
-      set x2 [expr { $x2 + $corridor }]
-    } else {
-      set x2 $x1
-      set x1 [expr { $x1 - $corridor }]
-    }
+    set column [expr { $x1 < $west_x ? 0 : 1 }]
+    set reach [expr { [lindex [pair_limits $pair_box $column] 0] - $edge }]
   }
   set region [odb::dbRegion_create $block ${wrapper}_capture]
   $region setRegionType INCLUSIVE
@@ -287,9 +277,10 @@ foreach inst [insts_of sky130_sram_*] {
 # the partition rows and the columns. Rows there would bring met1 rails,
 # and the trunks' via stacks down to each rail would take every met2 and
 # met3 track under the trunks: the global route found 15 to 19 met2 wires
-# a corridor, where 87 tracks pass. The channels round the hole SRAMs keep
-# their rows under soft blockages, for the routes into those SRAMs; the read
-# gaps stay open for the capture registers.
+# a corridor, where 87 tracks pass. The write channels below the hole SRAMs
+# keep their rows under soft blockages, for the repair's cells and diodes;
+# the read gaps and the hole SRAMs' read channels stay open for the capture
+# registers.
 proc soft_blockage { x1 y1 x2 y2 } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   if { $x2 - $x1 > 1.0 && $y2 - $y1 > 1.0 } {
@@ -322,7 +313,6 @@ foreach inst [insts_of sky130_sram_*] {
   set y2 [expr { [$box yMax] / double($dbu) }]
   set column [expr { $x1 < $west_x ? 0 : 1 }]
   soft_blockage $x1 [lindex [pair_limits $pair_box [expr { $column + 2 }]] 1] $x2 $y1
-  soft_blockage $x1 $y2 $x2 [lindex [pair_limits $pair_box $column] 0]
 }
 
 # CORRIDOR MOUTHS

@@ -78,19 +78,25 @@ foreach channel $channels kind {margin corridor corridor corridor margin} {
   }
 }
 
-# The east trunks reach the south pins over a met5 bus just north of the
-# PLL keep-out, which crosses every trunk.
-set bus_bottom [expr { [um [$pll_box yMax]] + 15.0 + 1.0 }]
+# The east trunks reach the south pins over a met5 bus of each net at the
+# PLL keep-out's north edge, which crosses every trunk. Each bus is centred
+# on a regular met5 strap of its own net. Placed off that pattern, the
+# vssd1 bus met a vccd1 strap and was left out of the grid.
+set strap_pitch 40.8
+set strap_offset 20.4
 set core_bottom [um [$core yMin]]
-add_pdn_stripe -grid core_grid -layer met5 -nets vccd1 -width 18.0 -pitch 100.0 -number_of_straps 1 \
-  -offset [expr { $bus_bottom + 9.0 - $core_bottom }]
+set keep_top [expr { [um [$pll_box yMax]] + 15.0 }]
+set bus_step [expr { ceil(($keep_top + 8.0 - $core_bottom - $strap_offset) / $strap_pitch) }]
+set bus_offset [expr { $strap_offset + $bus_step * $strap_pitch }]
 add_pdn_stripe -grid core_grid -layer met5 -nets vssd1 -width 18.0 -pitch 100.0 -number_of_straps 1 \
-  -offset [expr { $bus_bottom + 29.0 - $core_bottom }]
+  -offset $bus_offset
+add_pdn_stripe -grid core_grid -layer met5 -nets vccd1 -width 18.0 -pitch 100.0 -number_of_straps 1 \
+  -offset [expr { $bus_offset + 1.5 * $strap_pitch }]
 
 # Rails in the rows, met4 straps over the top logic, met5 straps over all.
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width 1.60 -pitch 27.60 -offset 13.80
-add_pdn_stripe -grid core_grid -layer met5 -width 3.20 -pitch 40.80 -offset 20.40
+add_pdn_stripe -grid core_grid -layer met5 -width 3.20 -pitch $strap_pitch -offset $strap_offset
 # A stack as wide as a trunk leaves a met2 bar under it on every rail,
 # which no wire of the band can cross, so the stacks are six cuts wide.
 add_pdn_connect -grid core_grid -layers {met1 met4} -max_columns 6
