@@ -87,6 +87,11 @@ export CTS_ARGS = -no_gate_clones -max_skew 0.3
 # overflow within the layers' 20% reserve goes on to the detailed router,
 # whose violations decide.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+# The repair on global routes is left to the repair on the detailed routes:
+# its buffers and resized cells tipped two revisions of the top over the
+# layers' free tracks at the north end of corridor c3, where the first
+# global route had fitted.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
 # After detailed routing the SRAM read clock leaves get strong drivers, and
 # timing, slew and load are repaired once more on the routes with extracted
