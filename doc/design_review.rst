@@ -6,6 +6,9 @@ alone, by working concrete cases through it and recomputing its budgets. The
 table keeps each fault the review could show, with its failing case, its
 severity, the fix taken into the plan and the test or run that covers it.
 Rows R1 to R5 come from a second review of the plan after those fixes.
+Rows C1 to C7 come from a review of the first full layout, and rows F1 to
+F11 from a review of the revised floorplan (doc/spec.rst, Floorplan) from
+the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +204,137 @@ Rows R1 to R5 come from a second review of the plan after those fixes.
      - Every top bench run checks that snap_ready is low from the third
        sample_clk edge after core_rst_n falls; test=core_reset applies a core
        reset in mid-traffic.
+   * - C1
+     - The top's drop is over its share, and each partition is counted at
+       22.27 mW from test=latency, which loads one subband lightly.
+     - high
+     - A partition bench run at the sustained rate (test=sustained, one
+       element every 2.07 cycles in all eight subbands) is the partition's
+       power workload: 34.15 mW. The vssd1 met5 bus above the PLL keep-out,
+       which the grid had left out, now stands on the regular strap pattern.
+       North-south met5 over the SRAM columns was not drawn (see the record).
+     - runs/partition-power.rst; sign-rc3; sign-off's ir on the routed top:
+       3.665% on vccd1 and 2.688% on vssd1 at 315 mW (sign-top7). Open: the
+       drop at the top.
+   * - C2
+     - Antenna, slew and load misses at SRAM and partition pins that face
+       channels without rows.
+     - high
+     - Every partition input has a diode and every signal pin of the
+       partition's abstract states antenna areas. The SRAM LEF copies carry
+       the gate area that the kit's SRAM netlist gives (0.600 and 0.222 um2,
+       not 0.06). The hole SRAMs have rowed write channels of 24 um or more
+       and their capture registers in the read channel above them. A port
+       buffer stage on the routes puts back port buffers that repair took
+       out.
+     - Sign-off's antenna check: 0 nets on the routed top (sign-top7).
+       Open: slew over 0.5 ns at 761 pins at ss, most of them left since the
+       repair on global routes is off (runs/route-top-fifth.rst).
+   * - C3
+     - 2,144 registers differ in sign-off's register check.
+     - medium
+     - The check read the vectorize cell's unpacked stage_valid array in
+       reverse. It is a packed vector now (a42eedb), and the 'tool:' row is
+       gone.
+     - runs/register-check.rst; sign-off's rtl on the routed top.
+   * - C4
+     - The outline goal of 6.55 mm2 cannot be reached in the present
+       floorplan.
+     - high
+     - Not reached. With the partitions at their own 60% the first outline
+       failed global routing and the die grew to the 7 mm2 limit (doc/spec.rst,
+       Floorplan). The partition meets its own goal (540,610 um2).
+     - runs/route-top-fifth.rst, goals in the whole sign-off runs.
+   * - C5
+     - A floorplan judged at placement cannot show its misses.
+     - medium
+     - Each attempt went through detailed routing and sign-off's antenna,
+       electrical and ir checks before it was judged.
+     - runs/route-top-fifth.rst.
+   * - C6
+     - u_rotate0's report outputs take 6.57 ns of a 5.5 ns share.
+     - medium
+     - The cause was ecc_uncorr's 4.5 mm route to the ECC counters and
+       their increment. The error events are registered in the centre band
+       first (94eb903).
+     - runs/budgets-report.rst; make flat-timing.
+   * - C7
+     - Global routing has no margin.
+     - medium
+     - Not restored: the revised top ends global routing over the adjusted
+       capacity (all edges with free tracks), and one attempt did not close
+       in detailed routing.
+     - runs/route-top-fifth.rst.
+   * - F1
+     - The upper SRAM pairs reach 25.3 um into the north band, which is
+       100.8 um over both columns, not 126.08; 333 of the 683 north pins stand
+       over the columns. Keeping 126 um there needs 2,471.7 um of height.
+     - high
+     - Kept: the 78 um band failed global routing, 100.8 um routes. The
+       specification states the band over the columns.
+     - Global route and detailed route of the revised top
+       (runs/route-top-fifth.rst).
+   * - F2
+     - About 100 um of met4 a net over 2,468 um holds the 2.0% share only up
+       to about 55 mA, and the plan states no current.
+     - high
+     - Open. The current is now the sustained workload's (34.15 mW a
+       partition); the drop stands in signoff/pending.
+     - Sign-off's ir on the routed top.
+   * - F3
+     - The partition sized to 60% keeps about 770 um2 of headroom.
+     - medium
+     - Confirmed: the routed partition reads 60.7% with taps, since the input
+       diodes and the repair added cells; the die-area goal of 541,000 um2
+       allows no more core. Listed in signoff/pending.
+     - make check-final; sign-rc3.
+   * - F4
+     - The centre band holds about 0.41 mm2 of cells in 0.635 mm2, 64%
+       against 55%, which the top's overall figure hides.
+     - medium
+     - Not changed; the band's own density is not checked by a script.
+     - Global route of the revised top (runs/route-top-fifth.rst).
+   * - F5
+     - The hole channels have 36 to 57 met3 tracks against 64 to 72 wires.
+     - medium
+     - The wires also take met1 and met2 in the rowed channels; the route
+       closes with no router violation.
+     - Detailed route of the revised top.
+   * - F6
+     - Minimum port delays of 0 ignore 0.3 ns of skew, so hold at the
+       partition pins is not shown.
+     - medium
+     - Covered at the top: flat timing with the four partitions checks hold
+       at the fast corner with the real clocks.
+     - make flat-timing (hold, ff).
+   * - F7
+     - The corridors carry north-south wires on met2 and met4, not met3.
+     - low
+     - The specification says met2 and met4.
+     - --
+   * - F8
+     - li1 is not blocked in the PLL keep-out.
+     - low
+     - The layout routes from met1 up, so li1 carries no wire; the keep-out
+       check of the routed layout counts cells and met1 to met3 wires.
+     - make check-final.
+   * - F9
+     - South pins could fall under the PLL.
+     - low
+     - The south pins end at x = 2603.8 um, west of the keep-out.
+     - make check-layout (pin sides).
+   * - F10
+     - The widths add to 2,836.2 um, and some derived figures are off.
+     - low
+     - The specification gives the east margin as the rest (39.8 um).
+     - --
+   * - F11
+     - 681 snapshot and weight pins, not 683, and sample_rst_n, a reset,
+       sits on the north edge.
+     - low
+     - The specification names sample_clk and sample_rst_n at the north
+       edge's east end.
+     - make check-layout (north order).
 
 One point was not taken up. The vectorize stage's 14 cycles hold about nine
 dependent fp24 operations with no margin at the slow corner. The budget

@@ -426,7 +426,7 @@ figures:
   at an SRAM clock pin, the skews that sign-off allows at port registers
 - the SRAM setup of 0.10 ns plus 10% for its typical-only view, and 0.2 ns of
   buffering to hold the slew at its address pins
-- inside the partition (635 x 800 um), a port buffer and up to 0.7 mm of
+- inside the partition (635 x 851.36 um), a port buffer and up to 0.7 mm of
   route between the pin and its register, giving 1.2 ns for an input and
   1.5 ns for an output; the reset adds a tree to every register it clears,
   for 2.4 ns
@@ -447,8 +447,11 @@ distances are the same for all four.
 - Element writes, commands, the cell index and the reset: feed, scheduler and
   reset registers in the center band reach the far end of the inner edge
   within about 1,000 um.
-- Beam, done, error and scan outputs: about 1,000 um, then 0.8 ns of logic that
+- Beam, done and scan outputs: about 1,000 um, then 0.8 ns of logic that
   collects the four cells' reports.
+- Error events: the ECC counters' event registers in the center band, within
+  600 um of the pin. The counters themselves sit with the ring in the south
+  band and count the registered events one cycle later.
 - SRAM read address and enable: the macro's port 1 pins lie on the edge that
   faces the corridor and on the read-gap edge, the farthest about 600 um from
   the partition's pin.
@@ -959,50 +962,72 @@ Resets:
 Floorplan
 ---------
 
-The die is 2836 x 2425 um (6.88 mm2, 1.17:1) against the 7 mm2 limit. Its
-height is set by the two partition rows and the bands between them, its width
-by two SRAM columns and two partition columns with their corridors.
+The die is 2836 x 2468 um (7.00 mm2, 1.15:1), the most that the 7 mm2 limit
+allows at this width. Its height is set by the SRAM columns, which hold the
+two pairs of each side and a hole macro between them, and by the north band
+above them. Its width is set by two SRAM columns and two partition columns
+with their corridors.
 
 =================================  ================  ==========================================
 band or column                     size (um)         contents
 =================================  ================  ==========================================
-south band                         205               ring, resets, test control, supply pins,
+south band                         182.24            ring, resets, test control, supply pins,
                                                      abf_pll with its keep-out
-partition row P2, P3               800               u_rotate2 (MX), u_rotate3 (R180)
-centre band                        490               vectorize cell, scheduler, feed, weight
-                                                     unit
-partition row P0, P1               800               u_rotate0 (R0), u_rotate1 (MY)
-north band                         130               snapshot input stage and FIFO, weight
+partition row P2, P3               851.36            u_rotate2 (MX), u_rotate3 (R180)
+centre band                        456.96            vectorize cell, scheduler, feed, weight
+                                                     unit, ECC event registers
+partition row P0, P1               851.36            u_rotate0 (R0), u_rotate1 (MY)
+north band                         126.08            snapshot input stage and FIFO, weight
                                                      FIFO and output stage
 west and east margins              40 each           power trunks
 SRAM columns                       683.1 each        five macros each
 corridors c1, c2, c3               40 each           power trunks, north-south signals on met2
-                                                     and met3
-partitions                         635 x 800 each    2 x 2 block
+                                                     and met4
+partitions                         635 x 851.36      2 x 2 block
 =================================  ================  ==========================================
 
-The widths add up as 40 + 683.1 + 40 + 635 + 40 + 635 + 40 + 683.1 + 40 =
-2836.2 um, and the heights as 205 + 800 + 490 + 800 + 130 = 2425 um.
+The widths add up as 40 + 683.1 + 40 + 635 + 40 + 635 + 40 + 683.1 = 2796.2
+um, which leaves 39.8 um for the east margin, and the heights as 182.24 +
+851.36 + 456.96 + 851.36 + 126.08 = 2468 um.
+
+The partitions are sized to their own 60% (Utilization, below). At the first
+layout's 635 x 800 um the partitions' routed cells filled 63.7% of their core,
+so each is now 851.36 um high, which added 103 um to the two partition rows.
+The first outline (2836 x 2425 um) kept its height by narrowing the north band
+to 78 um, where global routing then failed on the snapshot wires (13% of the
+die over what detailed routing can fill, worst above the west column), so the
+die grew by 43 um to the 7 mm2 limit. The die-area goal of 6.55 mm2 is not
+met. It would need about 1.55 mm2 of free core around 4.94 mm2 of macros with
+no free core lost to margins, corridors and column ends, and the two SRAM
+columns alone span 2211 um of height above the PLL's keep-out.
 
 - A partition's SRAM pins lie on its west edge, centred 15 um above its row
-  centre, and its angle, pivot, element, beam and clock pins on its south
-  edge with the clock pin at the south-east corner. With the orientations
-  above, the SRAM pins of every partition face its SRAM column across a
-  corridor, and the four clock pins meet at the die centre.
+  centre (440.68 um from its south edge in R0), and its angle, pivot,
+  element, beam and clock pins on its south edge with the clock pin at the
+  south-east corner. With the orientations above, the SRAM pins of every
+  partition face its SRAM column across a corridor, and the four clock pins
+  meet at the die centre.
 - Each SRAM pair sits at the mirror position of its partition's SRAM pins,
   with both read ports facing a gap of about 40 um between the two macros
-  (38.9 um where both top edges stand on the 6.9 um routing grid). The gap
+  (38.86 um where both top edges stand on the 6.9 um routing grid). The gap
   holds the 64 capture registers and opens onto the corridor. The write ports
-  face outward. The pairs of the west column need 2 x (2 x 416.54 + 40) =
-  1746 um, so they reach about 51 um into the north and south bands. The
-  steering SRAM fills the hole between the west pairs and the diagonal SRAM
-  the hole between the east pairs.
+  face outward. The pairs of a column need 2 x (2 x 416.54 + 38.86) =
+  1743.9 um.
+- The steering SRAM fills the hole between the west pairs and the diagonal
+  SRAM the hole between the east pairs. Both read upward and stand as low as
+  a write channel of 24 um allows (25.1 um west, 30.3 um east), which keeps
+  rows with taps inside the macros' halos for the write port's diodes and
+  repeaters. The read channel above each (25.1 um west, 38.9 um east) holds
+  its capture registers beside the read pins.
 - abf_pll (150 x 120 um) sits in the south-east corner. A 15 um keep-out
   around it holds no cells, and met1 to met3 are blocked over the macro and
   the keep-out. Pair 3's lower macro clears the keep-out by about 18 um.
 - The 683 north-edge pins follow the neighbours' order (doc/interface.rst,
-  Pin order), about 4.1 um apart. The ring, reset, test and scan pins and
-  every supply pin are on the south edge.
+  Pin order), 3.68 um apart: the 681 snapshot and weight pins, then
+  sample_clk and sample_rst_n at the east end. The ring, core reset, test
+  and scan pins and every supply pin are on the south edge, west of the
+  PLL's keep-out. The upper SRAMs of both columns reach 25.6 um into the
+  north band, which is 100.5 um high over the columns.
 
 Utilization is standard-cell area over free core area. A partition's free core
 is its whole core (target 60%). The top's is its core less the SRAMs, the
@@ -1017,8 +1042,11 @@ met1 rails run in the standard-cell rows, met4 straps run north-south and
 met5 straps east-west over the whole die. The top's met5 joins the
 partitions' met4 pins and the SRAMs' supply pins. Supplies enter only on the
 south edge, so the north-south current runs on met4 trunks that fill the
-corridors and margins, about 100 um of met4 per net. A met5 bus above the PLL
-keep-out feeds the east trunks. The grid is cut out over the PLL, and vdda and
+corridors and margins, about 100 um of met4 per net. A met5 bus of each net
+(18 um) crosses the die at the PLL keep-out's north edge and feeds the east
+trunks. Each bus is centred on a regular met5 strap of its own net; placed
+off that pattern, the vssd1 bus was left out of the grid in the first
+layouts. The grid is cut out over the PLL, and vdda and
 vssa run on met4 from their own south-edge pins to the PLL and never join
 vccd1 or vssd1. The 3% drop limit of the core rail is shared as 2.0% at the
 top and 1.0% inside a partition.
@@ -1097,3 +1125,28 @@ Changes since the freeze:
 - 8237e21: the core reset request's three sources pass synchronizers of
   their own (Resets), for sign-off's crossing report on the routed top
   (runs/route-top-fourth.rst).
+- a42eedb, abf_vectorize: the stage valid bits (stage_valid) are declared as
+  a packed vector [LAST:0] in place of an unpacked array [0:LAST]. Every use
+  takes a constant index, so the behaviour is unchanged. Sign-off's register
+  check can read an unpacked array of single bits as one vector whose bit 0
+  is the last element, while synthesis names each flop by its declared
+  index, so the check paired stage n with stage 11 - n and reported 2,144
+  registers whose next states differ from the RTL (run record Register check
+  at the top).
+- 94eb903, abf_ecc_counters: the error events and the clears of the ECC
+  counters are registered first, in the centre band, and counted one core
+  cycle later, for flat timing's report-output budget. u_rotate0's
+  ecc_uncorr[0] used 6.57 ns of its 5.5 ns top share, through a 4.5 mm route
+  to the counters in the south band and their increment
+  (runs/budgets-report.rst).
+- bddff43, abf_vec_angle: the beat operands are selected by a one-hot form
+  of the grant, from factors that each subband forms from its own next
+  beat, in place of decoding the encoded grant into every operand mux. The
+  arbitration-to-operand paths missed setup by 0.64 to 1.25 ns after global
+  routing in three layouts (runs/route-top-fifth.rst). A random comparison
+  of the two versions over 400,000 cycles found no difference at the ports.
+- 937c017, abf_async_fifo: full is read from the Gray pointers (the top two
+  bits differ and the rest agree) in place of the level's subtraction. The
+  enable of the weight FIFO's row clock gates missed setup by 1.8 ns through
+  the subtraction (runs/route-top-fifth.rst). A random comparison over
+  300,000 write cycles, 215,000 of them full, found no difference.
