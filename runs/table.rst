@@ -51,4 +51,13 @@ layout-s5h      celadon_abf  GDS               +0.15    0        --      648    
 sign-top5       celadon_abf  sign-off          +0.212   0        +0.110  --         0      825,110     route-top-fourth.rst, SIGNOFF FAIL at 30686cb, 5 open misses
 layout-s5m      celadon_abf  GDS               +0.19    0        --      648        0      --          route-top-fourth.rst, read clock leaves upsized after routing, flow's final report
 sign-top6       celadon_abf  sign-off          +0.262   0        +0.105  --         0      824,377     route-top-fourth.rst, SIGNOFF FAIL at bd35360, 4 open misses
+sign-rc3        rotate_cell  sign-off          +0.311   0        +0.135  --         0      314,310     route-top-fifth.rst, SIGNOFF PASS, 635 x 851.36 um, input diodes
+top-r1          celadon_abf  global route      --       --       --      failed     --     --          route-top-fifth.rst, 2836 x 2425 um, north band 78 um
+top-r2          celadon_abf  detailed route    -1.40    -137.9   +0.075  1,502      0      --          route-top-fifth.rst, 2836 x 2468 um, repair's own timing
+s-skew          celadon_abf  global route      -0.13    --       --      1,140      --     --          route-top-fifth.rst, scratch, clock skew bound 0.3 ns
+top-r4          celadon_abf  GDS               -1.82    -47.23   +0.07   --         0      --          route-top-fifth.rst, one-hot operand select, scratch timing
+top-r5          celadon_abf  detailed route    --       --       --      3,388      35     --          route-top-fifth.rst, north band split, stopped
+top-r7          celadon_abf  global route      --       --       --      failed     --     --          route-top-fifth.rst, FIFO full from Gray pointers
+top-r8          celadon_abf  global route      --       --       --      failed     --     --          route-top-fifth.rst, repair on global routes tipped it
+sign-top7       celadon_abf  sign-off          -0.227   --       +0.086  2,256      0      816,050     route-top-fifth.rst, SIGNOFF FAIL, top-r9, slack and drc
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
