@@ -74,6 +74,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pre_cts.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Behind the tree, slew and load are repaired with this share of each limit
+# in hand (percent), since the routes run longer than the placement's
+# estimate through the margins and corridors without rows.
+export CTS_REPAIR_SLEW_MARGIN = 20
+# The nets behind test_mode, scan_en and the scan inputs, which the later
+# repairs pass by as constants, keep this share in hand instead.
+export TEST_NET_SLEW_MARGIN = 40
 # Left free, the tree builder moved the core clock's test mux to the die
 # centre and copied it there, so that the PLL drove 1.4 mm of wire. The mux
 # stays one cell, fixed beside the PLL. Unbounded, the core tree clocked the

@@ -120,6 +120,25 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 966 "Delay cells on $delayed_inputs scan inputs that enter a register directly."
 
+# PORT BUFFERS AND HELD NETS
+# The flow places no port buffers (DONT_BUFFER_PORTS), and the repair of
+# slew and load buffers no net that a port drives, so test_mode reached the
+# four partitions, the clock mux and both scan corners from its pin on one
+# wire. Every signal port gets one buffer at its pin here, and the port nets
+# are then held, so that the repairs leave the buffer in place. The
+# functional constraints hold test_mode, scan_en and the scan inputs by case
+# analysis, which keeps the repair off their nets (and the scan output
+# drivers behind the scan_en gates), while sign-off holds every net to the
+# slew limit in both modes. Case analysis is lifted for the repair of slew
+# and load alone; the constraints are read again below before timing is
+# repaired.
+source $::env(LAYOUT_SCRIPTS)/port_buffers.tcl
+set port_buffers [buffer_ports_at_pins sky130_fd_sc_hd__buf_4]
+utl::info FLW 967 "$port_buffers port buffers placed at their pins."
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(CTS_REPAIR_SLEW_MARGIN) -cap_margin $::env(CTS_REPAIR_SLEW_MARGIN)
+
 # REPAIR BEHIND THE TREE
 # The port budgets count from the tree's mean arrival, which the constraints
 # find only once the tree is built, so they are read again before setup and
@@ -129,4 +148,72 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# TEST NETS
+# The nets behind test_mode, scan_en and the scan inputs are constant in
+# the functional constraints, so the timing repair and the repair on the
+# routes pass them by. Routed, the scan enable's repeaters came out at up
+# to 1.15 ns of slew where the repair above had aimed at 0.4 ns. These nets
+# alone are repaired again here with a wider margin, every other net held
+# for that call, and their cells are then held.
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
+estimate_parasitics -placement
+proc test_net_tree { } {
+  set block [ord::get_db_block]
+  set tree [dict create]
+  set next {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp {^(test_mode|scan_en|scan_in\[\d+\])$} [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+      lappend next [$bterm getNet]
+    }
+  }
+  while { $next != {} } {
+    set current $next
+    set next {}
+    foreach net $current {
+      if { [dict exists $tree [$net getName]] } {
+        continue
+      }
+      dict set tree [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || ![regexp {__(buf|inv|clkbuf|clkinv|dlygate4sd\d)_} [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $tree
+}
+set test_nets [test_net_tree]
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $test_nets [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -slew_margin $::env(TEST_NET_SLEW_MARGIN) -cap_margin $::env(TEST_NET_SLEW_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set test_nets [test_net_tree]
+set held_cells 0
+dict for {name net} $test_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch true
+      incr held_cells
+    }
+  }
+}
+utl::info FLW 968 "[dict size $test_nets] test nets repaired apart, $held_cells of their repeaters held."
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement

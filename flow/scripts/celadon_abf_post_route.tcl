@@ -30,55 +30,12 @@ foreach inst $drivers {
 }
 
 # PORT BUFFERS
-# Repair may take out the buffer between a port and its logic, which
-# sign-off wants at every port. Each port that meets other than one buffer,
-# inverter or delay cell gets a buffer again, and every port net is then
-# held, so that the repair on the routes leaves it as it is. A port whose
-# cells are held already, as the scan inputs' delay cells are, stays as it is.
-# Clock ports are left to their trees.
-set single_input {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_}
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0 || [$bterm getName] in $clock_ports } {
-    continue
-  }
-  set iterms [$net getITerms]
-  if { [llength $iterms] == 1 && [regexp $single_input [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
-    continue
-  }
-  set held 0
-  foreach iterm $iterms {
-    if { [[$iterm getInst] isDoNotTouch] } {
-      set held 1
-    }
-  }
-  if { $held } {
-    continue
-  }
-  set box [$bterm getBBox]
-  set location [list [expr { ([$box xMin] + [$box xMax]) / 2000.0 }] [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]]
-  set name [regsub -all {[\[\]]} [$bterm getName] {_}]
-  if { [$bterm getIoType] eq "OUTPUT" } {
-    set loads [get_ports [$bterm getName]]
-  } else {
-    set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads -location $location \
-    -buffer_name ${name}_port_buffer -net_name ${name}_port_net
-  incr port_buffers
-}
-foreach bterm [$block getBTerms] {
-  if { [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL" } {
-    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
-  }
-}
+# The buffers placed at the port pins behind the tree
+# (flow/scripts/celadon_abf_post_cts.tcl) are held, but a port that has
+# lost its buffer since gets one again here, and the port nets stay held,
+# so that the repair on the routes leaves them as they are.
+source $::env(LAYOUT_SCRIPTS)/port_buffers.tcl
+set port_buffers [buffer_ports_at_pins sky130_fd_sc_hd__buf_2]
 detailed_placement
 set changed $drivers
 foreach inst [$block getInsts] {
