@@ -147,7 +147,7 @@ signoff-early-$(1): $$(SYNTH_NETLIST_$(1)) kit-lefs
 	fi
 
 signoff-$(1): kit-lefs
-	$(SIGNOFF) run signoff/$(1).toml
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RUN_ARGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
@@ -156,6 +156,8 @@ early: $(foreach level,$(LEVELS),signoff-early-$(level))
 # The partition's run must pass before the top's, which reads its result,
 # and the top's rebuilt check reads the PLL views built again. The project's
 # own scripts follow; every step runs, and the target fails if any failed.
+# SIGNOFF_RUN_ARGS=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing handoff model-check
 
 signoff: layout-rotate_cell views-rotate_cell layout-celadon_abf views-celadon_abf pll-views
