@@ -754,12 +754,14 @@ proc is_scan_output_gate { inst iterm } {
   return 0
 }
 
-# Whether a net is a port's net or reaches it back through buffers alone
+# Whether a net is a port's net or reaches it back through buffers and an
+# even number of inverters alone
 proc buffered_from_port { net port_name } {
+  set inversions 0
   while { $net ne "NULL" } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getName] eq $port_name } {
-        return 1
+        return [expr { $inversions % 2 == 0 }]
       }
     }
     set driver NULL
@@ -768,7 +770,13 @@ proc buffered_from_port { net port_name } {
         set driver [$term getInst]
       }
     }
-    if { $driver eq "NULL" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]] } {
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {__(inv|clkinv)_} $master] } {
+      incr inversions
+    } elseif { ![regexp {__(buf|clkbuf)_} $master] } {
       return 0
     }
     set net [[$driver findITerm A] getNet]

@@ -9,6 +9,33 @@ proc miss { text } {
   incr failures
 }
 
+# LISTED MISSES
+# A budget miss listed in signoff/pending as
+# flat-timing/MODE_CORNER/INSTANCE/GROUP is printed and not counted. A listed
+# group that meets its budget is counted, so that a stale row shows.
+set listed [dict create]
+set pending_file [file join [file dirname [info script]] .. .. signoff pending]
+if { [file exists $pending_file] } {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if { [string match "flat-timing/${mode}_${corner}/*" $key] } {
+      dict set listed [join [lrange [split $key /] 2 end] /] 0
+    }
+  }
+  close $handle
+}
+
+proc budget_miss { instance group text } {
+  global listed
+  if { [dict exists $listed $instance/$group] } {
+    puts "FLAT MISS $text, listed in signoff/pending"
+    dict set listed $instance/$group 1
+  } else {
+    miss $text
+  }
+}
+
 proc need_file { path } {
   if { ![file readable $path] } {
     error "missing file $path"
@@ -137,8 +164,8 @@ proc run_flat { } {
       set verdict ok
       if { ($top_used ne "-" && $top_used > $top_share) || [dict get $late partition] > $partition_share || [dict get $early low] < 0.0 } {
         set verdict MISS
-        miss [format "%s %s %s %s: top %s of %.1f ns, partition %.3f of %.1f ns, early %.3f ns" $mode $corner \
-          $instance $group $top_used $top_share [dict get $late partition] $partition_share [dict get $early low]]
+        budget_miss $instance $group [format "%s %s %s %s: top %s of %.1f ns, partition %.3f of %.1f ns, early %.3f ns" \
+          $mode $corner $instance $group $top_used $top_share [dict get $late partition] $partition_share [dict get $early low]]
       }
       puts $report [format "%-9s %-10s %-3s %6.1f %8s %6.1f %8.3f %9.3f %8.3f %9.3f %5d %s" \
         $instance $group $direction $top_share $top_used $partition_share [dict get $late partition] \
@@ -253,6 +280,12 @@ proc boundary_figures { instance direction pins delay mean } {
 if { [catch run_flat message] } {
   puts "FLAT MISS run: $message"
   incr failures
+} else {
+  dict for {key seen} $listed {
+    if { !$seen } {
+      miss "$mode $corner $key: listed in signoff/pending, but within its budget"
+    }
+  }
 }
 puts "FLAT $mode $corner: $failures misses"
 exit [expr { $failures > 0 }]
