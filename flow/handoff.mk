@@ -129,30 +129,31 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/stamps/$(level).done)
 	sed -n 1,6p $(HANDOFF_ROOT)/MANIFEST.txt
 
 # TIMING MODEL CHECK
-# The top's Liberty view against its routed netlist, parasitics and
-# constraints as handed off, one session a corner for each. Each corner runs
-# even after a miss. MODEL_CHECK_VIEW_CORNER=CORNER takes that corner's view
-# at every corner, and MODEL_CHECK_SPEF=no times the netlist without
-# parasitics; both must fail, and show that the check can.
+# Each level's Liberty view against its routed netlist, parasitics and
+# constraints as handed off, one session a corner for each. Each level and
+# corner runs even after a miss. MODEL_CHECK_VIEW_CORNER=CORNER takes that
+# corner's view at every corner, and MODEL_CHECK_SPEF=no times the netlist
+# without parasitics; both must fail, and show that the check can.
 MODEL_CHECK_ROOT = $(HANDOFF_ROOT)/model-check
 MODEL_CHECK_VIEW_CORNER =
 MODEL_CHECK_SPEF = yes
-MODEL_CHECK_TOP = $(HANDOFF_ROOT)/celadon_abf
 
-model_check_view = $(MODEL_CHECK_TOP)/celadon_abf_$(or $(MODEL_CHECK_VIEW_CORNER),$(1)).lib
+# $(call model_check_view,LEVEL,CORNER)
+model_check_view = $(call handoff_dir,$(1))/$(1)_$(or $(MODEL_CHECK_VIEW_CORNER),$(2)).lib
 
-# $(call model_check,SIDE,CORNER)
-model_check = SIDE=$(1) CORNER=$(2) LEVEL=celadon_abf WORK=$(MODEL_CHECK_ROOT)/$(2) NETLIST=$(MODEL_CHECK_TOP)/celadon_abf.v \
-  SDC=$(MODEL_CHECK_TOP)/celadon_abf.func.sdc FIGURES=$(MODEL_CHECK_ROOT)/$(2)/netlist.txt REPORT=$(MODEL_CHECK_ROOT)/$(2)/report.txt \
-  SPEF=$(if $(filter yes,$(MODEL_CHECK_SPEF)),$(MODEL_CHECK_TOP)/celadon_abf_$(2).spef) \
-  LIBS="$(if $(filter netlist,$(1)),$(call handoff_libs_celadon_abf,$(2)),$(call model_check_view,$(2)))" \
-  $(call pnr_script_threads,flow/check/model_check.tcl,$(MODEL_CHECK_ROOT)/$(2)/$(1).log,$(HANDOFF_THREADS))
+# $(call model_check,SIDE,LEVEL,CORNER)
+model_check = SIDE=$(1) CORNER=$(3) LEVEL=$(2) WORK=$(MODEL_CHECK_ROOT)/$(2)/$(3) NETLIST=$(call handoff_dir,$(2))/$(2).v \
+  SDC=$(call handoff_dir,$(2))/$(2).func.sdc FIGURES=$(MODEL_CHECK_ROOT)/$(2)/$(3)/netlist.txt \
+  REPORT=$(MODEL_CHECK_ROOT)/$(2)/$(3)/report.txt \
+  SPEF=$(if $(filter yes,$(MODEL_CHECK_SPEF)),$(call handoff_dir,$(2))/$(2)_$(3).spef) \
+  LIBS="$(if $(filter netlist,$(1)),$(call handoff_libs_$(2),$(3)),$(call model_check_view,$(2),$(3)))" \
+  $(call pnr_script_threads,flow/check/model_check.tcl,$(MODEL_CHECK_ROOT)/$(2)/$(3)/$(1).log,$(HANDOFF_THREADS))
 
-model-check: $(HANDOFF_ROOT)/stamps/celadon_abf.done
+model-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROOT)/stamps/$(level).done)
 	rm -rf $(MODEL_CHECK_ROOT)
 	status=0; \
-	$(foreach corner,$(VIEW_CORNERS),mkdir -p $(MODEL_CHECK_ROOT)/$(corner); \
-	  { $(call model_check,netlist,$(corner)) && $(call model_check,model,$(corner)); } || status=1; \
-	  grep -h '^MODEL' $(MODEL_CHECK_ROOT)/$(corner)/netlist.log $(MODEL_CHECK_ROOT)/$(corner)/model.log \
-	    || tail -5 $(MODEL_CHECK_ROOT)/$(corner)/*.log;) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),mkdir -p $(MODEL_CHECK_ROOT)/$(level)/$(corner); \
+	  { $(call model_check,netlist,$(level),$(corner)) && $(call model_check,model,$(level),$(corner)); } || status=1; \
+	  grep -h '^MODEL' $(MODEL_CHECK_ROOT)/$(level)/$(corner)/netlist.log $(MODEL_CHECK_ROOT)/$(level)/$(corner)/model.log \
+	    || tail -5 $(MODEL_CHECK_ROOT)/$(level)/$(corner)/*.log;)) \
 	exit $$status
