@@ -214,7 +214,7 @@ the requirements and the specification alone.
        which the grid had left out, now stands on the regular strap pattern.
        North-south met5 over the SRAM columns was not drawn (see the record).
      - runs/partition-power.rst; sign-rc3; sign-off's ir on the routed top:
-       3.665% on vccd1 and 2.688% on vssd1 at 315 mW (sign-top7). Open: the
+       3.664% on vccd1 and 2.686% on vssd1 at 315 mW (sign-top8). Open: the
        drop at the top.
    * - C2
      - Antenna, slew and load misses at SRAM and partition pins that face
@@ -224,12 +224,16 @@ the requirements and the specification alone.
        partition's abstract states antenna areas. The SRAM LEF copies carry
        the gate area that the kit's SRAM netlist gives (0.600 and 0.222 um2,
        not 0.06). The hole SRAMs have rowed write channels of 24 um or more
-       and their capture registers in the read channel above them. A port
-       buffer stage on the routes puts back port buffers that repair took
-       out.
-     - Sign-off's antenna check: 0 nets on the routed top (sign-top7).
-       Open: slew over 0.5 ns at 761 pins at ss, most of them left since the
-       repair on global routes is off (runs/route-top-fifth.rst).
+       and their capture registers in the read channel above them. Every
+       port gets a buffer at its pin behind the clock tree, and the nets
+       behind test_mode, scan_en and the scan inputs, which the repairs pass
+       by as constants, are repaired apart with a wider margin.
+     - Sign-off's antenna check: 0 nets on the routed top (sign-top8).
+       Slew over 0.5 ns at ss fell from 761 pins (worst 10.64 ns) to 272
+       (worst 1.93 ns), and the setup and recovery misses that test_mode's
+       slew caused on the core reset's paths are gone (runs/route-top-sixth.rst).
+       Open: the partitions' SRAM address outputs, whose first repeater
+       stands 80 um or more from the pin.
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium

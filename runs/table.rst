@@ -60,4 +60,8 @@ top-r5          celadon_abf  detailed route    --       --       --      3,388  
 top-r7          celadon_abf  global route      --       --       --      failed     --     --          route-top-fifth.rst, FIFO full from Gray pointers
 top-r8          celadon_abf  global route      --       --       --      failed     --     --          route-top-fifth.rst, repair on global routes tipped it
 sign-top7       celadon_abf  sign-off          -0.227   --       +0.086  2,256      0      816,050     route-top-fifth.rst, SIGNOFF FAIL, top-r9, slack and drc
+top-t1          celadon_abf  GDS               +0.270   --       +0.112  1,555      0      --          route-top-sixth.rst, port buffers behind the tree, sign-off's slack
+top-t2          celadon_abf  GDS               +0.118   --       +0.090  1,746      0      --          route-top-sixth.rst, test nets repaired apart, sign-off's slack
+sign-rc4        rotate_cell  sign-off          +0.311   0        +0.135  --         0      314,310     release-1.0.rst, SIGNOFF PASS at 1944f5e
+sign-top8       celadon_abf  sign-off          +0.118   --       +0.090  1,746      0      817,768     release-1.0.rst, SIGNOFF OPEN at 1944f5e, top-t2's layout
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
