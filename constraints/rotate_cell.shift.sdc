@@ -18,6 +18,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The top holds every pin to 0.5 ns. Its wires from the SRAM ports cross a
+# corridor without rows, up to about 450 um before the first repeater or the
+# macro, so these ports drive that load within the limit themselves.
+set_load 0.080 [get_ports {ram_*_rd_en ram_*_rd_addr[*] ram_*_wr_en ram_*_wr_addr[*] ram_*_wr_data[*]}]
+set_max_transition 0.5 [all_outputs]
+
 # PORT BUDGETS
 # In shift every port leaves half of the 40 ns period to the top.
 source /opt/signoff/sdc.tcl

@@ -460,6 +460,16 @@ distances are the same for all four.
 - SRAM write port: the port 0 pins lie on the outer edge and the far side of
   the macro, about 1,200 um from the partition's pin.
 
+The corridors beside the partitions have no rows, so no repeater can stand
+between a partition's SRAM pin and the corner of its macro. Every SRAM
+output of the partition therefore drives 0.08 pF (about 420 um of the top's
+route) within the 0.5 ns slew limit that the top applies at every pin, and
+the partition's constraints state that load. The top gives each of these
+nets one buf_12 in the channel rows at the corner of the macro where its
+route leaves the corridor, and holds the wire from the partition and the
+buffer, so that no repair adds repeaters to them. The buffer's own net,
+up to about 900 um round the macro, stays open to the hold repair.
+
 Each share of the top is 9.7 ns in the ratio of the two estimates, rounded to
 0.5 ns, which leaves both sides about three to four times their estimate:
 

@@ -154,3 +154,6 @@ foreach net_name {vccd1 vssd1} {
   }
 }
 utl::info FLW 942 "$trimmed met4 straps stop short of the SRAMs' pin edges."
+
+# PARTITION TO SRAM NETS
+source $::env(LAYOUT_SCRIPTS)/celadon_abf_sram_nets.tcl
