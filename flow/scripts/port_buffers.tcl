@@ -49,6 +49,9 @@ proc buffer_ports_at_pins { buffer_cell } {
     } else {
       set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     }
+    # A port held by an earlier call is let go for the new buffer, and held
+    # again below.
+    $net setDoNotTouch 0
     insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
       -buffer_name ${name}_port_buffer -net_name ${name}_port_net
     incr added
