@@ -985,7 +985,8 @@ south band                         182.24            ring, resets, test control,
                                                      abf_pll with its keep-out
 partition row P2, P3               851.36            u_rotate2 (MX), u_rotate3 (R180)
 centre band                        456.96            vectorize cell, scheduler, feed, weight
-                                                     unit, ECC event registers
+                                                     unit, ECC event registers, the core
+                                                     reset synchronizer beside c2
 partition row P0, P1               851.36            u_rotate0 (R0), u_rotate1 (MY)
 north band                         126.08            snapshot input stage and FIFO, weight
                                                      FIFO and output stage

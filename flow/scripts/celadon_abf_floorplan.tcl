@@ -272,6 +272,43 @@ foreach inst [insts_of sky130_sram_*] {
   }
 }
 
+# CORE RESET ROOT
+# The core reset's synchronizer and the gate that joins test_mode to it
+# stand in the centre band beside corridor c2, so that the reset's repeater
+# tree reaches the four partitions and both SRAM columns over about 1.4 mm
+# at most. Left beside the clock logic at the PLL, the tree ran about 40
+# repeaters and 10 ns to the north band, and setup to the far partitions'
+# reset pins missed by up to 0.25 ns at sign-off.
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if { [string match {u_clock_reset.u_core_reset.stages*} [$inst getName]] && [[$inst getMaster] isSequential] } {
+    lappend reset_flops $inst
+  }
+}
+if { [llength $reset_flops] != 2 } {
+  utl::error FLW 943 "Expected the two core reset synchronizer stages, found [llength $reset_flops]."
+}
+set reset_cells $reset_flops
+foreach flop $reset_flops {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && $inst ni $reset_flops && [string match *nand2b* [[$inst getMaster] getName]] } {
+      lappend reset_cells $inst
+    }
+  }
+}
+set reset_x [expr { $west_x + $partition_width - 120.0 }]
+set reset_y [expr { $south_y + $partition_height + $centre_band / 2.0 }]
+set region [odb::dbRegion_create $block core_reset_root]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { round($reset_x * $dbu) }] [expr { round(($reset_y - 20.0) * $dbu) }] \
+  [expr { round(($reset_x + 60.0) * $dbu) }] [expr { round(($reset_y + 20.0) * $dbu) }]
+set group [odb::dbGroup_create $region core_reset_root]
+foreach inst $reset_cells {
+  $group addInst $inst
+}
+utl::info FLW 944 "[llength $reset_cells] core reset cells held at ($reset_x, $reset_y)."
+
 # CHANNELS
 # The corridors and the margins beside the SRAM columns get no rows over
 # the partition rows and the columns. Rows there would bring met1 rails,
