@@ -214,7 +214,9 @@ the requirements and the specification alone.
        which the grid had left out, now stands on the regular strap pattern.
        North-south met5 over the SRAM columns was not drawn (see the record).
      - runs/partition-power.rst; sign-rc3; sign-off's ir on the routed top:
-       3.664% on vccd1 and 2.686% on vssd1 at 315 mW (sign-top8). Open: the
+       3.664% on vccd1 and 2.686% on vssd1 at 315 mW (sign-top8), 3.683% and
+       2.702% at 316 mW (sign-top9). Wider met4 straps in the partition or the
+       top reached 3.528% and 3.271% (runs/route-top-seventh.rst). Open: the
        drop at the top.
    * - C2
      - Antenna, slew and load misses at SRAM and partition pins that face
@@ -227,13 +229,16 @@ the requirements and the specification alone.
        and their capture registers in the read channel above them. Every
        port gets a buffer at its pin behind the clock tree, and the nets
        behind test_mode, scan_en and the scan inputs, which the repairs pass
-       by as constants, are repaired apart with a wider margin.
+       by as constants, are repaired apart with a wider margin. The
+       partition drives its SRAM outputs to 0.08 pF within 0.5 ns, and each
+       partition-to-SRAM net has one held buffer at the corner of its macro.
      - Sign-off's antenna check: 0 nets on the routed top (sign-top8).
        Slew over 0.5 ns at ss fell from 761 pins (worst 10.64 ns) to 272
        (worst 1.93 ns), and the setup and recovery misses that test_mode's
        slew caused on the core reset's paths are gone (runs/route-top-sixth.rst).
-       Open: the partitions' SRAM address outputs, whose first repeater
-       stands 80 um or more from the pin.
+       With the SRAM port nets planned, 20 pins (worst 1.17 ns) and no
+       capacitance miss (top-u5, runs/route-top-seventh.rst). Open: those 20,
+       mostly scan nets that cross the partition rows.
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium
@@ -247,7 +252,10 @@ the requirements and the specification alone.
      - high
      - Not reached. With the partitions at their own 60% the first outline
        failed global routing and the die grew to the 7 mm2 limit (doc/spec.rst,
-       Floorplan). The partition meets its own goal (540,610 um2).
+       Floorplan). At the present width the goal allows 2,309.6 um of height,
+       and the east SRAM column alone ends at 2,367.5 um. No other
+       arrangement was laid out. The partition meets its own goal (540,614
+       um2).
      - runs/route-top-fifth.rst, goals in the whole sign-off runs.
    * - C5
      - A floorplan judged at placement cannot show its misses.

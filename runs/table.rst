@@ -64,4 +64,13 @@ top-t1          celadon_abf  GDS               +0.270   --       +0.112  1,555  
 top-t2          celadon_abf  GDS               +0.118   --       +0.090  1,746      0      --          route-top-sixth.rst, test nets repaired apart, sign-off's slack
 sign-rc4        rotate_cell  sign-off          +0.311   0        +0.135  --         0      314,310     release-1.0.rst, SIGNOFF PASS at 1944f5e
 sign-top8       celadon_abf  sign-off          +0.118   --       +0.090  1,746      0      817,768     release-1.0.rst, SIGNOFF OPEN at 1944f5e, top-t2's layout
+top-u1          celadon_abf  GDS               -0.014   --       -0.114  5,406      0      --          route-top-seventh.rst, SRAM port nets held, sign-off's slack
+top-u2          celadon_abf  GDS               -0.249   --       -0.110  2,682      0      --          route-top-seventh.rst, buffer nets free for hold
+top-u3          celadon_abf  GDS               -0.200   --       +0.045  3,021      0      --          route-top-seventh.rst, every SRAM port net buffered
+top-u4          celadon_abf  GDS               -2.510   --       +0.044  3,424      0      --          route-top-seventh.rst, rejected (reset pins on the gate's net)
+top-u5          celadon_abf  GDS               +0.275   --       +0.043  2,757      0      --          route-top-seventh.rst, reset root in the centre band
+top-g1          celadon_abf  GDS               +0.106   --       -0.008  1,844      0      --          route-top-seventh.rst, rejected (IR 3.528%, partition min period)
+top-g2          celadon_abf  GDS               -0.19    --       +0.030  3,672      0      --          route-top-seventh.rst, rejected (IR 3.271%), router's own slack
+sign-rc5        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-seventh.rst, SIGNOFF PASS
+sign-top9       celadon_abf  sign-off          +0.275   --       +0.043  2,757      0      805,265     route-top-seventh.rst, SIGNOFF OPEN, top-u5's layout
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
