@@ -94,13 +94,12 @@ project's utilization check reads 60.4% (was 60.7%).
 Drop
 ----
 
-With the partitions at their sustained power, sign-off's drop analysis
-treats each partition's supply pins as one node, so the partition rows
-pass current north without loss and the drop builds up in the south band
-and the centre band, where the top's own met4 straps and trunks carry it.
-Across y = 100 um the release layout carries 168 mA on vccd1, half of it in
-the trunks of the margins and corridors and half in the 1.6 um straps of
-the south band.
+With the partitions at their sustained power, the worst drop on vccd1 of
+sign-top9 grows by about 1.1% in the south band, 0.9% across the south
+partition row, 1.2% across the centre band and 0.5% across the north row
+(read from ir/vccd1.voltage.csv by band). Across y = 100 um the release
+layout carries 168 mA on vccd1, half of it in the trunks of the margins and
+corridors and half in the 1.6 um straps of the south band.
 
 - top-g1: the partition's met4 straps widened from 1.6 to 4.0 um. The drop
   went from 3.664% to 3.528% on vccd1 and from 2.686% to 2.587% on vssd1 at
@@ -114,9 +113,9 @@ the south band.
 - top-g2: the top's met4 straps at 4.0 um, with the trim taking straps up
   to 5 um. Routed with no violation, but the repair on the routes ended at
   -0.19 ns of setup in its own view (top-u5: +0.058 ns), and the drop fell
-  only to 3.271% on vccd1 and 2.200% on vssd1 at 320.2 mW. The mean drop
-  of the rows at y = 250 to 500 um is still 1.25%, so the straps of the
-  south band are not what limits it. Dropped.
+  only to 3.271% on vccd1 and 2.200% on vssd1 at 320.2 mW. By band the
+  worst drop fell by 0.2 to 0.4 points in every band (0.95% in the south
+  band, 2.81% in the centre band). Dropped.
 
 Neither grid change reaches 2.0%, and both are listed as attempts in the
 pending row for the drop.
