@@ -38,6 +38,9 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 # routing
 export ROUTED_REPAIR_TCL = $(abspath tools/route_repair.tcl)
 
+# The router's own finishing passes, after a later change on the routes
+export ROUTE_FINISH_TCL = $(abspath tools/route_finish.tcl)
+
 # $(call pnr_script,SCRIPT,LOG): a Tcl script in the router, without its shell
 pnr_script = $(PNR) -exit -no_init -no_splash -threads 8 $(1) > $(2) 2>&1
 
