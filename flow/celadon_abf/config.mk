@@ -103,7 +103,9 @@ export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
 # After detailed routing the SRAM read clock leaves get strong drivers, and
 # timing, slew and load are repaired once more on the routes with extracted
 # parasitics (the router's own repair, named by the tools' make include):
-# the global routes' estimates left setup and slew short at sign-off.
+# the global routes' estimates left setup and slew short at sign-off. Last,
+# nets still over the slew limit, the scan nets that case analysis hides
+# from the repair among them, get stronger drivers or repeaters.
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_post_route.tcl
 
 # FINISHING

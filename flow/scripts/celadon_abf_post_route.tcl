@@ -59,3 +59,6 @@ utl::info FLW 975 "[llength $drivers] read clock leaf drivers made clkbuf_16, $p
 
 # REPAIR ON THE ROUTES
 source $::env(ROUTED_REPAIR_TCL)
+
+# SLEW ON THE ROUTES
+source $::env(LAYOUT_SCRIPTS)/slew_repair.tcl

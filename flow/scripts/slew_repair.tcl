@@ -1,0 +1,380 @@
+# SLEW ON THE ROUTES
+# The repair on the routes leaves nets over the slew limit that sign-off
+# reports at the slow corner. Nets held constant in functional mode (scan
+# enable, scan inputs and the gated scan outputs) get no slew under case
+# analysis, so the repair never sees them, and a few wires from the south
+# band to the centre band cross a partition row in a corridor without rows.
+# Each round gives such a net's driver the smallest stronger size that brings
+# every pin of the net within the target, and where even the strongest falls
+# short, a repeater at the row site nearest the middle of the driver's
+# longest reach. Only these cells and the neighbours that legalization moves
+# change, and only their nets are routed again.
+
+# The flow sources its hooks inside a procedure, so the settings that the
+# procedures below share are global.
+global slew_rules slew_corner slew_spef slew_sdc slew_limit slew_target slew_move_limit
+global repeater_master hold_corner hold_rules setup_floor hold_floor slew_no_room slew_given_up
+set slew_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set slew_corner [lindex $::env(CORNERS) 0]
+set hold_corner [lindex $::env(CORNERS) end]
+set hold_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set slew_spef $::env(RESULTS_DIR)/5_2_route_slew.spef
+set slew_sdc $::env(RESULTS_DIR)/5_2_route_slew.sdc
+set slew_limit 0.5
+
+# The router's extraction read a 1 mm corridor wire's far-end slew 7% below
+# sign-off's, so the rounds aim 8% under the limit.
+set slew_target 0.46
+set slew_move_limit 25.0
+set repeater_master sky130_fd_sc_hd__buf_16
+
+proc slew_extract {} {
+  foreach corner [list $::slew_corner $::hold_corner] rules [list $::slew_rules $::hold_rules] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::slew_spef.$corner
+    read_spef -corner $corner $::slew_spef.$corner
+  }
+}
+
+# A stronger cell loads its own driver more, so a size is taken only where
+# setup and hold stay above the floors set at the start.
+proc timing_kept {} {
+  expr { [sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor }
+}
+
+# Pins over a limit, from the checker's own report. The test ports' case
+# analysis is lifted for the report, since a net held constant gets no slew
+# in it, while sign-off checks the scan nets' slew in every mode.
+proc slew_violators { limit } {
+  write_sdc $::slew_sdc
+  set stream [open $::slew_sdc]
+  set cases [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_case_analysis}]
+  close $stream
+  foreach port [get_ports *] {
+    catch { unset_case_analysis $port }
+  }
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_transition $::slew_limit [current_design]
+  foreach line $cases {
+    eval $line
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name pin_limit slew] } {
+      if { $pin_limit >= $limit - 1e-4 } {
+        dict set pins $name $slew
+      }
+    } elseif { [regexp {VIOLATED} $line] } {
+      utl::error FLW 981 "Unread slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+proc slew_iterm { name } {
+  if { ![regexp {^(.*)/([^/]+)$} $name -> inst_name term] } {
+    return NULL
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    return NULL
+  }
+  return [$inst findITerm $term]
+}
+
+proc slew_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Whether a net still has a pin over the target
+proc net_over { net } {
+  foreach name [dict keys [slew_violators $::slew_target]] {
+    set iterm [slew_iterm $name]
+    if { $iterm ne "NULL" && [$iterm getNet] eq $net } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stronger masters of the same family, weakest first
+proc stronger_masters { master } {
+  if { ![regexp {^(.*_)(\d+)$} [$master getName] -> family size] } {
+    return {}
+  }
+  set found {}
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach other [$candidate getMasters] {
+      if { [regexp "^[string map {. \\.} $family](\\d+)\$" [$other getName] -> other_size] && $other_size > $size } {
+        lappend found [list $other_size $other]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# Row site nearest a point, in database units
+proc nearest_row_point { x y } {
+  set best {}
+  set best_distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 10 * [[$row getSite] getWidth]) }]
+    set row_y [$box yMin]
+    set distance [expr { abs($row_x - $x) + abs($row_y + [$box dy] / 2 - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best_distance $distance
+      set best [list $row_x $row_y]
+    }
+  }
+  return $best
+}
+
+proc pin_point { iterm } {
+  set location [$iterm getAvgXY]
+  if { [lindex $location 0] } {
+    return [lrange $location 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc slew_round { round } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  slew_extract
+  set violators [slew_violators $::slew_target]
+  set nets [dict create]
+  set block_driven [dict create]
+  dict for {name slew} $violators {
+    set iterm [slew_iterm $name]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 982 "Slew report names $name, which is not in the database."
+    }
+    set net [$iterm getNet]
+    set driver [slew_driver $net]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+      dict set block_driven [$net getName] 1
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  utl::info FLW 984 "Round $round: [dict size $violators] pins over $::slew_target ns on [dict size $nets] nets with a standard cell driver and [dict size $block_driven] driven by a partition or a port."
+  if { [dict size $nets] == 0 } {
+    return {}
+  }
+
+  set locations [dict create]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  set changed {}
+  set originals [dict create]
+  set planned [dict create]
+  set resized 0
+  set repeaters 0
+  dict for {net_name net} $nets {
+    set driver [slew_driver $net]
+    set inst [$driver getInst]
+    set original [$inst getMaster]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    set fixed 0
+    set masters [stronger_masters $original]
+    if { [dict exists $::slew_no_room [$inst getName]] } {
+      set masters {}
+    }
+    if { [dict exists $::slew_given_up [$inst getName]] } {
+      continue
+    }
+    foreach master $masters {
+      $inst swapMaster $master
+      if { ![net_over $net] && [timing_kept] } {
+        set fixed 1
+        break
+      }
+    }
+    if { $fixed } {
+      utl::info FLW 989 "$net_name: driver [$inst getName] [$original getName] -> [[$inst getMaster] getName]."
+      dict set originals [$inst getName] $original
+      lappend changed $inst
+      incr resized
+      continue
+    }
+    $inst swapMaster $original
+
+    # A repeater takes the loads beyond the middle of the driver's reach
+    lassign [pin_point $driver] driver_x driver_y
+    set reach 0
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver } {
+        continue
+      }
+      lassign [pin_point $iterm] x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      if { $distance > $reach } {
+        set reach $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    lassign [nearest_row_point [expr { ($driver_x + $far_x) / 2 }] [expr { ($driver_y + $far_y) / 2 }]] split_x split_y
+    set split [expr { abs($split_x - $driver_x) + abs($split_y - $driver_y) }]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver } {
+        continue
+      }
+      lassign [pin_point $iterm] x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $split } {
+        lappend loads $iterm
+      }
+    }
+    if { $loads == {} } {
+      utl::warn FLW 985 "$net_name: no load lies beyond the nearest row site to its middle, left as it is."
+      continue
+    }
+    set name slew_repeater_${round}_$repeaters
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::repeater_master] $name]
+    set repeater_net [odb::dbNet_create $block ${name}_net]
+    $repeater setLocation $split_x $split_y
+    $repeater setPlacementStatus PLACED
+    foreach iterm $loads {
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    foreach iterm [$repeater getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $net
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $repeater_net
+      }
+    }
+    utl::info FLW 989 "$net_name: repeater $name at ([expr { $split_x / $dbu }], [expr { $split_y / $dbu }]) takes [llength $loads] loads of [$inst getName] ([$original getName]), reach [expr { $reach / $dbu }] um."
+    dict set planned $name [list $net $loads $split_x $split_y [$inst getName] [expr { max($::slew_move_limit * $dbu, $reach / 4) }]]
+    lappend changed $repeater
+    incr repeaters
+  }
+
+  global_connect
+
+  # Only the new and resized cells move in legalization
+  set moving [dict create]
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if { ![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+
+  # A stronger driver that found room only far away would bring a long wire
+  # of its own, so it keeps its old size and place.
+  set reverted 0
+  foreach inst $changed {
+    set name [$inst getName]
+    if { ![dict exists $originals $name] } {
+      continue
+    }
+    lassign [dict get $locations $name] old_x old_y
+    lassign [$inst getLocation] new_x new_y
+    if { abs($new_x - $old_x) + abs($new_y - $old_y) > $::slew_move_limit * $dbu } {
+      utl::info FLW 989 "$name: kept at [[dict get $originals $name] getName], the stronger cell found room only [expr { (abs($new_x - $old_x) + abs($new_y - $old_y)) / $dbu }] um away."
+      $inst swapMaster [dict get $originals $name]
+      $inst setLocation $old_x $old_y
+      incr resized -1
+      incr reverted
+      dict set ::slew_no_room $name 1
+    }
+  }
+
+  # So does a repeater far from the middle of the wire.
+  set withdrawn 0
+  dict for {name plan} $planned {
+    lassign $plan net loads split_x split_y driver_name tolerance
+    set repeater [$block findInst $name]
+    lassign [$repeater getLocation] x y
+    if { abs($x - $split_x) + abs($y - $split_y) > $tolerance } {
+      utl::info FLW 989 "[$net getName]: repeater withdrawn, the nearest free site was [expr { (abs($x - $split_x) + abs($y - $split_y)) / $dbu }] um from the wire's middle."
+      set repeater_net [$block findNet ${name}_net]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set changed [lsearch -all -inline -not -exact $changed $repeater]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeater_net
+      dict set ::slew_given_up $driver_name 1
+      incr repeaters -1
+      incr withdrawn
+      set driver_inst [$block findInst $driver_name]
+      if { $driver_inst ne "NULL" } {
+        lappend changed $driver_inst
+      }
+    }
+  }
+  if { $reverted > 0 || $withdrawn > 0 } {
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    if { [dict exists $statuses [$inst getName]] } {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if { ![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] ne [$inst getLocation] } {
+      lappend changed $inst
+    }
+  }
+  set rerouted [dict create]
+  foreach inst [lsort -unique $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  source $::env(ROUTE_FINISH_TCL)
+  utl::info FLW 986 "Round $round: $resized drivers resized ($reverted kept for lack of room), $repeaters repeaters added ($withdrawn withdrawn for lack of room), [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets routed again."
+  return [dict keys $nets]
+}
+
+slew_extract
+set setup_floor [expr { min([sta::worst_slack -max], 0.05) }]
+set hold_floor [expr { min([sta::worst_slack -min], 0.02) }]
+utl::info FLW 980 "Slew at $slew_corner before the rounds: [dict size [slew_violators $slew_limit]] pins over $slew_limit ns, worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns."
+set slew_no_room [dict create]
+set slew_given_up [dict create]
+for { set round 1 } { $round <= 4 } { incr round } {
+  if { [slew_round $round] == {} } {
+    break
+  }
+}
+slew_extract
+set left [slew_violators $slew_limit]
+utl::info FLW 987 "Slew at $slew_corner after the rounds: [dict size $left] pins over $slew_limit ns, worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns."
+dict for {name slew} $left {
+  utl::info FLW 988 "Left over the limit: $name $slew ns."
+}
