@@ -232,13 +232,17 @@ the requirements and the specification alone.
        by as constants, are repaired apart with a wider margin. The
        partition drives its SRAM outputs to 0.08 pF within 0.5 ns, and each
        partition-to-SRAM net has one held buffer at the corner of its macro.
+       Last, a slew repair on the routes gives every net over 0.46 ns at ss,
+       the scan nets that case analysis hides from the repair included, a
+       stronger driver or a repeater.
      - Sign-off's antenna check: 0 nets on the routed top (sign-top8).
        Slew over 0.5 ns at ss fell from 761 pins (worst 10.64 ns) to 272
        (worst 1.93 ns), and the setup and recovery misses that test_mode's
        slew caused on the core reset's paths are gone (runs/route-top-sixth.rst).
        With the SRAM port nets planned, 20 pins (worst 1.17 ns) and no
-       capacitance miss (top-u5, runs/route-top-seventh.rst). Open: those 20,
-       mostly scan nets that cross the partition rows.
+       capacitance miss (top-u5, runs/route-top-seventh.rst). With the slew
+       repair on the routes, none (worst 0.449 ns, top-s2,
+       runs/route-top-eighth.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium
@@ -253,10 +257,14 @@ the requirements and the specification alone.
      - Not reached. With the partitions at their own 60% the first outline
        failed global routing and the die grew to the 7 mm2 limit (doc/spec.rst,
        Floorplan). At the present width the goal allows 2,309.6 um of height,
-       and the east SRAM column alone ends at 2,367.5 um. No other
-       arrangement was laid out. The partition meets its own goal (540,614
-       um2).
-     - runs/route-top-fifth.rst, goals in the whole sign-off runs.
+       and the east SRAM column alone ends at 2,367.5 um. A third
+       arrangement, with the south band folded into a pocket under the east
+       column and the partitions reshaped to 602.6 x 897.6 um, reached
+       6,549,974 um2 and routed with no violation, but flat timing missed by
+       0.331 ns, so it was not taken. The partition meets its own goal
+       (540,614 um2).
+     - runs/route-top-fifth.rst, runs/route-top-arrangement.rst, goals in the
+       whole sign-off runs.
    * - C5
      - A floorplan judged at placement cannot show its misses.
      - medium
@@ -298,8 +306,10 @@ the requirements and the specification alone.
      - medium
      - Confirmed: the routed partition reads 60.7% with taps, since the input
        diodes and the repair added cells; the die-area goal of 541,000 um2
-       allows no more core. Listed in signoff/pending.
-     - make check-final; sign-rc3.
+       allows no more core. A smaller hold margin, a narrower east clearance
+       and both together reached 60.16%, 60.2% and 60.1% (60.4% committed).
+       Listed in signoff/pending.
+     - make check-final; sign-rc3; runs/partition-utilization.rst.
    * - F4
      - The centre band holds about 0.41 mm2 of cells in 0.635 mm2, 64%
        against 55%, which the top's overall figure hides.

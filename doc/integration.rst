@@ -14,8 +14,8 @@ below and nowhere else in the text. doc/integration_tables.py writes those table
 abstract LEF, its final DEF and the scan chain lists of both levels. After a
 layout change ``python3 doc/integration_tables.py --write`` renews them, and
 ``--check`` exits 1 while they differ from the layout. Figures outside the
-tables come from the whole sign-off run of both levels after the SRAM port
-nets were planned, sign-top9 and sign-rc5 (runs/route-top-seventh.rst).
+tables come from ``make signoff`` from a clean checkout of commit 971f4b0,
+sign-top10 and sign-rc6 (runs/route-top-eighth.rst).
 
 Outline and pins
 ----------------
@@ -79,11 +79,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1255.3            yes           whole outline
-met2   1197.4            yes           whole outline
-met3   946.9             yes           whole outline
-met4   466.0             yes           whole outline
-met5   126.9             yes           whole outline
+met1   1258.5            yes           whole outline
+met2   1194.9            yes           whole outline
+met3   950.8             yes           whole outline
+met4   464.6             yes           whole outline
+met5   114.7             yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -121,7 +121,7 @@ vssa   met4   10     1     2791.3   2791.3   --          0
   below.
 - vdda and vssa have one pin each, below the PLL. Inside the engine they run
   on met4 straight up to the PLL's supply pins and join nothing else. LVS of
-  the top finds no short (sign-top9), and the project's own check traces
+  the top finds no short (sign-top10), and the project's own check traces
   vdda and vssa apart from the core nets through the layout's shapes
   (``make check-final``). The chip brings them from its own analog supply
   pins on routes that never touch vccd1 or vssd1, and on met4 or met5 where
@@ -167,10 +167,10 @@ the requirement does not share it out.
 =========  =====================  ===========  ===================  ====================
 net        limit                  top          partition            runs
 =========  =====================  ===========  ===================  ====================
-vccd1      2.0% top, 1.0% inside  3.683%       0.009%               sign-top9, sign-rc5
-vssd1      2.0% top, 1.0% inside  2.702%       0.009%               sign-top9, sign-rc5
-vdda       2%                     0.011%       --                   sign-top9
-vssa       2%                     0.011%       --                   sign-top9
+vccd1      2.0% top, 1.0% inside  3.683%       0.009%               sign-top10, sign-rc6
+vssd1      2.0% top, 1.0% inside  2.702%       0.009%               sign-top10, sign-rc6
+vdda       2%                     0.011%       --                   sign-top10
+vssa       2%                     0.011%       --                   sign-top10
 =========  =====================  ===========  ===================  ====================
 
 The top's share is not met on vccd1 or vssd1, and on vccd1 the two levels
@@ -363,8 +363,8 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top9) ends SIGNOFF OPEN:
-every check passes but the three below, each listed in signoff/pending with
+The top is not signed off. Its last whole run (sign-top10) ends SIGNOFF OPEN:
+every check passes but the two below, each listed in signoff/pending with
 its cause, and the project's own scripts list two more. Sign-off's DRC of
 the top did not check metal density.
 
@@ -373,7 +373,6 @@ miss                                     figure                               wh
 =======================================  ===================================  ===========================================
 static drop at the top                   3.683% on vccd1, 2.702% on vssd1     the engine takes more than its share of the
                                          against 2.0%                         3%, and on vccd1 more than the whole 3%
-slew at the top                          20 pins over 0.5 ns at ss, 4 at tt   inside the engine, none at its ports
 outline against its goal                 6,999,248 um2 against 6,550,000 um2  the outline is at the 7 mm2 limit
 rotate_cell utilization                  60.4% routed against 60%             none
 placement's own setup estimate           -1.256 ns at placement; the repair   none

@@ -73,4 +73,15 @@ top-g1          celadon_abf  GDS               +0.106   --       -0.008  1,844  
 top-g2          celadon_abf  GDS               -0.19    --       +0.030  3,672      0      --          route-top-seventh.rst, rejected (IR 3.271%), router's own slack
 sign-rc5        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-seventh.rst, SIGNOFF PASS
 sign-top9       celadon_abf  sign-off          +0.275   --       +0.043  2,757      0      805,265     route-top-seventh.rst, SIGNOFF OPEN, top-u5's layout
+top-s1          celadon_abf  GDS               +0.280   --       +0.043  2,608      0      --          route-top-eighth.rst, slew repair at 0.475 ns, sign-off's slack
+top-s2          celadon_abf  GDS               +0.280   --       +0.043  2,608      0      --          route-top-eighth.rst, slew repair at 0.46 ns, sign-off's slack
+p1              rotate_cell  GDS               --       --       --      --         0      320,221     partition-utilization.rst, hold margin 0.08 ns, not taken
+p2              rotate_cell  GDS               --       --       --      --         0      321,377     partition-utilization.rst, east clearance, not taken
+p3              rotate_cell  GDS               --       --       --      --         0      320,859     partition-utilization.rst, p1 and p2, not taken
+top-a1          celadon_abf  global route      --       --       --      17,386     --     --          route-top-arrangement.rst, failed global route
+top-a2          celadon_abf  detailed route    -0.158   --       --      2,233      1      --          route-top-arrangement.rst, stopped, router's own slack
+top-a3          celadon_abf  detailed route    --       --       --      4,348      4      --          route-top-arrangement.rst, stopped
+top-a4          celadon_abf  GDS               -0.331   --       --      3,989      0      --          route-top-arrangement.rst, 6,549,974 um2, flat timing, not taken
+sign-rc6        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-eighth.rst, SIGNOFF PASS, clean checkout at 971f4b0
+sign-top10      celadon_abf  sign-off          +0.280   --       +0.043  2,608      0      806,393     route-top-eighth.rst, SIGNOFF OPEN (ir, goals), clean checkout at 971f4b0
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
