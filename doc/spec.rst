@@ -1010,7 +1010,11 @@ die over what detailed routing can fill, worst above the west column), so the
 die grew by 43 um to the 7 mm2 limit. The die-area goal of 6.55 mm2 is not
 met. It would need about 1.55 mm2 of free core around 4.94 mm2 of macros with
 no free core lost to margins, corridors and column ends, and the two SRAM
-columns alone span 2211 um of height above the PLL's keep-out.
+columns alone span 2211 um of height above the PLL's keep-out. A layout with
+the south band folded into a pocket under the east column reached the goal
+(2761.5 x 2371.89 um), but its east pairs no longer stand at the mirror
+position of their partitions' pins, and flat timing missed by 0.331 ns, so
+this floorplan stays (run record A third top arrangement).
 
 - A partition's SRAM pins lie on its west edge, centred 15 um above its row
   centre (440.68 um from its south edge in R0), and its angle, pivot,
@@ -1161,3 +1165,12 @@ Changes since the freeze:
   enable of the weight FIFO's row clock gates missed setup by 1.8 ns through
   the subtraction (runs/route-top-fifth.rst). A random comparison over
   300,000 write cycles, 215,000 of them full, found no difference.
+
+Sign-off status
+---------------
+
+``make signoff`` from a clean checkout of commit 971f4b0 gives SIGNOFF PASS
+for rotate_cell and SIGNOFF OPEN for celadon_abf, where only the static drop
+(3.68% on vccd1 and 2.70% on vssd1, against 2.0%) and the die-area goal stay
+open. Each miss, and the project's own script rows, stand in signoff/pending
+with the attempts behind them.
