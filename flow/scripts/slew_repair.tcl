@@ -12,7 +12,7 @@
 
 # The flow sources its hooks inside a procedure, so the settings that the
 # procedures below share are global.
-global slew_rules slew_corner slew_spef slew_sdc slew_limit slew_target slew_move_limit
+global slew_rules slew_corner slew_spef slew_sdc slew_limit slew_target slew_move_limit repeater_reach
 global repeater_master hold_corner hold_rules setup_floor hold_floor slew_no_room slew_given_up
 set slew_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set slew_corner [lindex $::env(CORNERS) 0]
@@ -27,6 +27,9 @@ set slew_limit 0.5
 set slew_target 0.46
 set slew_move_limit 25.0
 set repeater_master sky130_fd_sc_hd__buf_16
+
+# On a shorter wire a repeater only adds its own input to a weak driver's load.
+set repeater_reach 100.0
 
 proc slew_extract {} {
   foreach corner [list $::slew_corner $::hold_corner] rules [list $::slew_rules $::hold_rules] {
@@ -97,11 +100,37 @@ proc slew_driver { net } {
   return NULL
 }
 
-# Whether a net still has a pin over the target
-proc net_over { net } {
-  foreach name [dict keys [slew_violators $::slew_target]] {
+# The worst slew of each of the given nets that has a pin over the target
+proc nets_over { nets } {
+  set over [dict create]
+  dict for {name slew} [slew_violators $::slew_target] {
     set iterm [slew_iterm $name]
-    if { $iterm ne "NULL" && [$iterm getNet] eq $net } {
+    if { $iterm ne "NULL" && [$iterm getNet] in $nets } {
+      set net_name [[$iterm getNet] getName]
+      if { ![dict exists $over $net_name] || [dict get $over $net_name] < $slew } {
+        dict set over $net_name $slew
+      }
+    }
+  }
+  return $over
+}
+
+proc input_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Whether a cell's outline lies within one row
+proc in_row { inst } {
+  set box [$inst getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax] } {
       return 1
     }
   }
@@ -150,6 +179,43 @@ proc pin_point { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Cells among the given ones whose outline overlaps another cell's
+proc overlapping { insts } {
+  set bin [expr { 20 * [[ord::get_db_tech] getDbUnitsPerMicron] }]
+  set index [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bin }] } { $x <= ([$box xMax] - 1) / $bin } { incr x } {
+      for { set y [expr { [$box yMin] / $bin }] } { $y <= ([$box yMax] - 1) / $bin } { incr y } {
+        dict lappend index "$x,$y" $inst
+      }
+    }
+  }
+  set found {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set hit 0
+    for { set x [expr { [$box xMin] / $bin }] } { $x <= ([$box xMax] - 1) / $bin && !$hit } { incr x } {
+      for { set y [expr { [$box yMin] / $bin }] } { $y <= ([$box yMax] - 1) / $bin && !$hit } { incr y } {
+        if { ![dict exists $index "$x,$y"] } {
+          continue
+        }
+        foreach other [dict get $index "$x,$y"] {
+          set other_box [$other getBBox]
+          if { $other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 proc slew_round { round } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -183,6 +249,7 @@ proc slew_round { round } {
   }
   global_route -start_incremental
   set changed {}
+  set retried {}
   set originals [dict create]
   set planned [dict create]
   set resized 0
@@ -195,20 +262,47 @@ proc slew_round { round } {
     $net setDoNotTouch 0
     set fixed 0
     set masters [stronger_masters $original]
+    # A driver that found no room near by gets one more round in which its
+    # neighbours may move aside.
+    set crowded_retry 0
     if { [dict exists $::slew_no_room [$inst getName]] } {
-      set masters {}
+      if { [dict get $::slew_no_room [$inst getName]] == 1 } {
+        set crowded_retry 1
+      } else {
+        set masters {}
+      }
     }
+    # A held driver keeps its place, so it grows only where it still fits.
+    set held [expr { [$inst getPlacementStatus] ne "PLACED" }]
     if { [dict exists $::slew_given_up [$inst getName]] } {
       continue
     }
+    # A stronger cell loads its own drivers more, so their nets may not go
+    # over the target where they were not, nor get worse where they were.
+    set inputs [input_nets $inst]
+    set inputs_over [nets_over $inputs]
     foreach master $masters {
       $inst swapMaster $master
-      if { ![net_over $net] && [timing_kept] } {
+      if { $held && ([overlapping [list $inst]] != {} || ![in_row $inst]) } {
+        break
+      }
+      set over [nets_over [concat [list $net] $inputs]]
+      set worse {}
+      dict for {name slew} $over {
+        if { ![dict exists $inputs_over $name] || $slew > [dict get $inputs_over $name] } {
+          lappend worse $name
+        }
+      }
+      if { $worse == {} && [timing_kept] } {
         set fixed 1
         break
       }
     }
     if { $fixed } {
+      if { $crowded_retry } {
+        dict set ::slew_no_room [$inst getName] 2
+        lappend retried $inst
+      }
       utl::info FLW 989 "$net_name: driver [$inst getName] [$original getName] -> [[$inst getMaster] getName]."
       dict set originals [$inst getName] $original
       lappend changed $inst
@@ -231,6 +325,11 @@ proc slew_round { round } {
         set far_x $x
         set far_y $y
       }
+    }
+    if { $reach < $::repeater_reach * $dbu } {
+      utl::warn FLW 991 "$net_name: [$inst getName] ([$original getName]) has no stronger cell that fits, and its wire is too short for a repeater."
+      dict set ::slew_given_up [$inst getName] 1
+      continue
     }
     lassign [nearest_row_point [expr { ($driver_x + $far_x) / 2 }] [expr { ($driver_y + $far_y) / 2 }]] split_x split_y
     set split [expr { abs($split_x - $driver_x) + abs($split_y - $driver_y) }]
@@ -273,13 +372,26 @@ proc slew_round { round } {
 
   global_connect
 
-  # Only the new and resized cells move in legalization
+  # Only the new and resized cells move in legalization, and the cells
+  # within about 10 um of a driver on its second try.
   set moving [dict create]
   foreach inst $changed {
     dict set moving [$inst getName] 1
   }
+  set near [dict create]
+  set bin [expr { 10 * $dbu }]
+  foreach inst $retried {
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bin - 1 }] } { $x <= [$box xMax] / $bin + 1 } { incr x } {
+      for { set y [expr { [$box yMin] / $bin }] } { $y <= [$box yMax] / $bin } { incr y } {
+        dict set near "$x,$y" 1
+      }
+    }
+  }
   foreach inst [$block getInsts] {
-    if { ![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    lassign [$inst getLocation] x y
+    if { ![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+         && ![dict exists $near "[expr { $x / $bin }],[expr { $y / $bin }]"] } {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -287,6 +399,11 @@ proc slew_round { round } {
 
   # A stronger driver that found room only far away would bring a long wire
   # of its own, so it keeps its old size and place.
+  # A cell that legalization left on top of another has found no room at all.
+  set crowded [dict create]
+  foreach inst [overlapping $changed] {
+    dict set crowded [$inst getName] 1
+  }
   set reverted 0
   foreach inst $changed {
     set name [$inst getName]
@@ -295,13 +412,24 @@ proc slew_round { round } {
     }
     lassign [dict get $locations $name] old_x old_y
     lassign [$inst getLocation] new_x new_y
-    if { abs($new_x - $old_x) + abs($new_y - $old_y) > $::slew_move_limit * $dbu } {
+    if { [dict exists $crowded $name] } {
+      utl::info FLW 989 "$name: kept at [[dict get $originals $name] getName], the stronger cell found no room."
+      $inst swapMaster [dict get $originals $name]
+      $inst setLocation $old_x $old_y
+      incr resized -1
+      incr reverted
+      if { ![dict exists $::slew_no_room $name] } {
+        dict set ::slew_no_room $name 1
+      }
+    } elseif { abs($new_x - $old_x) + abs($new_y - $old_y) > $::slew_move_limit * $dbu } {
       utl::info FLW 989 "$name: kept at [[dict get $originals $name] getName], the stronger cell found room only [expr { (abs($new_x - $old_x) + abs($new_y - $old_y)) / $dbu }] um away."
       $inst swapMaster [dict get $originals $name]
       $inst setLocation $old_x $old_y
       incr resized -1
       incr reverted
-      dict set ::slew_no_room $name 1
+      if { ![dict exists $::slew_no_room $name] } {
+        dict set ::slew_no_room $name 1
+      }
     }
   }
 
@@ -311,8 +439,8 @@ proc slew_round { round } {
     lassign $plan net loads split_x split_y driver_name tolerance
     set repeater [$block findInst $name]
     lassign [$repeater getLocation] x y
-    if { abs($x - $split_x) + abs($y - $split_y) > $tolerance } {
-      utl::info FLW 989 "[$net getName]: repeater withdrawn, the nearest free site was [expr { (abs($x - $split_x) + abs($y - $split_y)) / $dbu }] um from the wire's middle."
+    if { [dict exists $crowded $name] || abs($x - $split_x) + abs($y - $split_y) > $tolerance } {
+      utl::info FLW 989 "[$net getName]: repeater withdrawn, the nearest free site was [expr { (abs($x - $split_x) + abs($y - $split_y)) / $dbu }] um from the wire's middle[expr { [dict exists $crowded $name] ? " and taken" : "" }]."
       set repeater_net [$block findNet ${name}_net]
       foreach iterm $loads {
         $iterm disconnect
@@ -337,6 +465,10 @@ proc slew_round { round } {
     if { [dict exists $statuses [$inst getName]] } {
       $inst setPlacementStatus [dict get $statuses [$inst getName]]
     }
+  }
+  set left [overlapping [lsearch -all -inline -not -exact $changed NULL]]
+  if { $left != {} } {
+    utl::error FLW 990 "Round $round: [llength $left] changed cells overlap others, such as [[lindex $left 0] getName]."
   }
 
   foreach inst [$block getInsts] {
