@@ -1056,12 +1056,38 @@ Power grid
 met1 rails run in the standard-cell rows, met4 straps run north-south and
 met5 straps east-west over the whole die. The top's met5 joins the
 partitions' met4 pins and the SRAMs' supply pins. Supplies enter only on the
-south edge, so the north-south current runs on met4 trunks that fill the
-corridors and margins, about 100 um of met4 per net. A met5 bus of each net
-(18 um) crosses the die at the PLL keep-out's north edge and feeds the east
-trunks. Each bus is centred on a regular met5 strap of its own net; placed
-off that pattern, the vssd1 bus was left out of the grid in the first
-layouts. The grid is cut out over the PLL, and vdda and
+south edge, at a met4 pin under every strap and trunk that reaches it. Past
+the partition rows and the SRAM columns the current can run north on met4
+only in the corridors and margins, and on met5.
+
+Each SRAM column therefore carries two met5 plates from the core's south
+edge to the column's top, split at its middle line with 1.6 um between
+them: vssd1 on the west half and vccd1 on the east half. Within a plate the
+other net's met5 straps and their vias are removed, so that the plate runs
+unbroken, while the straps of its own net cross it and join it to the
+trunks and partitions beside the column. Via4 cuts on a 1.6 um lattice join
+each plate to every met4 shape of its own net below it, the south band's
+straps, whose pins feed it, and the straps in the channels between the
+macros. Each plate stops 40 um inside the column's outer edge, where the
+channels open onto the corridors and margins, and the east column's vccd1
+plate steps over the PLL's keep-out. The 68 nets that crossed the columns
+on met5 before, 30 of them over an SRAM, route through the channels, the
+margins and the north band instead.
+
+A trunk of each net fills each margin (15.7 um west, 12.7 um east), and
+each corridor has a trunk of each net, 10 um wide. Those of corridor c1
+narrow to 4 um once the plates carry the current, which leaves it about a
+dozen more met4 tracks: the nets that no longer cross the west column on
+met5 filled it where it meets the south band, and six SRAM nets of
+u_rotate2 went round by corridor c2. Narrowed in every corridor, the trunks
+drew more routes into the centre band. The plates and the narrowing are
+drawn ahead of global routing: met4 and met5 hold no cells, and plates
+drawn with the grid changed the placement and with it the clock tree.
+
+A met5 bus of each net (18 um) crosses the die at the PLL keep-out's north
+edge and feeds the east trunks. Each bus is centred on a regular met5 strap
+of its own net; placed off that pattern, the vssd1 bus was left out of the
+grid in the first layouts. The grid is cut out over the PLL, and vdda and
 vssa run on met4 from their own south-edge pins to the PLL and never join
 vccd1 or vssd1. The 3% drop limit of the core rail is shared as 2.0% at the
 top and 1.0% inside a partition.

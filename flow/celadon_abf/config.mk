@@ -92,8 +92,12 @@ export CTS_ARGS = -no_gate_clones -max_skew 0.3
 # ROUTING
 # Global routing stops where the wires need more than a layer's tracks. An
 # overflow within the layers' 20% reserve goes on to the detailed router,
-# whose violations decide.
-export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
+# whose violations decide. Ahead of it the corridor trunks narrow and the
+# SRAM columns get their met5 supply plates. Drawn with the grid, the plates
+# changed the placement's congestion estimate, and with it the core tree's
+# skew at the vectorize cell's multipliers, which then missed flat timing by
+# 0.19 ns; met4 and met5 hold no cells, so both changes wait for the routes.
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/celadon_abf_pre_route.tcl
 # The repair on global routes is left to the repair on the detailed routes:
 # its buffers and resized cells tipped two revisions of the top over the
 # layers' free tracks at the north end of corridor c3, where the first
