@@ -17,7 +17,8 @@ ROUTED_ODB_celadon_abf = $(TOP_RESULTS)/5_route.odb
 ROUTE_DRC_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/flow/reports/sky130hd/celadon_abf/base/5_route_drc.rpt
 ROUTE_INPUTS_celadon_abf = $(LAYOUT_ROOT)/stamps/place-celadon_abf.sha $(PLACED_DEF_celadon_abf) \
   $(addprefix flow/scripts/,celadon_abf_pre_cts.tcl celadon_abf_post_cts.tcl celadon_abf_pre_route.tcl \
-  corridor_trunks.tcl column_plates.tcl celadon_abf_post_route.tcl antenna_repair.tcl tie_padding.tcl port_buffers.tcl slew_repair.tcl) \
+  corridor_trunks.tcl column_plates.tcl celadon_abf_post_route.tcl antenna_repair.tcl tie_padding.tcl port_buffers.tcl slew_repair.tcl \
+  hole_fill.tcl metal_holes.py) \
   $(ROUTED_REPAIR_TCL) $(ROUTE_FINISH_TCL)
 
 $(LAYOUT_ROOT)/stamps/route-celadon_abf.sha: FORCE $(PLACED_DEF_celadon_abf)

@@ -62,3 +62,6 @@ source $::env(ROUTED_REPAIR_TCL)
 
 # SLEW ON THE ROUTES
 source $::env(LAYOUT_SCRIPTS)/slew_repair.tcl
+
+# METAL HOLES
+source $::env(LAYOUT_SCRIPTS)/hole_fill.tcl
