@@ -149,11 +149,11 @@ the requirements and the specification alone.
        the partitions' power not counted (sign-top2), 2.706% and 2.937% with
        14 um trunks, a pin on every south-band strap and each partition at
        its own run's 22.27 mW (sign-top3), and 2.954% and 3.341% with 10 um
-       trunks (sign-top5; 2.954% and 3.340% in sign-top6). Open: the narrower trunks that the route needs
-       leave the top's share missed, and on vssd1 also the requirement's 3%
-       for both levels. The project's drop screen reads 6.7% and 7.5% with
-       10% activity on every net (make drop-screen). The partition's own drop is
-       0.009% (sign-rc).
+       trunks (sign-top5; 2.954% and 3.340% in sign-top6). Closed by met5
+       plates over the SRAM columns (runs/route-top-ninth.rst): 1.052% and
+       0.772% on the routed top (sign-top11). The project's drop screen reads
+       6.7% and 7.5% with 10% activity on every net (make drop-screen). The
+       partition's own drop is 0.009% (sign-rc).
    * - R1
      - Beam columns never forget rounding errors. The fp24 rotations are not
        exactly unitary, and no later update corrects an error in z_b, so z_b
@@ -212,12 +212,15 @@ the requirements and the specification alone.
        element every 2.07 cycles in all eight subbands) is the partition's
        power workload: 34.15 mW. The vssd1 met5 bus above the PLL keep-out,
        which the grid had left out, now stands on the regular strap pattern.
-       North-south met5 over the SRAM columns was not drawn (see the record).
+       Each SRAM column carries a vssd1 and a vccd1 met5 plate from the south
+       edge to its top, which the other net's straps do not cut, drawn ahead
+       of global routing.
      - runs/partition-power.rst; sign-rc3; sign-off's ir on the routed top:
        3.664% on vccd1 and 2.686% on vssd1 at 315 mW (sign-top8), 3.683% and
        2.702% at 316 mW (sign-top9). Wider met4 straps in the partition or the
-       top reached 3.528% and 3.271% (runs/route-top-seventh.rst). Open: the
-       drop at the top.
+       top reached 3.528% and 3.271% (runs/route-top-seventh.rst). With the
+       plates, 1.052% and 0.772% at 316.5 mW (sign-top11,
+       runs/route-top-ninth.rst).
    * - C2
      - Antenna, slew and load misses at SRAM and partition pins that face
        channels without rows.
@@ -242,7 +245,9 @@ the requirements and the specification alone.
        With the SRAM port nets planned, 20 pins (worst 1.17 ns) and no
        capacitance miss (top-u5, runs/route-top-seventh.rst). With the slew
        repair on the routes, none (worst 0.449 ns, top-s2,
-       runs/route-top-eighth.rst).
+       runs/route-top-eighth.rst). Open again with the supply plates: 6
+       pins on three nets of weak centre-band drivers, worst 0.5792 ns
+       (sign-top11, runs/route-top-ninth.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium
@@ -283,8 +288,10 @@ the requirements and the specification alone.
      - medium
      - Not restored: the revised top ends global routing over the adjusted
        capacity (all edges with free tracks), and one attempt did not close
-       in detailed routing.
-     - runs/route-top-fifth.rst.
+       in detailed routing. The met5 plates take the columns' met5 from the
+       signals; corridor c1's narrower trunks give the tracks back, and the
+       overflow stays where it was (2,728 against 2,757 gcell edges).
+     - runs/route-top-fifth.rst, runs/route-top-ninth.rst.
    * - F1
      - The upper SRAM pairs reach 25.3 um into the north band, which is
        100.8 um over both columns, not 126.08; 333 of the 683 north pins stand
@@ -298,9 +305,11 @@ the requirements and the specification alone.
      - About 100 um of met4 a net over 2,468 um holds the 2.0% share only up
        to about 55 mA, and the plan states no current.
      - high
-     - Open. The current is now the sustained workload's (34.15 mW a
-       partition); the drop stands in signoff/pending.
-     - Sign-off's ir on the routed top.
+     - Closed. The current is the sustained workload's (34.15 mW a
+       partition), and the met5 plates over the SRAM columns carry it north
+       beside the trunks.
+     - Sign-off's ir on the routed top: 1.052% and 0.772% (sign-top11,
+       runs/route-top-ninth.rst).
    * - F3
      - The partition sized to 60% keeps about 770 um2 of headroom.
      - medium

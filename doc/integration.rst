@@ -79,11 +79,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1258.5            yes           whole outline
-met2   1194.9            yes           whole outline
-met3   950.8             yes           whole outline
-met4   464.6             yes           whole outline
-met5   114.7             yes           whole outline
+met1   1258.0            yes           whole outline
+met2   1189.6            yes           whole outline
+met3   965.1             yes           whole outline
+met4   485.0             yes           whole outline
+met5   86.6              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -101,10 +101,12 @@ pin is a met4 rectangle on the south edge.
 net    layer  width  pins  first x  last x   usual step  west of keep-out
 =====  =====  =====  ====  =======  =======  ==========  ================
 vccd1  met4   1.6    93    59       2653.4   27.6        93
-vccd1  met4   10     3     724.12   2074.22  675.02      3
+vccd1  met4   4      1     727.12   727.12   --          1
+vccd1  met4   10     2     1399.14  2074.22  675.08      2
 vccd1  met4   15.7   1     5.6      5.6      --          1
 vssd1  met4   1.6    92    45.2     2639.6   27.6        92
-vssd1  met4   10     3     736.12   2086.22  675.02      3
+vssd1  met4   4      1     739.12   739.12   --          1
+vssd1  met4   10     2     1411.14  2086.22  675.08      2
 vssd1  met4   15.7   1     23.3     23.3     --          1
 vdda   met4   10     1     2711.3   2711.3   --          0
 vssa   met4   10     1     2791.3   2791.3   --          0
@@ -142,7 +144,8 @@ layer  direction    width  wires per net         usual pitch
 =====  ===========  =====  ====================  ===========
 met1   east-west    0.48   vccd1 152, vssd1 150  5.44
 met4   north-south  1.6    vccd1 98, vssd1 97    27.6
-met4   north-south  10     vccd1 3, vssd1 3      675.02
+met4   north-south  4      vccd1 1, vssd1 1      --
+met4   north-south  10     vccd1 2, vssd1 2      675.08
 met4   north-south  12.7   vccd1 1, vssd1 1      --
 met4   north-south  15.7   vccd1 1, vssd1 1      --
 met5   east-west    3.2    vccd1 59, vssd1 59    40.8

@@ -1195,8 +1195,9 @@ Changes since the freeze:
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout of commit 971f4b0 gives SIGNOFF PASS
-for rotate_cell and SIGNOFF OPEN for celadon_abf, where only the static drop
-(3.68% on vccd1 and 2.70% on vssd1, against 2.0%) and the die-area goal stay
-open. Each miss, and the project's own script rows, stand in signoff/pending
-with the attempts behind them.
+``make signoff`` from a clean checkout of commit 13b5e40 gives SIGNOFF PASS
+for rotate_cell and SIGNOFF OPEN for celadon_abf, where only six pins over
+the slew limit on three nets of weak centre-band drivers (worst 0.579 ns
+against 0.5 ns at ss) and the die-area goal stay open. The static drop is
+1.05% on vccd1 and 0.77% on vssd1 against 2.0%. Each miss, and the project's
+own script rows, stand in signoff/pending with the attempts behind them.

@@ -84,4 +84,15 @@ top-a3          celadon_abf  detailed route    --       --       --      4,348  
 top-a4          celadon_abf  GDS               -0.331   --       --      3,989      0      --          route-top-arrangement.rst, 6,549,974 um2, flat timing, not taken
 sign-rc6        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-eighth.rst, SIGNOFF PASS, clean checkout at 971f4b0
 sign-top10      celadon_abf  sign-off          +0.280   --       +0.043  2,608      0      806,393     route-top-eighth.rst, SIGNOFF OPEN (ir, goals), clean checkout at 971f4b0
+top-v1          celadon_abf  GDS               +0.039   --       +0.080  2,747      0      --          route-top-ninth.rst, plates drawn with the grid, sign-off's slack, flat -0.194
+top-v2          celadon_abf  GDS               +0.017   --       --      2,788      0      --          route-top-ninth.rst, plates ahead of global routing, router's own slack
+top-v3          celadon_abf  GDS               +0.047   --       --      3,140      0      --          route-top-ninth.rst, plates 40 um inside the columns, router's own slack
+top-v4          celadon_abf  GDS               +0.035   --       --      4,978      0      --          route-top-ninth.rst, every corridor trunk at 4 um, not taken
+top-v5          celadon_abf  GDS               +0.014   --       --      2,728      0      --          route-top-ninth.rst, corridor c1 trunks at 4 um, router's own slack
+top-v6          celadon_abf  GDS               -2.462   --       --      2,728      0      --          route-top-ninth.rst, neighbours free in legalization, not taken
+top-v7          celadon_abf  GDS               -0.139   --       --      2,728      0      --          route-top-ninth.rst, stronger cells 40 um away, not taken
+top-v8          celadon_abf  GDS               +0.011   --       --      2,728      0      --          route-top-ninth.rst, second try for crowded drivers, router's own slack
+top-v9          celadon_abf  GDS               +0.017   --       --      2,728      0      --          route-top-ninth.rst, input nets not worse, router's own slack
+sign-rc7        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-ninth.rst, SIGNOFF PASS, clean checkout at 13b5e40
+sign-top11      celadon_abf  sign-off          +0.211   --       +0.070  2,728      0      804,894     route-top-ninth.rst, SIGNOFF OPEN (electrical, goals), clean checkout at 13b5e40
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
