@@ -14,6 +14,7 @@
 # procedures below share are global.
 global slew_rules slew_corner slew_spef slew_sdc slew_limit slew_target slew_move_limit repeater_reach
 global repeater_master hold_corner hold_rules setup_floor hold_floor slew_no_room slew_given_up
+global slew_resized
 set slew_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set slew_corner [lindex $::env(CORNERS) 0]
 set hold_corner [lindex $::env(CORNERS) end]
@@ -40,9 +41,12 @@ proc slew_extract {} {
 }
 
 # A stronger cell loads its own driver more, so a size is taken only where
-# setup and hold stay above the floors set at the start.
-proc timing_kept {} {
-  expr { [sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor }
+# setup and hold stay above the floors set at the start, or, where the cells
+# that earlier rounds moved have already taken them below, get no worse than
+# they were before the size was tried.
+proc timing_kept { setup_before hold_before } {
+  expr { [sta::worst_slack -max] >= min($::setup_floor, $setup_before)
+         && [sta::worst_slack -min] >= min($::hold_floor, $hold_before) }
 }
 
 # Pins over a limit, from the checker's own report. The test ports' case
@@ -253,6 +257,7 @@ proc slew_round { round } {
   set originals [dict create]
   set planned [dict create]
   set resized 0
+  set restored 0
   set repeaters 0
   dict for {net_name net} $nets {
     set driver [slew_driver $net]
@@ -281,6 +286,8 @@ proc slew_round { round } {
     # over the target where they were not, nor get worse where they were.
     set inputs [input_nets $inst]
     set inputs_over [nets_over $inputs]
+    set setup_before [sta::worst_slack -max]
+    set hold_before [sta::worst_slack -min]
     foreach master $masters {
       $inst swapMaster $master
       if { $held && ([overlapping [list $inst]] != {} || ![in_row $inst]) } {
@@ -293,7 +300,7 @@ proc slew_round { round } {
           lappend worse $name
         }
       }
-      if { $worse == {} && [timing_kept] } {
+      if { $worse == {} && [timing_kept $setup_before $hold_before] } {
         set fixed 1
         break
       }
@@ -327,6 +334,31 @@ proc slew_round { round } {
       }
     }
     if { $reach < $::repeater_reach * $dbu } {
+      # A load that an earlier round made stronger, and that legalization
+      # then moved away, can be what took this net over: where the driver
+      # cannot grow, such a load goes back to its old size and place, and is
+      # not made stronger again.
+      set undone 0
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if { $iterm eq $driver || ![dict exists $::slew_resized [$load getName]] } {
+          continue
+        }
+        lassign [dict get $::slew_resized [$load getName]] old_master old_x old_y
+        set stronger [[$load getMaster] getName]
+        $load setDoNotTouch 0
+        $load swapMaster [[ord::get_db] findMaster $old_master]
+        $load setLocation $old_x $old_y
+        dict unset ::slew_resized [$load getName]
+        dict set ::slew_given_up [$load getName] 1
+        lappend changed $load
+        incr undone
+        utl::info FLW 997 "$net_name: load [$load getName] back from $stronger to $old_master, since [$inst getName] ([$original getName]) cannot grow to drive it."
+      }
+      if { $undone > 0 } {
+        incr restored $undone
+        continue
+      }
       utl::warn FLW 991 "$net_name: [$inst getName] ([$original getName]) has no stronger cell that fits, and its wire is too short for a repeater."
       dict set ::slew_given_up [$inst getName] 1
       continue
@@ -466,6 +498,14 @@ proc slew_round { round } {
       $inst setPlacementStatus [dict get $statuses [$inst getName]]
     }
   }
+  # The sizes kept this round, with the size and place they had before, for
+  # a later round that finds a kept size took its driver's net over.
+  dict for {name original} $originals {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && [$inst getMaster] ne $original && ![dict exists $::slew_resized $name] } {
+      dict set ::slew_resized $name [list [$original getName] {*}[dict get $locations $name]]
+    }
+  }
   set left [overlapping [lsearch -all -inline -not -exact $changed NULL]]
   if { $left != {} } {
     utl::error FLW 990 "Round $round: [llength $left] changed cells overlap others, such as [[lindex $left 0] getName]."
@@ -489,7 +529,7 @@ proc slew_round { round } {
   global_route -end_incremental
   detailed_route {*}$::all_args
   source $::env(ROUTE_FINISH_TCL)
-  utl::info FLW 986 "Round $round: $resized drivers resized ($reverted kept for lack of room), $repeaters repeaters added ($withdrawn withdrawn for lack of room), [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets routed again."
+  utl::info FLW 986 "Round $round: $resized drivers resized ($reverted kept for lack of room), $restored loads back to their old size, $repeaters repeaters added ($withdrawn withdrawn for lack of room), [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets routed again."
   return [dict keys $nets]
 }
 
@@ -499,6 +539,7 @@ set hold_floor [expr { min([sta::worst_slack -min], 0.02) }]
 utl::info FLW 980 "Slew at $slew_corner before the rounds: [dict size [slew_violators $slew_limit]] pins over $slew_limit ns, worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns."
 set slew_no_room [dict create]
 set slew_given_up [dict create]
+set slew_resized [dict create]
 for { set round 1 } { $round <= 4 } { incr round } {
   if { [slew_round $round] == {} } {
     break
