@@ -247,7 +247,9 @@ the requirements and the specification alone.
        repair on the routes, none (worst 0.449 ns, top-s2,
        runs/route-top-eighth.rst). Open again with the supply plates: 6
        pins on three nets of weak centre-band drivers, worst 0.5792 ns
-       (sign-top11, runs/route-top-ninth.rst).
+       (sign-top11, runs/route-top-ninth.rst). Closed once the repair put
+       back the loads that it had grown and the routes got a last timing
+       repair: none, worst 0.458 ns (sign-top12, runs/route-top-tenth.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium

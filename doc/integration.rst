@@ -79,11 +79,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1258.0            yes           whole outline
-met2   1189.6            yes           whole outline
-met3   965.1             yes           whole outline
-met4   485.0             yes           whole outline
-met5   86.6              yes           whole outline
+met1   1259.9            yes           whole outline
+met2   1190.2            yes           whole outline
+met3   963.8             yes           whole outline
+met4   486.0             yes           whole outline
+met5   86.8              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends

@@ -1195,9 +1195,9 @@ Changes since the freeze:
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout of commit 13b5e40 gives SIGNOFF PASS
-for rotate_cell and SIGNOFF OPEN for celadon_abf, where only six pins over
-the slew limit on three nets of weak centre-band drivers (worst 0.579 ns
-against 0.5 ns at ss) and the die-area goal stay open. The static drop is
-1.05% on vccd1 and 0.77% on vssd1 against 2.0%. Each miss, and the project's
-own script rows, stand in signoff/pending with the attempts behind them.
+``make signoff`` from a clean checkout of commit ba2bb49 gives SIGNOFF PASS
+for rotate_cell and SIGNOFF OPEN for celadon_abf, where only the die-area
+goal stays open. No pin is over the slew limit at any corner (worst 0.458 ns
+at ss, an SRAM address pin), and the static drop is 1.05% on vccd1 and 0.77%
+on vssd1 against 2.0%. The miss, and the project's own script rows, stand in
+signoff/pending with the attempts behind them.

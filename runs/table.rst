@@ -95,4 +95,10 @@ top-v8          celadon_abf  GDS               +0.011   --       --      2,728  
 top-v9          celadon_abf  GDS               +0.017   --       --      2,728      0      --          route-top-ninth.rst, input nets not worse, router's own slack
 sign-rc7        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-ninth.rst, SIGNOFF PASS, clean checkout at 13b5e40
 sign-top11      celadon_abf  sign-off          +0.211   --       +0.070  2,728      0      804,894     route-top-ninth.rst, SIGNOFF OPEN (electrical, goals), clean checkout at 13b5e40
+top-w1          celadon_abf  GDS               +0.178   --       +0.069  2,728      0      --          route-top-tenth.rst, relative setup floor, 4 slew pins, flat -0.038, not taken
+top-w2          celadon_abf  GDS               +0.220   --       +0.070  2,728      0      --          route-top-tenth.rst, loads put back, 3 slew pins, flat -0.008, not taken
+top-w3          celadon_abf  GDS               +0.059   --       --      2,728      0      --          route-top-tenth.rst, top-w2 and last timing repair, router's own slack, not taken
+top-w4          celadon_abf  GDS               +0.222   --       +0.069  2,728      0      --          route-top-tenth.rst, both and last timing repair, no slew pin, flat +0.031
+sign-rc8        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-tenth.rst, SIGNOFF PASS, clean checkout at ba2bb49
+sign-top12      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-tenth.rst, SIGNOFF OPEN (goals), clean checkout at ba2bb49
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
