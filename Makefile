@@ -6,6 +6,7 @@ include tb/verify.mk
 include tb/checks.mk
 include flow/check/checks.mk
 include flow/handoff.mk
+include tests/formal/proofs.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -158,7 +159,7 @@ early: $(foreach level,$(LEVELS),signoff-early-$(level))
 # own scripts follow; every step runs, and the target fails if any failed.
 # SIGNOFF_RUN_ARGS=--record writes each level's figures into runs/signoff.csv.
 SIGNOFF_RUN_ARGS ?=
-SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing handoff model-check
+SIGNOFF_SCRIPTS = equiv check-layout check-final scan-sim four-state flat-timing handoff model-check mutant-proofs
 
 signoff: layout-rotate_cell views-rotate_cell layout-celadon_abf views-celadon_abf pll-views
 	@failed=; \
@@ -177,7 +178,7 @@ model-test:
 # Every step runs even after a failure, and the run fails if any step failed.
 # The proof comes after the layout, so that it takes each level's netlist
 # from its routed block. The simulation checks read the layout netlists too.
-CI_STEPS = lock bench mutants model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
+CI_STEPS = lock bench mutants mutant-proofs model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
   check-layout check-final scan-sim four-state coverage
 CI_BACKGROUND = mutants-celadon_abf
 
