@@ -21,7 +21,7 @@
     "seconds": 20,
     "plusargs": ["+test=latency", "+test=mixed +seed=2", "+test=ecc +cell=0", "+test=arbitration +cell=1",
                  "+test=reset +cell=2 +seed=3", "+test=range +cell=3 +seed=4",
-                 "+test=sustained +cell=3"]
+                 "+test=sustained +cell=3", "+test=late_beat +cell=3 +seed=6"]
   },
   "spec": "doc/spec.rst",
   "model": "model/abf_model.py",

@@ -10,6 +10,7 @@ module rotate_cell_tb;
   localparam int PIVOT_LATENCY_LIMIT = 10;
   localparam int WAIT_LIMIT = 3000;
   localparam int WORKING_BASE = 416;
+  localparam int LATE_LIMIT = 300;
 
   typedef struct packed {
     logic [1:0]  beat;
@@ -283,6 +284,16 @@ module rotate_cell_tb;
   realtime     sustained_to_ns;
   int          sustained_writes;
 
+  // LATE BEAT 2
+  logic        beat2_held [SUBBANDS];
+  int          beat1_cycle [SUBBANDS];
+  logic        working_seen [2][512];
+  logic [23:0] working_value [2][512];
+  int          late_rows;
+  int          late_rows_done;
+  int          late_rows_first;
+  int          late_wait_max;
+
   // BUS QUEUES
   angle_beat_t angle_queue [SUBBANDS][$];
   elem_write_t elem_queue [$];
@@ -504,6 +515,16 @@ module rotate_cell_tb;
       if (sustained_window && ram_re_wr_en && int'(ram_re_wr_addr) < WORKING_BASE)
         sustained_writes = sustained_writes + 1;
 
+      // WORKING-SET WRITES
+      if (ram_re_wr_en && int'(ram_re_wr_addr) >= WORKING_BASE) begin
+        working_seen[0][ram_re_wr_addr] = 1'b1;
+        working_value[0][ram_re_wr_addr] = ram_re_wr_data[23:0];
+      end
+      if (ram_im_wr_en && int'(ram_im_wr_addr) >= WORKING_BASE) begin
+        working_seen[1][ram_im_wr_addr] = 1'b1;
+        working_value[1][ram_im_wr_addr] = ram_im_wr_data[23:0];
+      end
+
       // PIVOTS
       if (pivot_valid) begin
         s = int'(pivot_tag[8:6]);
@@ -624,7 +645,7 @@ module rotate_cell_tb;
       end
       for (int n = 0; n < SUBBANDS; n++) begin
         s = (n + cycle) % SUBBANDS;
-        if (chosen < 0 && angle_queue[s].size() > 0)
+        if (chosen < 0 && angle_queue[s].size() > 0 && !(angle_queue[s][0].beat == 2'd2 && beat2_held[s]))
           chosen = s;
       end
     end
@@ -636,6 +657,8 @@ module rotate_cell_tb;
       angle_data <= beat.data;
       if (beat.beat == 2'd0)
         beat0_cycle[chosen] = cycle;
+      if (beat.beat == 2'd1)
+        beat1_cycle[chosen] = cycle;
       if (beat.beat == 2'd0 && beat.tag[10])
         entry_beat0_cycle[chosen] = cycle;
     end else if (!hold_idle_inputs) begin
@@ -1202,6 +1225,197 @@ module rotate_cell_tb;
       arbitrate(arbitration_first[n], arbitration_second[n]);
   endtask
 
+  // Beat 2 of every row comes late. The x' half of an element needs beat 0 and the r' half beat 1, and only the
+  // beam column needs beat 2 as well, so each row's beat 2 is held back until the channel columns have written
+  // back. A steer pass for another cell's beam leaves a row with channel columns alone, whose done must come before
+  // beat 2 too. Nothing of the beam column may leave before it.
+  function automatic int working_address(input int s, input int set, input int q);
+    return WORKING_BASE + (2 * s + set) * 5 + q;
+  endfunction
+
+  function automatic void forget_working(input int s, input int set);
+    for (int q = 0; q < 5; q++) begin
+      working_seen[0][working_address(s, set, q)] = 1'b0;
+      working_seen[1][working_address(s, set, q)] = 1'b0;
+    end
+  endfunction
+
+  // Write-backs of the row's channel columns not yet seen
+  function automatic string channels_missing(input int s, input int mode, input int set, input int i);
+    string missing;
+    int    address;
+    missing = "";
+    for (int j = i + 1; j < 16; j++) begin
+      if (!owned(j))
+        continue;
+      address = working_address(s, set, j / 4);
+      if (!working_seen[0][address] || !working_seen[1][address])
+        missing = {missing, $sformatf(" x'%0d", j)};
+      address = entry_address(s, i, j);
+      if (mode == MODE_UPDATE && (!expect_re_seen[address] || !expect_im_seen[address]))
+        missing = {missing, $sformatf(" r'%0d", j)};
+    end
+    return missing;
+  endfunction
+
+  function automatic void check_channels(input int s, input int set, input int i);
+    int address;
+    for (int j = i + 1; j < 16; j++) begin
+      if (!owned(j))
+        continue;
+      address = working_address(s, set, j / 4);
+      if (!working_seen[0][address] || !working_seen[1][address])
+        continue;
+      if (working_value[0][address] !== x_re[s][set][j] || working_value[1][address] !== x_im[s][set][j])
+        fail($sformatf("row tag %h: x' of column %0d written as %h %h, expected %h %h", row_tag[s], j,
+                       working_value[1][address], working_value[0][address], x_im[s][set][j], x_re[s][set][j]));
+    end
+  endfunction
+
+  // The cell's first element of the row is a channel element other than the pivot element
+  function automatic logic first_not_pivot(input int i);
+    for (int j = i + 1; j < 16; j++)
+      if (owned(j))
+        return j != i + 1;
+    return 1'b0;
+  endfunction
+
+  task automatic late_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry);
+    int    epoch;
+    int    waited;
+    int    address;
+    logic  beam_element;
+    string missing;
+    epoch = reset_epoch;
+    beam_element = mode != MODE_STEER || beam == cell_number;
+    // a row done without beat 2 may still have it queued, and it goes before the next row
+    while (angle_queue[s].size() > 0)
+      @(posedge clk);
+    forget_working(s, set);
+    beat2_held[s] = 1'b1;
+    beat1_cycle[s] = -1;
+    start_row(s, mode, set, i, beam, entry, 1'b0);
+    while (beat1_cycle[s] < 0 && epoch == reset_epoch)
+      @(posedge clk);
+    if (epoch != reset_epoch)
+      return;
+
+    missing = channels_missing(s, mode, set, i);
+    while ((missing != "" || (!beam_element && !done_seen[s])) && cycle - beat1_cycle[s] <= LATE_LIMIT) begin
+      @(posedge clk);
+      missing = channels_missing(s, mode, set, i);
+    end
+    waited = cycle - beat1_cycle[s];
+    late_rows = late_rows + 1;
+    if (missing != "")
+      fail($sformatf("row tag %h: write-backs%s not out %0d cycles after beat 1, with beat 2 held back", row_tag[s],
+                     missing, waited));
+    else if (!beam_element && !done_seen[s])
+      fail($sformatf("row tag %h has channel columns alone, but no done %0d cycles after beat 1, with beat 2 held back",
+                     row_tag[s], waited));
+    else begin
+      if (waited > late_wait_max)
+        late_wait_max = waited;
+      if (!beam_element) begin
+        late_rows_done = late_rows_done + 1;
+        if (first_not_pivot(i))
+          late_rows_first = late_rows_first + 1;
+      end
+    end
+
+    wait_cycles($urandom_range(4));
+    if (beam_element) begin
+      address = working_address(s, set, 4);
+      if (working_seen[0][address] || working_seen[1][address])
+        fail($sformatf("row tag %h: x' of the beam column written before beat 2", row_tag[s]));
+      address = entry_address(s, i, 16 + cell_number);
+      if (mode != MODE_UNIT && (expect_re_seen[address] || expect_im_seen[address]))
+        fail($sformatf("row tag %h: r' of the beam column written before beat 2", row_tag[s]));
+      if (done_seen[s])
+        fail($sformatf("row tag %h: done before beat 2, with the beam column still to run", row_tag[s]));
+    end
+    check_channels(s, set, i);
+    beat2_held[s] = 1'b0;
+    finish_row(s, epoch);
+  endtask
+
+  task automatic late_pass(input int s, input int mode, input int set, input int first_row, input int beam);
+    int   epoch;
+    int   start;
+    int   address;
+    logic landed;
+    epoch = reset_epoch;
+    if (mode == MODE_UPDATE || mode == MODE_STEER) begin
+      forget_working(s, set);
+      load_elems(s, set, mode);
+      wait_elems(s, epoch);
+      // every elem word is in the working set before the pass starts, so that none is taken for a write-back
+      start = cycle;
+      landed = 1'b0;
+      while (!landed && epoch == reset_epoch) begin
+        @(posedge clk);
+        landed = 1'b1;
+        for (int q = 0; q < 4; q++) begin
+          address = working_address(s, set, q);
+          landed = landed && working_seen[0][address] && working_seen[1][address];
+        end
+        if (cycle - start > LATE_LIMIT) begin
+          fail($sformatf("elem words of subband %0d, set %0d not written after %0d cycles", s, set, LATE_LIMIT));
+          finish_run();
+        end
+      end
+      for (int q = 0; q < 4; q++) begin
+        address = working_address(s, set, q);
+        if (working_value[0][address] !== x_re[s][set][4 * q + cell_number]
+            || working_value[1][address] !== x_im[s][set][4 * q + cell_number])
+          fail($sformatf("elem word %0d of subband %0d, set %0d written as %h %h", q, s, set,
+                         working_value[1][address], working_value[0][address]));
+      end
+      wait_until_cycle(last_elem_cycle[s] + 1 + $urandom_range(6));
+    end
+    for (int i = first_row; i < 16 && epoch == reset_epoch; i++)
+      late_row(s, mode, set, i, beam, i == first_row);
+    if (epoch == reset_epoch)
+      expected_entry[s] = mode == MODE_UNIT ? (first_row + 1) % 16 : 0;
+  endtask
+
+  task automatic late_script(input int s);
+    int set;
+    int other_beam;
+    set = s % 2;
+    other_beam = (cell_number + 1 + s % 3) % 4;
+    wait_cycles($urandom_range(40));
+    late_pass(s, MODE_UPDATE, set, 0, 0);
+    late_pass(s, MODE_STEER, set, 0, other_beam);
+    late_pass(s, MODE_UNIT, set, s % 5, 0);
+    late_pass(s, MODE_STEER, set, 0, cell_number);
+    late_pass(s, MODE_UPDATE, 1 - set, 0, 0);
+  endtask
+
+  task automatic phase_late_beat();
+    late_rows = 0;
+    late_rows_done = 0;
+    late_rows_first = 0;
+    late_wait_max = 0;
+    scripts_running = SUBBANDS;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      fork
+        automatic int subband = s;
+        begin
+          late_script(subband);
+          scripts_running = scripts_running - 1;
+        end
+      join_none
+    end
+    while (scripts_running > 0)
+      @(posedge clk);
+    $display("late beat 2: %0d rows, channel write-backs out by %0d cycles after beat 1", late_rows, late_wait_max);
+    $display("late beat 2: %0d rows of channel columns alone done before beat 2, %0d of them with a first element %s",
+             late_rows_done, late_rows_first, "other than the pivot element");
+    if (late_rows_first == 0)
+      fail("bench: no row of channel columns alone had a first element other than the pivot element");
+  endtask
+
   // A point between clock edges, never on one, where the bench's checks would race the cell's reset
   task automatic reset_offset();
     #(period_ns * (0.1 + 0.1 * $urandom_range(3) + 0.5 * $urandom_range(1)));
@@ -1386,12 +1600,16 @@ module rotate_cell_tb;
       row_start_cycle[s] = 0;
       entry_beat0_cycle[s] = 0;
       entry_pivot_cycle[s] = 0;
+      beat2_held[s] = 1'b0;
+      beat1_cycle[s] = 0;
     end
     for (int a = 0; a < 512; a++) begin
       expect_re_valid[a] = 1'b0;
       expect_im_valid[a] = 1'b0;
       expect_re_seen[a] = 1'b0;
       expect_im_seen[a] = 1'b0;
+      working_seen[0][a] = 1'b0;
+      working_seen[1][a] = 1'b0;
     end
     inject_pending[0] = 0;
     inject_pending[1] = 0;
@@ -1462,6 +1680,8 @@ module rotate_cell_tb;
       phase_reset();
     if (test == "sustained")
       phase_sustained(10);
+    if (test == "late_beat")
+      phase_late_beat();
     wait_cycles(20);
     $display("cycles %0d, SRAM writes re %0d im %0d", cycle, u_ram_re.writes, u_ram_im.writes);
     finish_run();

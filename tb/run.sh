@@ -23,14 +23,14 @@ top_runs=(
 )
 top_period=10
 rotate_runs=(
-  "+cell=0 +seed=1"
-  "+cell=1 +seed=2"
-  "+cell=2 +seed=3"
-  "+cell=3 +seed=4"
-  "+cell=3 +seed=5 +idle=0"
+  "+test=latency"
+  "+test=mixed +seed=2"
+  "+test=ecc +cell=0"
   "+test=arbitration +cell=1"
   "+test=reset +cell=2 +seed=3"
   "+test=range +cell=3 +seed=4"
+  "+test=sustained +cell=3"
+  "+test=late_beat +cell=3 +seed=6"
 )
 rotate_period=10
 
