@@ -50,3 +50,10 @@ None of them reaches 60%, and each changes the partition's timing views
 that the top is laid out and signed against, so the committed partition
 stays as it was and the miss stays in signoff/pending with these attempts. The partition's
 sign-off was not run on p1 to p3, so their hold slack is not known.
+
+A fourth try, later, gave the spare slack back for area on the global
+routes (the repair's power and area recovery down to 0.05 ns of setup, in
+a hook after global routing, from the partition of sign-rc8). The repair
+changed no cell in any of its steps, from a worst setup slack of 0.230 ns
+on the global routes. The routed area stayed at
+321,500 um2 (60.4%), and the hook was not kept.

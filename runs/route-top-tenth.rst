@@ -128,3 +128,10 @@ and top-w2 ran through the vectorize cell's multipliers in the centre band,
 where the launching registers' clock arrives up to 0.5 ns after the
 capturing ones', and each change of a few dozen cells there moved the worst
 path by tens of picoseconds.
+
+The partition run test=late_beat and the module-level mutant proofs came
+next (tb/README.rst, Mutants). ``make signoff`` from a clean checkout of
+2025954 repeated the figures above at both levels (sign-rc9, sign-top13):
+the partition's bench, coverage, mutants and gate-level runs pass with the
+new run, the top's layout is the same, and both proofs pass among the
+project's scripts.

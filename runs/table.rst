@@ -101,4 +101,6 @@ top-w3          celadon_abf  GDS               +0.059   --       --      2,728  
 top-w4          celadon_abf  GDS               +0.222   --       +0.069  2,728      0      --          route-top-tenth.rst, both and last timing repair, no slew pin, flat +0.031
 sign-rc8        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-tenth.rst, SIGNOFF PASS, clean checkout at ba2bb49
 sign-top12      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-tenth.rst, SIGNOFF OPEN (goals), clean checkout at ba2bb49
+sign-rc9        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-tenth.rst, SIGNOFF PASS, clean checkout at 2025954, late_beat run
+sign-top13      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-tenth.rst, SIGNOFF OPEN (goals), clean checkout at 2025954
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
