@@ -292,7 +292,9 @@ the requirements and the specification alone.
        capacity (all edges with free tracks), and one attempt did not close
        in detailed routing. The met5 plates take the columns' met5 from the
        signals; corridor c1's narrower trunks give the tracks back, and the
-       overflow stays where it was (2,728 against 2,757 gcell edges).
+       overflow stays where it was (2,728 against 2,757 gcell edges). The
+       excess lies in the centre band, whose logic fills 77.3% of its rows;
+       the band cannot grow at the 7 mm2 limit (runs/route-top-tenth.rst).
      - runs/route-top-fifth.rst, runs/route-top-ninth.rst.
    * - F1
      - The upper SRAM pairs reach 25.3 um into the north band, which is

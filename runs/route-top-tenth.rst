@@ -135,3 +135,34 @@ next (tb/README.rst, Mutants). ``make signoff`` from a clean checkout of
 the partition's bench, coverage, mutants and gate-level runs pass with the
 new run, the top's layout is the same, and both proofs pass among the
 project's scripts.
+
+Global route margin
+-------------------
+
+Global routing of sign-top13 still ends 2,728 tracks over the layers'
+adjusted capacity on 1,888 gcell edges, all with free tracks left. By
+region, 2,229 of those tracks are horizontal ones in the centre band (1,102
+between partitions P1 and P3, 499 between P0 and P2, 431 where the band
+crosses the west SRAM column, 186 at corridor c2's mouth), and the tightest gcells
+lie where corridor c3 opens into the band. The cell area by band, read
+from the routed database of sign-top13 with fill and decap cells left out:
+
+==============  =============  =============  ===========
+band            rows (um2)     cells (um2)    utilization
+==============  =============  =============  ===========
+south band      427,239        58,527         13.7%
+south row       37,161         7,858          21.1%
+centre band     753,101        581,800        77.3%
+north row       37,161         6,884          18.5%
+north band      288,236        177,150        61.5%
+==============  =============  =============  ===========
+
+The centre band holds the vectorize cell, the feed, the scheduler and the
+weight unit's core side at 77.3%, above the 68 to 74% at which blocks of
+this kind route within the reserve on met1 to met4. The band cannot grow,
+since the die is at the 7 mm2 limit. Nor can its logic simply spill into
+the mostly empty south band: before the units were held to their bands
+(flow/scripts/celadon_abf_units.tcl), the placer did that and about 900
+nets crossed the south partition row, whose channels have about 400 met2
+tracks. The margin therefore needs another arrangement of the units, which
+was not tried here, and C7 stays open.
