@@ -288,14 +288,22 @@ the requirements and the specification alone.
    * - C7
      - Global routing has no margin.
      - medium
-     - Not restored: the revised top ends global routing over the adjusted
-       capacity (all edges with free tracks), and one attempt did not close
-       in detailed routing. The met5 plates take the columns' met5 from the
-       signals; corridor c1's narrower trunks give the tracks back, and the
-       overflow stays where it was (2,728 against 2,757 gcell edges). The
-       excess lies in the centre band, whose logic fills 77.3% of its rows;
-       the band cannot grow at the 7 mm2 limit (runs/route-top-tenth.rst).
-     - runs/route-top-fifth.rst, runs/route-top-ninth.rst.
+     - Not restored. The revised top ends global routing 2,728 tracks over
+       the adjusted capacity (all edges with free tracks), 2,229 of them
+       horizontal ones in the centre band, whose logic fills 77.3% of its
+       rows; the band cannot grow at the 7 mm2 limit but into another
+       band's height (runs/route-top-tenth.rst). The PLL holds the south band
+       at 182 um on the east side alone: with the south-west partition and
+       its pair 103.5 um lower, the band 560 um high west of corridor c2 and
+       the steering SRAM in the middle of its deeper hole, global routing
+       ended 293 to 330 tracks over. None of those layouts was taken: in
+       each, sign-off read wires of 930 to 1,160 um through corridor c2 over
+       the slew limit (0.502 to 0.523 ns) that the router's own extraction
+       read under it, and a repair that aimed lower on such wires ran out
+       of rows for its repeaters (runs/route-top-eleventh.rst, eleven
+       layouts).
+     - runs/route-top-fifth.rst, runs/route-top-ninth.rst,
+       runs/route-top-eleventh.rst.
    * - F1
      - The upper SRAM pairs reach 25.3 um into the north band, which is
        100.8 um over both columns, not 126.08; 333 of the 683 north pins stand

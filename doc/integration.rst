@@ -366,16 +366,14 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top10) ends SIGNOFF OPEN:
-every check passes but the two below, each listed in signoff/pending with
-its cause, and the project's own scripts list two more. Sign-off's DRC of
+The top is not signed off. Its last whole run (sign-top14) ends SIGNOFF OPEN:
+every check passes but the die-area goal, listed in signoff/pending with its
+cause, and the project's own scripts list two more misses, listed there too. Sign-off's DRC of
 the top did not check metal density.
 
 =======================================  ===================================  ===========================================
 miss                                     figure                               what it means for the chip
 =======================================  ===================================  ===========================================
-static drop at the top                   3.683% on vccd1, 2.702% on vssd1     the engine takes more than its share of the
-                                         against 2.0%                         3%, and on vccd1 more than the whole 3%
 outline against its goal                 6,999,248 um2 against 6,550,000 um2  the outline is at the 7 mm2 limit
 rotate_cell utilization                  60.4% routed against 60%             none
 placement's own setup estimate           -1.256 ns at placement; the repair   none

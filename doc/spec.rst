@@ -1016,6 +1016,17 @@ the south band folded into a pocket under the east column reached the goal
 position of their partitions' pins, and flat timing missed by 0.331 ns, so
 this floorplan stays (run record A third top arrangement).
 
+Global routing ends 2,728 tracks over the layers' adjusted capacity, with
+free tracks on every edge, most of them horizontal ones in the centre band,
+whose logic fills 77.3% of its rows. Only the PLL holds the south band at
+182 um, and only on the east side. Layouts with the south-west partition and
+its SRAM pair 103.5 um lower, which gives the centre band 560 um of height
+west of corridor c2, ended global routing 293 to 330 tracks over, but each
+left wires of about 1 mm through corridor c2 over the slew limit at
+sign-off, which the router's own extraction read under it, so this
+floorplan stays (run record Global route margin: the south-west partition
+lowered).
+
 - A partition's SRAM pins lie on its west edge, centred 15 um above its row
   centre (440.68 um from its south edge in R0), and its angle, pivot,
   element, beam and clock pins on its south edge with the clock pin at the

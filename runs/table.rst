@@ -103,4 +103,17 @@ sign-rc8        rotate_cell  sign-off          +0.172   0        +0.129  --     
 sign-top12      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-tenth.rst, SIGNOFF OPEN (goals), clean checkout at ba2bb49
 sign-rc9        rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-tenth.rst, SIGNOFF PASS, clean checkout at 2025954, late_beat run
 sign-top13      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-tenth.rst, SIGNOFF OPEN (goals), clean checkout at 2025954
+sign-rc10       rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     route-top-eleventh.rst, SIGNOFF PASS, 35e4b58 from an empty build folder
+sign-top14      celadon_abf  sign-off          +0.222   --       +0.069  2,728      0      804,823     route-top-eleventh.rst, SIGNOFF OPEN (goals), 35e4b58 from an empty build folder
+top-c1          celadon_abf  global route      --       --       --      49,285     --     --          route-top-eleventh.rst, south-west partition 103.5 um lower, region faults
+top-c2          celadon_abf  global route      --       --       --      842        --     --          route-top-eleventh.rst, band into the west hole
+top-c3          celadon_abf  global route      --       --       --      519        --     --          route-top-eleventh.rst, band 30 um under pair 0, c3 trunks narrowed
+top-c4          celadon_abf  sign-off quick    +0.231   --       +0.113  377        0      --          route-top-eleventh.rst, no band in the hole, 2 slew pins, not taken
+top-c5          celadon_abf  sign-off quick    +0.302   --       +0.016  323        0      --          route-top-eleventh.rst, steering SRAM mid-hole, 4 slew pins, not taken
+top-c6          celadon_abf  global route      --       --       --      1,229      --     --          route-top-eleventh.rst, rowless corridor ends, not taken
+top-c7          celadon_abf  global route      --       --       --      1,640      --     --          route-top-eleventh.rst, rows in c2's open ends, not taken
+top-c8          celadon_abf  sign-off quick    +0.270   --       +0.114  330        0      --          route-top-eleventh.rst, ten rows mid-corridor, 4 slew pins, not taken
+top-c9          celadon_abf  detailed route    +0.073   --       +0.122  330        0      --          route-top-eleventh.rst, 0.40 ns aim over 500 um, router's own slack, not taken
+top-c10         celadon_abf  sign-off quick    +0.227   --       +0.114  330        0      --          route-top-eleventh.rst, 0.40 ns aim over 800 um, 4 slew pins, 2 budget misses, not taken
+top-c11         celadon_abf  detailed route    +0.073   --       +0.078  293        0      --          route-top-eleventh.rst, twenty rows mid-corridor, 49 pins over in the router's view, not taken
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
