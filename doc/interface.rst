@@ -214,7 +214,7 @@ address  name          access  reset         fields
 0x02     STATUS        R, W1C  0x00000000    [0] lock, [1] core_ready, [2] steer_refused,
                                              [3] pll_refused, [4] flush_active,
                                              [5] restart_pending
-0x03     LAMBDA        RW      0x003EFAE1    [23:0] forgetting factor, fp24 (0.99)
+0x03     LAMBDA        RW      0x003EFAE1    [23:0] forgetting factor of R, fp24 (0.99)
 0x04     LAMBDA_INV    RW      0x003F0296    [23:0] its inverse, fp24 (1/0.99)
 0x05     DELTA         RW      0x00370000    [23:0] restart value, fp24 (2^-8)
 0x06     FLUSH_PERIOD  RW      0x00000000    [15:0] automatic flush period in 1024 core
@@ -265,14 +265,17 @@ STATUS
 LAMBDA, LAMBDA_INV, DELTA, FLUSH_PERIOD
   Each write lands in the ring register at edge 6 and is then sent to the
   core (see Settings and commands). The core uses its copy. A read returns the
-  ring register. LAMBDA_INV is not derived from LAMBDA, so both must be
-  written. DELTA is used by the next restart of each subband.
+  ring register. LAMBDA (L) scales R at each update, so the covariance is
+  forgotten by L^2 per snapshot. LAMBDA_INV is not derived from LAMBDA, so
+  both must be written. DELTA is used by the next restart of each subband.
 
 FLUSH_PERIOD
   A value N other than 0 starts a flush of all eight subbands every N x 1024
   core cycles. Values under the floor of 128 act as 128, so automatic flushes
   are at least 131,072 core cycles apart. 0 stops the timer and clears its
-  count. Other writes do not restart the count.
+  count. Other writes do not restart the count. A new nonzero value applies
+  to the count in progress, so a period that the count has already reached
+  expires at the next unit.
 
 COMMAND
   Bit 0 starts a flush of all eight subbands. Bit 8 + s marks subband s for
@@ -304,11 +307,12 @@ ECC_COUNT_m
   Every read of a word with a single error corrects it and adds 1 to
   [7:0], and every read of a word with a double error adds 1 to [15:8] and
   uses the word as read. A word read several times before it is written
-  again counts at every read. Both counts saturate at 255. Any write clears
-  both counts, and an error in the core cycle of the clear is counted after
-  it. A read returns a copy at most 8 ring_clk cycles old, and a cleared
-  count reads 0 within 12 ring_clk cycles after the clearing write's edge 5.
-  The counts are 0 after a core reset and read 0 while the core is in reset.
+  again counts at every read. How many times a pass reads a word is free.
+  Both counts saturate at 255. Any write clears both counts, and an error in
+  the core cycle of the clear is counted after it. A read returns a copy at
+  most 8 ring_clk cycles old, and a cleared count reads 0 within 12 ring_clk
+  cycles after the clearing write's edge 5. The counts are 0 after a core
+  reset and read 0 while the core is in reset.
 
 Settings and commands
 ---------------------
@@ -593,8 +597,9 @@ First access after each reset:
   ring_rst_n rises and takes bytes from the third edge on. A byte sampled at
   an earlier edge is dropped and not forwarded. A packet whose header is
   sampled at the third edge is served if ring_in_valid was low at the second,
-  and the rest of a packet that was under way at the release is forwarded
-  unchanged, without effect.
+  and the rest of a packet that was under way at the release, and every
+  valid byte after it up to the first cycle without valid, is forwarded
+  unchanged without effect.
 - Snapshots: snap_ready is 0 in the first cycle after sample_rst_n or
   core_rst_n rises, so a snapshot offered there is not taken. After a sample
   reset alone it rises once the core side has seen the release, at the sixth
@@ -622,7 +627,8 @@ Cut ring packets
 - A seventh valid byte with no gap before it is the header of the next
   packet.
 - A byte that arrives while the node is in reset is dropped, and the rest of
-  its packet after the release is forwarded unchanged without effect.
+  its packet after the release, and every valid byte after it up to the
+  first cycle without valid, is forwarded unchanged without effect.
 
 Pin order
 ---------

@@ -193,7 +193,9 @@ Update
 
 An update of subband s with snapshot x runs rows 0 to 15 in order. For row
 i the pivot p is the current x_i, r = r_ii, L is the forgetting factor and
-Linv its inverse (both ring settings in fp24). The vectorize cell computes::
+Linv its inverse (both ring settings in fp24). L scales R at each update, so
+the covariance is forgotten by L^2 per snapshot. The vectorize cell
+computes::
 
     lr  = mul(L, r)
     llr = mul(L, lr)
@@ -278,7 +280,8 @@ u_ram_steer      sky130_sram_2kbyte_1rw1r_32x512_8     steering vectors
 Port 0 of every macro only writes and port 1 only reads. The SRAM wrapper
 registers the read data at the rising edge after the macro's falling-edge
 output, so a read address registered at edge n gives data in the capture
-register after edge n+2.
+register after edge n+2. The cell uses the capture register only in the cycle
+after edge n+2 of its own read, so what it holds between reads is free.
 
 Words hold a 24-bit value in bits [23:0], a 6-bit SEC-DED code in [29:24]
 and 0 in [31:30].
@@ -351,16 +354,19 @@ scan_in[3:0], scan_out[3:0], scan_en, test_mode                scan
 
 Rules at this boundary:
 
-- Angles of one subband arrive in row order. The top sends the angle of row
-  i+1 of a subband only after all four cells have reported done for row i,
-  so a cell holds at most one row per subband (an angle store of eight
-  entries, one per subband).
+- Angles of one subband arrive in row order. Beats 0, 1 and 2 of a row
+  arrive in that order. The top sends the angle of row i+1 of a subband only
+  after all four cells have reported done for row i, so a cell holds at most
+  one row per subband (an angle store of eight entries, one per subband).
 - An element runs as two halves, each one cycle of the six multipliers. The
   x' half needs beat 0 and the r' half beat 1, and both need beat 2 in the
   beam column. An update runs both halves. A unit pass and the channel
   columns of a steer pass run only the x' half, and the beam column 16 + b
   of a steer pass only the r' half, with r = 0 and x = 1.0. The cell starts
-  the SRAM reads of a row when beat 0 arrives.
+  the SRAM reads of a row when beat 0 arrives. A half that waits for its beat
+  holds back the halves behind it in the cell's read queue, whatever their
+  row, and the pivot latency figures assume that the beats of earlier rows
+  have arrived.
 - Within a subband a cell takes its columns of a row in ascending order. One
   half enters the multipliers per cycle, in this order of priority: the x'
   half of a pivot element, a slot left free for a waiting elem word, the
@@ -378,9 +384,11 @@ Rules at this boundary:
   other elements, and its pivot comes about 6 cycles later.
 - From the cycle beat 0 is in its input register to the cycle pivot_valid is
   in its output register takes 9 cycles, and 10 when one other pivot element
-  goes first. The top relies on at most 10 when no other pivot element
-  competes.
-- A row's done leaves the cell in the same cycle as its last write-back.
+  goes first. For an entry row these figures hold when beat 0 arrives at
+  least 6 cycles after the previous pass's last done. The top relies on at
+  most 10 when no other pivot element competes.
+- A row's done leaves the cell in the cycle of its last write-back, or in
+  the next cycle in which the done port is free.
   A word is read only after its last write has left the cell, so a read and
   a write of one word never meet.
 - Elem words wait in an 8-word queue for a cycle without a write-back, and
@@ -392,7 +400,8 @@ Rules at this boundary:
   (addresses s*52 to s*52 + 39 + 4k) in address order, at most one per
   cycle, and
   then reports done with tag {3, 0, 0, s, 0, 0}. A restart is sent only for
-  a subband with no row in progress. Restarts of several subbands run one
+  a subband with no row in progress. A restart command may arrive while
+  another restart runs. The cell keeps one per subband and runs them one
   after another.
 - In an entry row the beam columns' x is 0, and in a unit pass every x is 0.
   A unit pass also writes the beam column's x' of row 15 to the working set.
@@ -599,8 +608,8 @@ An assertion in the top checks that the angle-to-angle time of every row,
 less the time its angle waited for row completion, is at most 28 cycles.
 
 In update mode rho is written back to the diagonal SRAM at the end of the
-pipeline. A restart writes DELTA into the subband's 16 diagonal
-words in the cycles that rho leaves free.
+pipeline. A restart writes DELTA into the subband's 16 diagonal words in
+row order, in the cycles that rho leaves free.
 
 Restart
 ~~~~~~~
@@ -628,10 +637,12 @@ subband, because the weight unit keeps the latest norm of each beam.
 
 A flush asked for while one runs (flush_now or the flush timer) starts when
 it ends; further requests in that time are not counted. The timer counts
-units of 1024 core cycles from reset or from its last expiry. FLUSH_PERIOD
-values from 1 to 127 act as 128 (131,072 cycles). A flush of all eight
-subbands takes 46,000 cycles with no snapshots arriving, and longer under
-updates, so the floor keeps the engine from flushing back to back.
+units of 1024 core cycles from reset or from its last expiry. A new nonzero
+FLUSH_PERIOD value applies to the count in progress, so a period that the
+count has already reached expires at the next unit. FLUSH_PERIOD values from
+1 to 127 act as 128 (131,072 cycles). A flush of all eight subbands takes
+46,000 cycles with no snapshots arriving, and longer under updates, so the
+floor keeps the engine from flushing back to back.
 
 ECC injection
 ~~~~~~~~~~~~~
@@ -754,8 +765,8 @@ every clock running. The ring node leaves reset at the second rising ring_clk
 edge after ring_rst_n rises and takes bytes from the third edge on. A byte
 sampled at an earlier edge is dropped. A packet whose header is sampled at the
 third edge is served if ring_in_valid was low at the second, and the rest of a
-packet that was under way at the release is forwarded unchanged without
-effect.
+packet that was under way at the release, and every valid byte after it up to
+the first cycle without valid, is forwarded unchanged without effect.
 
 Register ring
 -------------
