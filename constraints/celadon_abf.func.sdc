@@ -98,10 +98,21 @@ set reset_pins [get_ports {core_rst_n sample_rst_n ring_rst_n}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# PLL lock changes at any time and reaches only synchronizers, through the
-# core reset request and the ring's status copy. Its pin has no clock, so
-# there is no hold check to remove.
-set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_pll/lock]
+# PLL lock leaves a flop of the lock detector on ref_clk and reaches only
+# synchronizers, through the core reset request and the ring's status copy.
+# These are the only paths from ref_clk. The PLL's reset pin also clears
+# lock, on a path from ring_clk that the ring crossings bound.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks {sample_clk ring_clk}]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {sample_clk ring_clk}]
+
+# PLL SETTINGS
+# Bypass and the divider must be at the PLL before its reset pin falls. The
+# register file releases the pin one ring_clk cycle after the write that
+# changes them, so the check is made against the next edge.
+foreach pin [get_pins {u_pll/bypass u_pll/fb_div[*]}] {
+  set_data_check -fall_from [get_pins u_pll/reset] -to $pin -setup 1.0
+}
+set_multicycle_path 1 -setup -through [get_pins {u_pll/bypass u_pll/fb_div[*]}]
 
 # CROSSINGS
 # All clocks are asynchronous. Each path between two of them ends at a

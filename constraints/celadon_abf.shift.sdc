@@ -95,9 +95,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[31]}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# PLL lock changes at any time and reaches only synchronizers. Its pin has
-# no clock, so there is no hold check to remove.
-set_max_delay 10.0 -ignore_clock_latency -from [get_pins u_pll/lock]
+# PLL lock leaves a flop of the lock detector on ref_clk and reaches only
+# synchronizers. These are the only paths from ref_clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks {sample_clk ring_clk}]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {sample_clk ring_clk}]
 
 # CROSSINGS
 # All clocks are asynchronous, and each path between two of them ends at a

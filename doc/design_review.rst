@@ -35,7 +35,10 @@ the requirements and the specification alone.
        at most one cycle more per competing pivot). Two pivots in one cycle:
        the partition bench's run test=arbitration makes two subbands' pivot
        elements meet in cell 1 and bounds the later one at 10 cycles; at the
-       top two pivots meet only by chance in test=workload.
+       top two pivots meet only by chance in test=workload. Not met for a
+       burst of row completions: tb/vectorize_burst.sh completes the rows of
+       six or eight subbands within two cycles, and their beats 0 then wait
+       up to six cycles on the bus (29 and 31 cycles, open).
    * - 2
      - Five 416.54 um macros with 40 um gaps need 2,243 um of the west column
        against 2,090 um between the bands. P2, the MX copy of P0, puts its

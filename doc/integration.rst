@@ -208,9 +208,11 @@ analog team's layout in its place. Its LEF and Liberty views here
 (views/abf_pll.lef and one Liberty file a corner) are written by
 views/make_pll_views.py from the black box's size and pins, and sign-off
 holds the committed files equal to a fresh run (``make pll-views``, check
-rebuilt). The Liberty views have no timing arcs, and the behavioural model
-(rtl/abf_pll.sv) is written by hand. The chip compares all three with the
-analog team's own views of the macro.
+rebuilt). Their only timing arcs end at lock, from ref_clk and from the reset
+pin, with delays assumed for the macro (1.2, 0.8 and 0.55 ns at ss, tt and
+ff), so that the bound on the paths from lock to its synchronizers holds in
+every timer. The behavioural model (rtl/abf_pll.sv) is written by hand.
+The chip compares all three with the analog team's own views of the macro.
 
 Clocks, resets and PLL start-up
 -------------------------------

@@ -246,11 +246,11 @@ PLL_CTRL
   pll_reset is written by every write. bypass and fb_div change only if
   pll_reset was already 1 before the write. Otherwise a write that would
   change either of them leaves both as they were and sets
-  STATUS.pll_refused. The PLL's reset pin is pll_reset OR test_mode. While
-  it is high the PLL gives no clock and lock is 0, in bypass too, so setting
-  pll_reset always resets the core. Lock rises at the 32nd rising ref_clk
-  edge after pll_reset is cleared (1.28 us), and at once in bypass. fb_div =
-  0 gives no clock.
+  STATUS.pll_refused. The PLL's reset pin follows pll_reset one ring_clk
+  cycle later, and test_mode holds it high. While it is high the PLL gives
+  no clock and lock is 0, in bypass too, so setting pll_reset always resets
+  the core. Lock rises at the 32nd rising ref_clk edge after the reset pin
+  falls (1.28 us), and with the pin in bypass. fb_div = 0 gives no clock.
 
 STATUS
   lock is the PLL lock through a ring_clk synchronizer, and is 1 in bypass
@@ -339,11 +339,12 @@ FLUSH_PERIOD, the steering word, COMMAND, ECC_INJECT, counter clears.
 - The ring side sees a core reset up to two ring_clk cycles after the core
   enters it. A steering word that the ring side has accepted, and whose
   acknowledge from the core has not come back when it sees the reset, sets
-  STATUS.steer_refused in the next ring_clk cycle. A word that the core took
-  less than one ring_clk cycle before its reset can be flagged as well, so a
-  flagged word may have been written. The core writes a word into the steering SRAM three core_clk cycles after
-  taking it, or four where it meets a read, and a core reset within those
-  cycles drops it without a flag.
+  STATUS.steer_refused in the next ring_clk cycle. The core acknowledges a
+  word when the steering SRAM writes it, three core_clk cycles after taking
+  it or four where it meets a read, so every accepted word is written or
+  flagged. A word whose acknowledge came back less than two ring_clk
+  cycles before the ring side sees the reset can be flagged as well, so a
+  flagged word may have been written.
 - COMMAND, ECC_INJECT and counter clears that have not reached the core when
   its reset asserts are dropped without a flag. The reset restarts every
   subband, drops armed injections and clears the counts anyway, so only a
@@ -474,11 +475,10 @@ Ring writes against the core
      - Refused, STATUS.steer_refused is set and STEER_ADDR advances.
    * - STEER_DATA accepted, or on its way to the core, when the core reset
        asserts, before the ring side sees the reset
-     - STEER_ADDR has advanced. If the core's acknowledge of the word has not
-       come back when the ring side sees the reset, STATUS.steer_refused is
-       set in the next ring_clk cycle. A word that the core took less than one
-       ring_clk cycle before its reset can be flagged as well, although it may
-       have been written.
+     - STEER_ADDR has advanced. The word is written, or STATUS.steer_refused
+       is set in the next ring_clk cycle after the ring side sees the reset.
+       A word whose acknowledge came back less than two ring_clk cycles
+       before that can be flagged as well, although it has been written.
    * - STATUS write clearing steer_refused, against a steering word lost to a
        core reset in the same ring_clk cycle
      - The flag is set.
@@ -501,10 +501,11 @@ PLL settings
    * - One write setting pll_reset and changing fb_div
      - pll_reset becomes 1, fb_div is kept and STATUS.pll_refused is set. A
        second write is needed for the divider.
-   * - One write clearing pll_reset and changing fb_div, with pll_reset 1
-       before
-     - Both take effect at the same edge, and the PLL starts with the new
-       divider.
+   * - One write clearing pll_reset and changing bypass or fb_div, with
+       pll_reset 1 before
+     - bypass and fb_div change at the write's edge 6, and the PLL's reset
+       pin falls one ring_clk cycle later, so the PLL starts with the new
+       settings. PLL_CTRL reads the new value at once.
    * - pll_reset set, in bypass or outside it
      - The PLL stops and lock falls, and lock is no longer forced in bypass,
        so the core is reset as by core_rst_n. It leaves reset after pll_reset

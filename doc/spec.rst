@@ -606,6 +606,10 @@ total                                                          26
 
 An assertion in the top checks that the angle-to-angle time of every row,
 less the time its angle waited for row completion, is at most 28 cycles.
+The budget leaves two cycles of wait on the bus. When the rows of more than
+four subbands complete within a cycle or two, beat 0 of the later angles
+waits longer behind the others' and the bound is missed (29 cycles with six
+subbands and 31 with eight, tb/vectorize_burst.sh).
 
 In update mode rho is written back to the diagonal SRAM at the end of the
 pipeline. A restart writes DELTA into the subband's 16 diagonal words in
@@ -631,9 +635,11 @@ pass starts only when the weight FIFO has room for its beat. Updates of the
 other subbands go on. A subband that is restarting when its turn comes runs
 its unit passes right after the steer passes of the restart.
 
-Steer passes run one at a time in the engine, and none of another subband
-starts between the first steer pass and the last unit pass of the flushed
-subband, because the weight unit keeps the latest norm of each beam.
+Steer passes run one at a time in the engine. The first steer pass of a
+subband, of a restart or of a flush, gives it every steer pass of the engine
+until its steer pass 3 is done or, where it is the flush target, until its
+last unit pass is done. No steer pass of another subband starts in that
+time, because the weight unit keeps the latest norm of each beam.
 
 A flush asked for while one runs (flush_now or the flush timer) starts when
 it ends; further requests in that time are not counted. The timer counts
@@ -673,7 +679,10 @@ In mode func, test_mode is 0 and core_clk is the PLL output. In mode shift,
 test_mode is 1: a clock mux after the PLL selects test_clk for the core
 domain, the PLL reset pin is held high, every asynchronous reset is held off
 and scan_en selects the scan path. sample_clk and ring_clk then run at 25 MHz.
-The PLL reset pin is PLL_CTRL.pll_reset or test_mode. In test_mode every reset
+The PLL reset pin is PLL_CTRL.pll_reset one ring_clk cycle later, or
+test_mode. A write that clears pll_reset changes bypass and fb_div at its
+own edge, so they are at the PLL's pins before its reset pin falls, and a
+data check in the constraints holds that order. In test_mode every reset
 and every view of another domain's reset is held inactive, and the
 synchronizer flops shift like other scan flops.
 
@@ -713,14 +722,15 @@ reset seen in the core domain.
 
 - PLL lock gates core_rst_n: the core reset request is (not core_rst_n) or
   (not lock). Lock is forced only while the PLL runs in bypass, with bypass
-  set and pll_reset clear. pll_reset stops the PLL's clock in bypass too, so
-  setting it always resets the core.
+  set and the PLL's reset pin low. pll_reset stops the PLL's clock in bypass
+  too, so setting it always resets the core.
 - The request has three sources with no common clock: the pin, lock, and the
-  forced lock, which a ring_clk register takes from bypass and pll_reset. Each
-  passes a two-flop sample_clk synchronizer of its own, and the request is
-  formed from their outputs, so that no glitch of logic between two of them
-  can be sampled. A change of bypass or pll_reset reaches the request one
-  ring_clk cycle later than a change of the pin or of lock.
+  forced lock, which a ring_clk register takes from bypass and the PLL's
+  reset pin. Each passes a two-flop sample_clk synchronizer of its own, and
+  the request is formed from their outputs, so that no glitch of logic
+  between two of them can be sampled. A change of bypass or of the PLL's
+  reset pin reaches the request one ring_clk cycle later than a change of
+  the pin or of lock.
 - The core reset request first passes a sample_clk synchronizer, whose output
   drops snap_ready. Only that output asserts the internal core reset, so no
   snapshot is accepted once the core logic is in reset, and the few accepted
@@ -870,12 +880,15 @@ enters it, so a write can be accepted, or be on its way, when the core is
 already in reset. The ring side keeps a record of each steering word that it
 has accepted until the core's acknowledge of that word comes back. If it
 sees the core reset first, it sets STATUS.steer_refused in the next ring_clk
-cycle, also where a STATUS write clears the flag in that cycle. A word that
-the core took less than one ring_clk cycle before its reset can be flagged as
-well, so a flagged word may have been written. The core writes a word that
-it has taken into the steering SRAM three core_clk cycles later, or four
-where the write meets a read of the same word, and a core reset within those
-cycles drops the word without a flag. COMMAND, ECC_INJECT and counter clears
+cycle, also where a STATUS write clears the flag in that cycle. The core
+acknowledges a steering word at the edge at which the steering SRAM writes
+it, three core_clk cycles after taking it, or four where the write meets a
+read of the same word, so a word that a core reset keeps from the SRAM is
+flagged. The core reset also clears the core's acknowledge, which the ring
+side can take for the acknowledge of a word in flight, so a word whose
+acknowledge came back less than two ring_clk cycles before the ring side
+sees the reset is flagged as well, and a flagged word may have been written.
+COMMAND, ECC_INJECT and counter clears
 that have not reached the core when its reset asserts are dropped without a
 flag. The reset itself restarts every subband, drops armed injections and
 clears the counts, so only a flush request is lost, and STATUS.core_ready

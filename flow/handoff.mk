@@ -55,12 +55,9 @@ upper_mode = $(if $(filter func,$(1)),FUNC,SHIFT)
 # OpenSTA itself reads the written constraints, since it is what the chip
 # times with, and then they are held to the level's port budgets. A warning
 # fails the check unless it is a known fault of the committed constraints,
-# which is still printed. OpenSTA takes no output of a black box without
-# timing arcs as a start point, so the bound on the PLL's lock output
-# (set_max_delay -from u_pll/lock) holds in the router's timer but not in
-# OpenSTA, sign-off's included, and the paths from lock are not timed there.
+# which is still printed.
 HANDOFF_SDC_KNOWN_rotate_cell =
-HANDOFF_SDC_KNOWN_celadon_abf = 'u_pll/lock' is not a valid start point
+HANDOFF_SDC_KNOWN_celadon_abf =
 
 # $(call handoff_sdc_check,LEVEL,MODE)
 handoff_sdc_check = { LEVEL=$(1) KNOWN="$(HANDOFF_SDC_KNOWN_$(1))" LIBS="$(call handoff_libs_$(1),ss_100C_1v60)" \

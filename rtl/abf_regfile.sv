@@ -12,7 +12,7 @@ module abf_regfile (
 
   // PLL
   input  logic         pll_lock,
-  output logic         pll_reset,
+  output logic         pll_reset,           // the PLL's reset pin: PLL_CTRL.pll_reset one ring_clk cycle later
   output logic         pll_bypass,
   output logic [5:0]   pll_fb_div,
 
@@ -64,6 +64,7 @@ module abf_regfile (
   logic       lock;
   logic       steer_refused;
   logic       pll_refused;
+  logic       reset_bit;      // PLL_CTRL.pll_reset
   logic       pll_write;
   logic       pll_change;
   logic       steer_write;
@@ -96,17 +97,24 @@ module abf_regfile (
 
   // PLL CONTROL
   // Divider and bypass follow a write only while the PLL is already held in
-  // reset. The reset bit itself is always written.
+  // reset. The reset bit itself is always written. The PLL's reset pin follows
+  // the bit one ring_clk cycle later, so that a write that clears the bit and
+  // changes divider or bypass changes them 40 ns before the reset pin falls;
+  // the constraints bound their paths to the PLL to half of that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_bit <= 1'b1;
       pll_reset <= 1'b1;
       pll_bypass <= 1'b0;
       pll_fb_div <= FB_DIV_RESET;
-    end else if (pll_write) begin
-      pll_reset <= write_data[0];
-      if (pll_reset) begin
-        pll_bypass <= write_data[1];
-        pll_fb_div <= write_data[7:2];
+    end else begin
+      pll_reset <= reset_bit;
+      if (pll_write) begin
+        reset_bit <= write_data[0];
+        if (reset_bit) begin
+          pll_bypass <= write_data[1];
+          pll_fb_div <= write_data[7:2];
+        end
       end
     end
   end
@@ -131,7 +139,7 @@ module abf_regfile (
       pll_refused <= pll_refused && !write_data[3];
     end else begin
       steer_refused <= steer_refused || (steer_write && !ring_steer_ready) || ring_steer_refused;
-      pll_refused <= pll_refused || (pll_write && !pll_reset && pll_change);
+      pll_refused <= pll_refused || (pll_write && !reset_bit && pll_change);
     end
   end
 
@@ -178,7 +186,7 @@ module abf_regfile (
     read_data = 32'd0;
     case (read_address)
       ADDRESS_ID: read_data = ID_VALUE;
-      ADDRESS_PLL_CTRL: read_data = {24'd0, pll_fb_div, pll_bypass, pll_reset};
+      ADDRESS_PLL_CTRL: read_data = {24'd0, pll_fb_div, pll_bypass, reset_bit};
       ADDRESS_STATUS: read_data = {26'd0, status};
       ADDRESS_LAMBDA: read_data = {8'd0, ring_lambda};
       ADDRESS_LAMBDA_INV: read_data = {8'd0, ring_lambda_inv};

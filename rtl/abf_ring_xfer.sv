@@ -46,7 +46,8 @@ module abf_ring_xfer (
   input  logic         core_ready,
   input  logic         flush_active,
   input  logic         restart_pending,
-  input  logic [159:0] ecc_count
+  input  logic [159:0] ecc_count,
+  input  logic         steer_written          // the steering SRAM writes the word taken last at this edge
 );
 
   localparam logic [2:0] KIND_LAMBDA = 3'd0;
@@ -84,13 +85,14 @@ module abf_ring_xfer (
   logic                    status_request_ring;
   logic                    status_acknowledge;
   logic                    steer_in_flight;
-  logic                    steer_unacknowledged;
+  logic [1:0]              steer_unacknowledged;
 
   // core side
   logic                    core_side_rst_n;
   logic                    request_core;
   logic                    acknowledge;
   logic                    take;
+  logic                    steer_wait;
   logic [3:0]              received;
   logic [32:0]             event_payload;
   logic                    status_request;
@@ -216,21 +218,27 @@ module abf_ring_xfer (
   );
 
   // STEERING WORDS LOST TO A CORE RESET
-  // The core can enter reset up to two ring_clk cycles before this side sees
-  // it. steer_unacknowledged is cleared only by the ring's own reset, so it
-  // survives this side's reset, and a word accepted but not yet acknowledged
-  // by the core is then reported as refused for one cycle.
+  // The core acknowledges a steering word once the SRAM has written it. It can
+  // enter reset up to two ring_clk cycles before this side sees it, and its
+  // reset clears its acknowledge, which this side can see as the acknowledge
+  // of a word in flight up to a cycle before it sees the reset. A word
+  // accepted, and not acknowledged two ring_clk cycles before this side
+  // sees the reset, is reported as refused for one cycle.
+  // steer_unacknowledged is cleared only by the ring's own reset, so it
+  // survives this side's reset.
   assign steer_in_flight = !ring_idle && message_kind == KIND_STEER;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      steer_unacknowledged <= 1'b0;
+      steer_unacknowledged <= 2'd0;
+    end else if (!ring_side_rst_n) begin
+      steer_unacknowledged <= 2'd0;
     end else begin
-      steer_unacknowledged <= ring_side_rst_n && (ring_steer_valid || steer_pending || steer_in_flight);
+      steer_unacknowledged <= {steer_unacknowledged[0], ring_steer_valid || steer_pending || steer_in_flight};
     end
   end
 
-  assign ring_steer_refused = steer_unacknowledged && !ring_side_rst_n;
+  assign ring_steer_refused = (steer_unacknowledged != 2'd0) && !ring_side_rst_n;
 
   // CORE SIDE RESET
   assign core_side_rst_n = core_ring_rst_n;
@@ -243,13 +251,19 @@ module abf_ring_xfer (
     .q     (request_core)
   );
 
-  assign take = request_core != acknowledge;
+  // A steering word is acknowledged at the edge at which the SRAM writes it,
+  // so that a core reset before that edge leaves it unacknowledged.
+  assign take = (request_core != acknowledge) && !steer_wait;
 
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
       acknowledge <= 1'b0;
-    end else if (take) begin
+      steer_wait <= 1'b0;
+    end else if (take && message_kind == KIND_STEER) begin
+      steer_wait <= 1'b1;
+    end else if (take || (steer_wait && steer_written)) begin
       acknowledge <= !acknowledge;
+      steer_wait <= 1'b0;
     end
   end
 

@@ -33,7 +33,7 @@ module abf_sched_subband #(
   output logic        unit_start,
   output logic        unit_done,
   output logic        flush_finished,
-  output logic        flush_busy
+  output logic        steer_release
 );
 
   typedef enum logic [2:0] {
@@ -94,10 +94,6 @@ module abf_sched_subband #(
   assign admit_ok = !holds_snapshot && (is_free != 2'b00) && !freeze;
   assign admit_set = (phase == RUN) ? !is_free[0] : is_free[1];
 
-  // The flushed subband holds the steering passes of all others from its restart or first steer pass to
-  // its last unit pass
-  assign flush_busy = flush_target && (phase != RUN) && (phase != DRAIN);
-
   // REQUESTS
   always_comb begin
     wants_restart = (phase == RESTART);
@@ -142,6 +138,10 @@ module abf_sched_subband #(
   assign last_unit = (unit_channel == 4'd15);
   assign leave = ((phase == STEER_WAIT) && pass_done && (beam == 2'd3) && !flush_target)
               || ((phase == UNIT_WAIT) && pass_done && last_unit);
+
+  // The subband gives up the steer passes of the engine where its passes end: after steer pass 3, or
+  // after its last unit pass where it is the flush target
+  assign steer_release = leave;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

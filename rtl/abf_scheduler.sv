@@ -71,7 +71,7 @@ module abf_scheduler (
   logic [7:0]       unit_start;
   logic [7:0]       unit_done;
   logic [7:0]       flush_finished;
-  logic [7:0]       flush_busy;
+  logic [7:0]       steer_release;
   logic [2:0]       flush_subband;
   logic [3:0]       unit_channel;
 
@@ -110,7 +110,7 @@ module abf_scheduler (
       .unit_start       (unit_start[s]),
       .unit_done        (unit_done[s]),
       .flush_finished   (flush_finished[s]),
-      .flush_busy       (flush_busy[s])
+      .steer_release    (steer_release[s])
     );
   end
 
@@ -179,15 +179,18 @@ module abf_scheduler (
   end
 
   // STEER PASSES
-  // One steer pass runs at a time, and none of another subband while a flushed subband runs its passes,
-  // because the weight unit keeps the latest norm of each beam for the unit passes that follow.
+  // One steer pass runs at a time. The first steer pass of a subband, of a restart or of a flush, keeps the
+  // steer passes for it until it releases them, after its steer pass 3 or, where it is the flush target,
+  // after its last unit pass, because the weight unit keeps the latest norm of each beam for the unit
+  // passes that follow. steer_owner names the subband of the last grant, so it is also the holder.
   logic       steer_owned;
   logic [2:0] steer_owner;
+  logic       steer_held;
   logic [7:0] steer_allowed;
   logic [2:0] steer_pick;
 
   always_comb begin
-    steer_allowed = (flush_busy != '0) ? (wants_steer & flush_busy) : wants_steer;
+    steer_allowed = steer_held ? (wants_steer & (8'd1 << steer_owner)) : wants_steer;
     steer_pick = 3'd0;
     for (int s = 7; s >= 0; s--) begin
       if (steer_allowed[s]) begin
@@ -207,13 +210,32 @@ module abf_scheduler (
     if (!rst_n) begin
       steer_owned <= 1'b0;
       steer_owner <= 3'd0;
-    end else if (steer_valid && steer_ready) begin
-      steer_owned <= 1'b1;
-      steer_owner <= steer_pick;
-    end else if (pass_done[steer_owner]) begin
-      steer_owned <= 1'b0;
+      steer_held <= 1'b0;
+    end else begin
+      if (steer_valid && steer_ready) begin
+        steer_owned <= 1'b1;
+        steer_owner <= steer_pick;
+        steer_held <= 1'b1;
+      end else begin
+        if (pass_done[steer_owner]) begin
+          steer_owned <= 1'b0;
+        end
+        if (steer_release[steer_owner]) begin
+          steer_held <= 1'b0;
+        end
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (steer_valid && steer_ready && steer_held) |-> (steer_pick == steer_owner))
+    else $error("steer pass of subband %0d granted while subband %0d holds the steer passes", steer_pick, steer_owner);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (steer_valid && steer_ready && !steer_held) |-> (beam[steer_pick] == 2'd0))
+    else $error("subband %0d takes the steer passes at beam %0d", steer_pick, beam[steer_pick]);
+`endif
 
   // RESTARTS AND COMMANDS
   // One restart is in the cells at a time. An injection waiting for the command port goes first.

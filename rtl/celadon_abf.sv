@@ -169,6 +169,7 @@ module celadon_abf (
   logic         flush_active;
   logic         restart_pending;
   logic [159:0] ecc_count;
+  logic         steer_wr_en;    // the feed's write of a steering word into the SRAM
 
   abf_ring_xfer u_ring_xfer (
     .ring_clk             (ring_clk),
@@ -214,7 +215,8 @@ module celadon_abf (
     .core_ready           (core_ready),
     .flush_active         (flush_active),
     .restart_pending      (restart_pending),
-    .ecc_count            (ecc_count)
+    .ecc_count            (ecc_count),
+    .steer_written        (steer_wr_en)
   );
 
   // ECC COUNTERS
@@ -667,7 +669,6 @@ module celadon_abf (
   logic        steer_rd_en;
   logic [8:0]  steer_rd_addr;
   logic [31:0] steer_rd_data;
-  logic        steer_wr_en;
   logic [8:0]  steer_ram_wr_addr;
   logic [31:0] steer_ram_wr_data;
 

@@ -22,6 +22,16 @@ CORNERS = {
     "ff_n40C_1v95": (1.95, -40.0),
 }
 
+# Lock leaves a flop of the lock detector, which counts ref_clk edges and
+# which the reset pin clears; in bypass it follows the reset pin alone.
+# Delay and transition by corner, in ns, assumed for the macro until the
+# analog views replace these.
+LOCK_ARCS = {
+    "ss_100C_1v60": (1.20, 0.30),
+    "tt_025C_1v80": (0.80, 0.20),
+    "ff_n40C_1v95": (0.55, 0.15),
+}
+
 SUPPLY_CURRENT_MA = 3.0
 
 
@@ -154,6 +164,20 @@ def liberty_text(corner, voltage, temperature):
         "      max_capacitance : 0.100 ;",
         "      related_power_pin : vdda ;",
         "      related_ground_pin : vssa ;",
+    ]
+    delay, transition = LOCK_ARCS[corner]
+    for related, kind, sense in (("ref_clk", "rising_edge", "non_unate"), ("reset", "combinational", "negative_unate")):
+        lines += [
+            "      timing () {",
+            f"        related_pin : \"{related}\" ;",
+            f"        timing_type : {kind} ;",
+            f"        timing_sense : {sense} ;",
+        ]
+        for table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+            value = delay if table.startswith("cell") else transition
+            lines += [f"        {table} (scalar) {{", f"          values (\"{value:.3f}\") ;", "        }"]
+        lines += ["      }"]
+    lines += [
         "    }",
         "  }",
         "}",
