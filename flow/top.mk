@@ -18,6 +18,7 @@ ROUTE_DRC_celadon_abf = $(LAYOUT_ROOT)/celadon_abf/flow/reports/sky130hd/celadon
 ROUTE_INPUTS_celadon_abf = $(LAYOUT_ROOT)/stamps/place-celadon_abf.sha $(PLACED_DEF_celadon_abf) \
   $(addprefix flow/scripts/,celadon_abf_pre_cts.tcl celadon_abf_post_cts.tcl celadon_abf_pre_route.tcl \
   corridor_trunks.tcl column_plates.tcl celadon_abf_post_route.tcl antenna_repair.tcl tie_padding.tcl port_buffers.tcl slew_repair.tcl \
+  detour_reroute.tcl \
   hole_fill.tcl metal_holes.py) \
   $(ROUTED_REPAIR_TCL) $(ROUTE_FINISH_TCL)
 

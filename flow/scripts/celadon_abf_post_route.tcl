@@ -63,12 +63,17 @@ source $::env(ROUTED_REPAIR_TCL)
 # SLEW ON THE ROUTES
 source $::env(LAYOUT_SCRIPTS)/slew_repair.tcl
 
+# DETOURED NETS
+source $::env(LAYOUT_SCRIPTS)/detour_reroute.tcl
+reroute_detoured "After the slew repair"
+
 # TIMING AFTER THE SLEW REPAIR
 # The slew repair's legalization moves neighbours that its own timing check
 # cannot see. That took the router's worst setup from 0.061 to 0.017 ns,
 # which flat timing read too, so timing is repaired once more on the routes.
 set ::routed_repair_after_slew 1
 source $::env(ROUTED_REPAIR_TCL)
+reroute_detoured "After the last timing repair"
 slew_extract
 set left [slew_violators $slew_limit]
 utl::info FLW 998 "Slew at $slew_corner after the last timing repair: [dict size $left] pins over $slew_limit ns, worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns."
