@@ -510,6 +510,29 @@ module celadon_abf_tb;
   real   flush_last_ns;
   real   flush_first_ns;
 
+  // PLL PIN MONITOR
+  // bypass and fb_div must be settled at the PLL's own pins before its reset pin falls, and stay still
+  // while it is low. The sign-off bench rules keep a bench out of the design's hierarchy, so this monitor
+  // is built only where PLL_PIN_MONITOR is defined, as tb/run.sh does for every top run. A change is judged
+  // 1 ps later, so that one in the time step at which the reset pin rises is not taken for one while it is low.
+`ifdef PLL_PIN_MONITOR
+  localparam real PLL_SETTLE = 20.0;
+  real pll_setting_change_ns = -1000.0;
+
+  always @(dut.u_pll.bypass or dut.u_pll.fb_div) begin
+    pll_setting_change_ns = $realtime;
+    #(0.001);
+    if (checks_armed && dut.u_pll.reset !== 1'b1)
+      fail($sformatf("PLL bypass or fb_div changed at %0.3f ns while the PLL reset pin was low (bypass %b, fb_div %0d)",
+                     pll_setting_change_ns, dut.u_pll.bypass, dut.u_pll.fb_div));
+  end
+
+  always @(negedge dut.u_pll.reset)
+    if (checks_armed && $realtime - pll_setting_change_ns < PLL_SETTLE)
+      fail($sformatf("PLL reset pin fell %0.3f ns after bypass or fb_div changed, under %0.1f ns (bypass %b, fb_div %0d)",
+                     $realtime - pll_setting_change_ns, PLL_SETTLE, dut.u_pll.bypass, dut.u_pll.fb_div));
+`endif
+
   // TEST CASES FROM THE REFERENCE MODEL
   logic [31:0]  case_sizes [2];
   logic [23:0]  case_settings [3];
@@ -526,14 +549,16 @@ module celadon_abf_tb;
     case_sizes[0] = 32'd0;
     case_sizes[1] = 32'd0;
     $readmemh({folder, "sizes.hex"}, case_sizes);
-    if (case_sizes[0] == 0 || case_sizes[0] > 2048 || case_sizes[1] != FLUSH_BEATS) begin
+    // the identity case has no snapshots, so an unreadable file shows in the weight count alone
+    if (case_sizes[0] > 2048 || case_sizes[1] != FLUSH_BEATS) begin
       fail($sformatf("test case %s: sizes %0d %0d unreadable or out of range", name, case_sizes[0], case_sizes[1]));
       finish_run();
     end
     case_snapshot_count = int'(case_sizes[0]);
     $readmemh({folder, "settings.hex"}, case_settings);
     $readmemh({folder, "steering.hex"}, case_steering);
-    $readmemh({folder, "snapshots.hex"}, case_snapshots, 0, case_snapshot_count - 1);
+    if (case_snapshot_count > 0)
+      $readmemh({folder, "snapshots.hex"}, case_snapshots, 0, case_snapshot_count - 1);
     $readmemh({folder, "weights.hex"}, case_weight_lines);
     for (int n = 0; n < FLUSH_BEATS; n++)
       case_weights[n] = case_weight_lines[n][162:0];
@@ -1104,7 +1129,7 @@ module celadon_abf_tb;
   // taken once the core is ready, and the weights after it are those of a fresh restart (second review),
   // with the three words that came just ahead of the resets.
   localparam real STEER_DELIVERY = 3.0 * RING_PERIOD;     // edge 5 to the core taking the word
-  localparam real STEER_SETTLE = RING_PERIOD;             // no flag, and 4 core cycles to the SRAM write
+  localparam real STEER_SETTLE = 3.0 * RING_PERIOD;       // 4 core cycles to the SRAM write and its acknowledge, then no flag
   localparam real CORE_REQUEST_DELAY = 2.0 * SAMPLE_PERIOD;  // at least, pin to the internal core reset
   localparam real STEER_RESET_DELAY = STEER_DELIVERY + STEER_SETTLE - CORE_REQUEST_DELAY + 2.0;
 
@@ -1558,6 +1583,194 @@ module celadon_abf_tb;
                                                        4 * CHANNELS - received, CREDIT));
   endtask
 
+  // Polls STATUS after a core reset until restart_pending shows that the ring side sees the core out of it.
+  task automatic wait_restarts_seen(input string what);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    status = 32'd0;
+    while (!status[STATUS_RESTART_PENDING]) begin
+      read_status(status);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("%s: STATUS.restart_pending not seen within 20 us, STATUS %h", what, status));
+        finish_run();
+      end
+    end
+  endtask
+
+  // RESTARTS AGAINST A FLUSH
+  // With no snapshots every subband holds R = DELTA x I, restarted or not, so every beat of every flush must
+  // equal the identity case. Three flushes: a restart of subband 2 written once subband 0's beats appear, a
+  // flush and a restart of subband 4 in one COMMAND, and a flush written while the eight restarts after a
+  // core reset run. A restart's steer passes must not fall between another subband's steer passes and its
+  // unit passes, where the weight unit would scale that subband with the restarted subband's norms.
+  localparam real RESTARTS_UNDER_WAY = 50000.0;
+  task automatic test_flush_restart();
+    logic [31:0] commands [3];
+    string       names [3];
+    logic [31:0] status;
+    int          beats_before;
+    commands = '{32'h0000_0001, 32'h0000_1001, 32'h0000_0001};
+    names = '{"flush, then a restart of subband 2 during the unit passes of subband 0",
+              "flush and a restart of subband 4 in one COMMAND",
+              "flush during the eight restarts after a core reset"};
+    load_case("identity");
+    power_up(0, 512);
+
+    for (int n = 0; n < 3; n++) begin
+      if (n == 2) begin
+        @(negedge ring_clk);
+        core_rst_n = 1'b0;
+        #(CORE_RESET_MIN);
+        core_rst_n = 1'b1;
+        wait_restarts_seen(names[n]);
+        // The restarts take about 18 us each, one at a time. A flush written when the first ones are done
+        // finds a restart of a later subband in the cells, rather than one of the subband it flushes next.
+        #(RESTARTS_UNDER_WAY);
+      end
+      beats_before = wgt_total;
+      ring_write(REG_COMMAND, commands[n]);
+
+      // RESTART OF SUBBAND 2 WHILE SUBBAND 0 GIVES ITS BEATS
+      if (n == 0) begin
+        while (wgt_total == beats_before)
+          @(negedge sample_clk);
+        ring_write(REG_COMMAND, 32'h0000_0400);
+        check(wgt_total - beats_before < CHANNELS,
+              $sformatf("restart of subband 2 written after %0d beats, not within the unit passes of subband 0",
+                        wgt_total - beats_before));
+      end
+      if (n == 2) begin
+        read_status(status);
+        check(status[STATUS_RESTART_PENDING],
+              $sformatf("STATUS %h: the restarts after the core reset ended before the flush was written", status));
+      end
+
+      collect_flush(1000.0, names[n]);
+      void'(compare_beats(case_weights, 0, FLUSH_BEATS, names[n]));
+      wait_core_ready(200.0, names[n]);
+    end
+  endtask
+
+  // STEERING WORDS AHEAD OF CORE RESETS
+  // One new steering word in each subband, each followed by a core reset asserted 40 to 56 ns after edge 6
+  // of its packet, in eight steps, where the core can have taken the word but not yet written it. Every
+  // acknowledged word must reach the steering memory or be flagged in STATUS.steer_refused. A flagged
+  // word's subband may show the old word or the new one, an unflagged one must show the new one. The next
+  // word is written once the settings have been sent again after the reset, 40 ring cycles after the ring
+  // side has seen the core out of reset, so that no refusal of its own can set the flag.
+  task automatic test_steer_reset();
+    logic [35:0] word_lines [SUBBANDS];
+    beat_t       steered [FLUSH_BEATS];
+    logic        flagged [SUBBANDS];
+    logic [7:0]  bytes [6];
+    packet_t     packet;
+    logic        ok;
+    logic [31:0] status;
+    logic [8:0]  address;
+    logic        new_word;
+    logic        old_word;
+    real         offset_ns;
+    load_case("identity");
+    load_expected("weights_steer.hex", steered, FLUSH_BEATS);
+    $readmemh("tests/cases/identity/steer_words.hex", word_lines);
+    for (int s = 0; s < SUBBANDS; s++)
+      if (int'(word_lines[s][32:30]) != s || word_lines[s][23:0] == case_steering[word_lines[s][32:24]]) begin
+        fail($sformatf("tests/cases/identity/steer_words.hex: line %0d unreadable", s));
+        finish_run();
+      end
+    power_up(0, 512);
+
+    // WORD, THEN CORE RESET
+    for (int s = 0; s < SUBBANDS; s++) begin
+      address = word_lines[s][32:24];
+      offset_ns = 40.0 + s * 16.0 / 7.0;
+      ring_write(REG_STEER_ADDR, 32'(address));
+      pack_bytes(bytes, TYPE_WRITE, NODE, REG_STEER_DATA, {8'd0, word_lines[s][23:0]});
+      ring_drive(bytes, 6, 1'b1);
+      #(ring_last_byte_ns + RING_PERIOD + offset_ns - $realtime);
+      core_rst_n = 1'b0;
+      #(CORE_RESET_MIN);
+      core_rst_n = 1'b1;
+      ring_wait_packet(packet, ok);
+      check(ok && packet.length == 6 && packet.bytes[0] == {TYPE_ACKNOWLEDGE, NODE},
+            $sformatf("steering word at %h ahead of a core reset not acknowledged", address));
+      wait_restarts_seen($sformatf("core reset %0.2f ns after edge 6", offset_ns));
+      repeat (40) @(negedge ring_clk);
+      read_status(status);
+      flagged[s] = status[STATUS_STEER_REFUSED];
+      if (flagged[s])
+        note($sformatf("steering word at %h, core reset %0.2f ns after edge 6: flagged", address, offset_ns));
+      else
+        note($sformatf("steering word at %h, core reset %0.2f ns after edge 6: not flagged", address, offset_ns));
+      if (flagged[s]) begin
+        ring_write(REG_STATUS, 32'h4);
+        ring_expect(REG_STATUS, 32'h4, 32'h0, "steer_refused after writing 1");
+      end
+      ring_expect(REG_STEER_ADDR, 32'hFFFFFFFF, 32'(address) + 32'd1, "STEER_ADDR after a word ahead of a core reset");
+    end
+
+    // WEIGHTS WITH THE NEW WORDS
+    wait_core_ready(400.0, "after the last core reset");
+    ring_expect(REG_STATUS, 32'h4, 32'h0, "steer_refused after the eight words");
+    ring_write(REG_COMMAND, 32'h1);
+    collect_flush(1000.0, "flush after the steering words");
+    for (int s = 0; s < SUBBANDS; s++) begin
+      address = word_lines[s][32:24];
+      new_word = differences(steered, s * CHANNELS, CHANNELS) == 0;
+      old_word = differences(case_weights, s * CHANNELS, CHANNELS) == 0;
+      checks = checks + 1;
+      if (!new_word && !old_word)
+        fail($sformatf("subband %0d: weights match neither the old nor the new steering word at %h", s, address));
+      else if (!new_word && !flagged[s])
+        fail($sformatf("subband %0d: steering word at %h, core reset %0.2f ns after edge 6, lost without STATUS.steer_refused",
+                       s, address, 40.0 + s * 16.0 / 7.0));
+      else if (new_word)
+        note($sformatf("subband %0d: weights of the new word at %h", s, address));
+      else
+        note($sformatf("subband %0d: weights of the old word at %h, which was flagged", s, address));
+    end
+  endtask
+
+  // PLL SETTINGS AT THE RESET RELEASE
+  // Bypass set while the PLL is held, then one write that clears pll_reset and bypass, and later one write
+  // that clears pll_reset and sets fb_div 3. The pin monitor checks the order at both releases. The restarts
+  // after each release take a fixed number of core cycles, so their times must stand as 4 to 3, and
+  // subband 0 must give the identity weights with the core at 75 MHz.
+  task automatic test_pll_order();
+    logic [31:0] settings [4];
+    real         restart_ns [2];
+    real         release_ns;
+    real         command_ns;
+    real         ratio;
+    settings = '{32'h13, 32'h10, 32'h11, 32'h0C};
+    load_case("identity");
+    release_resets_at_power_up(400.0);
+    ring_expect(REG_PLL_CTRL, 32'hFFFFFFFF, PLL_HOLD, "PLL_CTRL reset value");
+    for (int n = 0; n < 4; n++) begin
+      ring_write(REG_PLL_CTRL, settings[n]);
+      release_ns = ring_last_byte_ns;
+      ring_expect(REG_PLL_CTRL, 32'hFFFFFFFF, settings[n], "PLL_CTRL after a write");
+      ring_expect(REG_STATUS, 32'h8, 32'h0, "STATUS.pll_refused after a PLL_CTRL write");
+      // steering words are loaded at 100 MHz, where the specification rules out a refusal
+      if (n % 2 == 1) begin
+        wait_lock_and_load(0, n == 1 ? 4 * CHANNELS : 0);
+        wait_core_ready(1000.0, $sformatf("PLL_CTRL %h", settings[n]));
+        restart_ns[n / 2] = $realtime - release_ns;
+      end
+    end
+    ratio = restart_ns[1] / restart_ns[0];
+    note($sformatf("restarts took %0.1f us at fb_div 4 and %0.1f us at fb_div 3", restart_ns[0] / 1000.0,
+                   restart_ns[1] / 1000.0));
+    check(ratio > 1.25 && ratio < 1.42, $sformatf("restarts at fb_div 3 took %0.3f times as long as at fb_div 4", ratio));
+
+    ring_write(REG_COMMAND, 32'h1);
+    command_ns = ring_last_byte_ns;
+    collect_beats(CHANNELS, 300.0, "flush at fb_div 3");
+    note($sformatf("subband 0 flushed in %0.1f us at fb_div 3", (flush_last_ns - command_ns) / 1000.0));
+    void'(compare_beats(case_weights, 0, CHANNELS, "subband 0 at fb_div 3"));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1568,6 +1781,9 @@ module celadon_abf_tb;
       "ring_reset": test_ring_reset();
       "reset_min": test_reset_min();
       "parked": test_parked();
+      "flush_restart": test_flush_restart();
+      "steer_reset": test_steer_reset();
+      "pll_order": test_pll_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

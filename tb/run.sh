@@ -20,6 +20,9 @@ top_runs=(
   "+test=ring_reset"
   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5"
   "+test=parked"
+  "+test=flush_restart"
+  "+test=steer_reset"
+  "+test=pll_order"
 )
 top_period=10
 rotate_runs=(
@@ -89,7 +92,7 @@ if [ "$which_bench" = all ] || [ "$which_bench" = rotate ]; then
   echo "rotate_cell_tb runs: $total s"
 fi
 if [ "$which_bench" = all ] || [ "$which_bench" = top ]; then
-  build_bench celadon_abf_tb tb/celadon_abf_tb.sv rtl/*.sv \
+  build_bench celadon_abf_tb -DPLL_PIN_MONITOR tb/celadon_abf_tb.sv rtl/*.sv \
     "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" || exit 1
   total=0
   run_bench celadon_abf_tb "$top_period" "${top_runs[@]}"

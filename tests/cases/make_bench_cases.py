@@ -8,7 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import abf_model, fp24, scenario  # noqa: E402
-from model.abf_model import SUBBANDS  # noqa: E402
+from model.abf_model import CHANNELS, SUBBANDS  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LAMBDA = 0.99
@@ -19,6 +19,7 @@ RESET_ROUNDS = 8
 RESET_LOST = 3
 RESET_SECOND = 5
 RESET_SEED = 11
+STEER_CHANNELS = [2, 7, 12, 1, 6, 11, 0, 5]
 
 
 def new_engine():
@@ -96,6 +97,35 @@ def sample_reset_case():
     return files
 
 
+def signed12(value):
+    return value - 0x1000 if value & 0x800 else value
+
+
+# weights.hex: the flush of every subband at R = DELTA x I, with no snapshots. steer_words.hex: one new word
+# in beam s mod 4 of each subband s, the stored word negated, and weights_steer.hex: the flush with them.
+def identity_case():
+    engine, settings = new_engine()
+    table = scenario.steering_table()
+    files = common_files(settings, [], beat_lines(copy.deepcopy(engine), range(SUBBANDS)))
+    del files["snapshots.hex"]
+    steered, _ = new_engine()
+    words = []
+    for subband, channel in enumerate(STEER_CHANNELS):
+        address = (subband << 6) | ((subband % 4) << 4) | channel
+        old = table[address]
+        new = abf_model.steering_word(-signed12(old & 0xFFF), -signed12(old >> 12))
+        assert new != old
+        steered.load_steering(address, new)
+        words.append(f"{address:03x}{new:06x}")
+    steered.reset()
+    files["steer_words.hex"] = words
+    files["weights_steer.hex"] = beat_lines(steered, range(SUBBANDS))
+    for subband in range(SUBBANDS):
+        beats = slice(subband * CHANNELS, (subband + 1) * CHANNELS)
+        assert files["weights_steer.hex"][beats] != files["weights.hex"][beats]
+    return files
+
+
 def write_case(name, files):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -106,6 +136,7 @@ def write_case(name, files):
 def main():
     write_case("workload", workload_case())
     write_case("sample_reset", sample_reset_case())
+    write_case("identity", identity_case())
 
 
 if __name__ == "__main__":
