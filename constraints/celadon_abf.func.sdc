@@ -106,12 +106,12 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {sample_clk ring_clk}]
 
 # PLL SETTINGS
-# Bypass and the divider must be at the PLL before its reset pin falls. The
-# register file releases the pin one ring_clk cycle after the write that
-# changes them, so the check is made against the next edge.
+# Bypass and the divider must be at the PLL before its reset pin falls.
 foreach pin [get_pins {u_pll/bypass u_pll/fb_div[*]}] {
   set_data_check -fall_from [get_pins u_pll/reset] -to $pin -setup 1.0
 }
+# The register file releases the reset pin one ring_clk cycle after the
+# write that changes them, so the check is made against the next edge.
 set_multicycle_path 1 -setup -through [get_pins {u_pll/bypass u_pll/fb_div[*]}]
 
 # CROSSINGS
