@@ -60,8 +60,9 @@ reason = "the sample and ring reset pins, and the sample-side hold that asserts 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "u_pll.lock", "u_clock_reset.lock_forced"]
-reason = "the core reset pin, PLL lock and the forced lock (a ring register: bypass set and the PLL reset bit clear) each pass a sample-clock synchronizer of their own, whose outputs form the core reset request; lock also reaches the ring's status synchronizer"
+from = ["core_rst_n", "u_pll.lock", "u_clock_reset.lock_forced", "u_regfile.pll_reset"]
+gated_by = ["u_regfile.pll_reset"]
+reason = "the core reset pin, PLL lock and the forced lock (a ring register: bypass set and the PLL reset pin low) each pass a sample-clock synchronizer of their own, whose outputs form the core reset request; lock also reaches the ring's status synchronizer. The PLL's reset pin, a ring register, clears lock inside the macro, so it reaches the lock synchronizers through the PLL and gates lock as a clear"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,8 +11,9 @@ proc miss { text } {
 
 # LISTED MISSES
 # A budget miss listed in signoff/pending as
-# flat-timing/MODE_CORNER/INSTANCE/GROUP is printed and not counted. A listed
-# group that meets its budget is counted, so that a stale row shows.
+# flat-timing/MODE_CORNER/INSTANCE/GROUP, or a path group's miss as
+# flat-timing/MODE_CORNER/CHECK/GROUP, is printed and not counted. A listed
+# item that is met is counted, so that a stale row shows.
 set listed [dict create]
 set pending_file [file join [file dirname [info script]] .. .. signoff pending]
 if { [file exists $pending_file] } {
@@ -121,7 +122,7 @@ proc run_flat { } {
       set entry [dict get $groups $group]
       puts $report [format "%-6s %-20s %10.3f %12.3f %8d" $check $group [dict get $entry wns] [dict get $entry tns] [dict get $entry failing]]
       if { [dict get $entry wns] < 0.0 } {
-        miss "$mode $corner $check $group WNS [format %.3f [dict get $entry wns]] ns, [dict get $entry failing] endpoints"
+        budget_miss $check $group "$mode $corner $check $group WNS [format %.3f [dict get $entry wns]] ns, [dict get $entry failing] endpoints"
       }
     }
   }
