@@ -14,8 +14,9 @@ below and nowhere else in the text. doc/integration_tables.py writes those table
 abstract LEF, its final DEF and the scan chain lists of both levels. After a
 layout change ``python3 doc/integration_tables.py --write`` renews them, and
 ``--check`` exits 1 while they differ from the layout. Figures outside the
-tables come from ``make signoff`` from a clean checkout of commit 971f4b0,
-sign-top10 and sign-rc6 (runs/route-top-eighth.rst).
+tables come from the steps of ``make signoff`` in the working build of commit fc0d115,
+sign-top15 and sign-rc11 (runs/design-repairs.rst), unless another run is
+named.
 
 Outline and pins
 ----------------
@@ -79,11 +80,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1259.9            yes           whole outline
-met2   1190.2            yes           whole outline
-met3   963.8             yes           whole outline
-met4   486.0             yes           whole outline
-met5   86.8              yes           whole outline
+met1   1264.0            yes           whole outline
+met2   1201.8            yes           whole outline
+met3   947.4             yes           whole outline
+met4   476.3             yes           whole outline
+met5   78.3              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -170,15 +171,14 @@ the requirement does not share it out.
 =========  =====================  ===========  ===================  ====================
 net        limit                  top          partition            runs
 =========  =====================  ===========  ===================  ====================
-vccd1      2.0% top, 1.0% inside  3.683%       0.009%               sign-top10, sign-rc6
-vssd1      2.0% top, 1.0% inside  2.702%       0.009%               sign-top10, sign-rc6
-vdda       2%                     0.011%       --                   sign-top10
-vssa       2%                     0.011%       --                   sign-top10
+vccd1      2.0% top, 1.0% inside  1.031%       0.011%               sign-top15, sign-rc11
+vssd1      2.0% top, 1.0% inside  0.772%       0.008%               sign-top15, sign-rc11
+vdda       2%                     0.011%       --                   sign-top15
+vssa       2%                     0.011%       --                   sign-top15
 =========  =====================  ===========  ===================  ====================
 
-The top's share is not met on vccd1 or vssd1, and on vccd1 the two levels
-together exceed 3%. The top's figures count each partition at its sustained
-workload's 34.15 mW.
+Both shares are met on every net. The top's figures count each partition
+at its sustained workload's 34.48 mW.
 
 PLL keep-out
 ------------
@@ -253,10 +253,10 @@ rows.
 chains  owner                   shift clock  flops per chain  flops
 ======  ======================  ===========  ===============  =====
 0-15    u_rotate0 to u_rotate3  test_clk     1576             25216
-16-27   top                     test_clk     839-846          10113
-28-30   top                     sample_clk   923-933          2782
-31      top                     ring_clk     441              441
-all                                          longest 1576     38552
+16-27   top                     test_clk     841-845          10115
+28-30   top                     sample_clk   923-932          2782
+31      top                     ring_clk     443              443
+all                                          longest 1576     38556
 ======  ======================  ===========  ===============  =====
 
 One load or unload takes 1576 shift cycles, 63.04 us at 25 MHz.
@@ -343,9 +343,9 @@ ports, which the specification derives (celadon-abf specification, Partition
 budgets). The budgets it was signed off at are tabled in the partition
 budget document (Partition budgets at sign-off, doc/budgets.rst). The chip needs them only to
 time the engine flat with the partitions' own views, which the hand-off also
-holds. Flat timing of the top with the four partitions meets setup at ss
-(celadon-abf, Targets against measured results), but one instance uses more
-than the top's share of a budget (Open items).
+holds. Flat timing of the top with the four partitions misses setup at ss,
+and two instances use more than the top's share of the reset budget (Open
+items).
 
 North edge and the weight path
 ------------------------------
@@ -368,18 +368,28 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top14) ends SIGNOFF OPEN:
-every check passes but the die-area goal, listed in signoff/pending with its
-cause, and the project's own scripts list two more misses, listed there too. Sign-off's DRC of
-the top did not check metal density.
+The top is not signed off. Its last whole run (sign-top15) ends SIGNOFF
+OPEN on the layout of the repaired RTL: setup at ss, slew at ss, the clock
+slew at tt and the die-area goal miss, each listed in signoff/pending with
+its cause, and the project's own scripts list flat timing and the
+partition's utilization there too. Sign-off's DRC of the top did not check
+metal density.
 
 =======================================  ===================================  ===========================================
 miss                                     figure                               what it means for the chip
 =======================================  ===================================  ===========================================
+setup at ss                              -0.053 ns on 2 endpoints; flat       the engine does not yet meet 100 MHz at
+                                         timing -0.325 ns                     the slow corner
+slew at ss                               37 pins over 0.5 ns, worst 0.805 ns  none at tt or ff
+clock slew at tt                         157.5 ps against 150 ps on 22        none at ss or ff
+                                         clock pins
+partition reset budgets                  u_rotate0 and u_rotate1 4.5 of the   the chip times the engine flat with the
+                                         top's 4.0 ns                         partitions' views, as the hand-off holds
+pivot recurrence under a burst           29 and 31 cycles against 28          a subband's update takes a few cycles more
+                                                                              in such a burst
+PLL timing arcs                          assumed delays to lock               the analog team's views replace them
 outline against its goal                 6,999,248 um2 against 6,550,000 um2  the outline is at the 7 mm2 limit
 rotate_cell utilization                  60.4% routed against 60%             none
-placement's own setup estimate           -1.256 ns at placement; the repair   none
-                                         behind the tree meets every path
 SRAM contents across scan                not kept                             the steering vectors are loaded again after
                                                                               a test
 =======================================  ===================================  ===========================================

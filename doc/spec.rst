@@ -1226,13 +1226,27 @@ Changes since the freeze:
   enable of the weight FIFO's row clock gates missed setup by 1.8 ns through
   the subtraction (runs/route-top-fifth.rst). A random comparison over
   300,000 write cycles, 215,000 of them full, found no difference.
+- bfb151c, abf_scheduler and abf_sched_subband: the first steer pass of a
+  subband holds every steer pass of the engine until its last (Flush). A
+  restart asked for during a flush took steer passes between two subbands'
+  flushes and gave a subband another's norms (test=flush_restart,
+  runs/design-repairs.rst).
+- bfb151c, abf_ring_xfer: a steering word is acknowledged at the edge at
+  which the SRAM writes it, and the ring side flags a word acknowledged less
+  than two ring_clk cycles before it sees a core reset (Settings and
+  commands). A core reset between the take and the write lost an
+  acknowledged word with no flag (test=steer_reset).
+- bfb151c, abf_regfile: the PLL's reset pin follows PLL_CTRL.pll_reset one
+  ring_clk cycle later (Clocks, modes and resets), so that bypass and fb_div
+  are at the PLL before it falls (test=pll_order).
 
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout of commit ba2bb49 gives SIGNOFF PASS
-for rotate_cell and SIGNOFF OPEN for celadon_abf, where only the die-area
-goal stays open. No pin is over the slew limit at any corner (worst 0.458 ns
-at ss, an SRAM address pin), and the static drop is 1.05% on vccd1 and 0.77%
-on vssd1 against 2.0%. The miss, and the project's own script rows, stand in
+The steps of ``make signoff`` at commit fc0d115 give SIGNOFF PASS for rotate_cell and
+SIGNOFF OPEN for celadon_abf. The top's layout of the repaired RTL misses
+setup at ss by 0.053 ns on 2 endpoints, has 37 pins over the slew limit at
+ss (worst 0.805 ns) and a clock slew of 157.5 ps at tt, and the die-area
+goal stays open. The static drop is 1.031% on vccd1 and 0.772% on
+vssd1 against 2.0%. The misses, and the project's own script rows, stand in
 signoff/pending with the attempts behind them.

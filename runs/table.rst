@@ -116,4 +116,10 @@ top-c8          celadon_abf  sign-off quick    +0.270   --       +0.114  330    
 top-c9          celadon_abf  detailed route    +0.073   --       +0.122  330        0      --          route-top-eleventh.rst, 0.40 ns aim over 500 um, router's own slack, not taken
 top-c10         celadon_abf  sign-off quick    +0.227   --       +0.114  330        0      --          route-top-eleventh.rst, 0.40 ns aim over 800 um, 4 slew pins, 2 budget misses, not taken
 top-c11         celadon_abf  detailed route    +0.073   --       +0.078  293        0      --          route-top-eleventh.rst, twenty rows mid-corridor, 49 pins over in the router's view, not taken
+top-d1          celadon_abf  detailed route    -0.138   --       +0.081  1,823      14     --          design-repairs.rst, repaired RTL, router's own slack, route stopped
+top-d2          celadon_abf  sign-off quick    -0.365   --       -0.453  2,862      0      --          design-repairs.rst, further finish_route calls, 33 slew pins, not taken
+top-d3          celadon_abf  sign-off quick    -0.144   --       --      2,523      0      --          design-repairs.rst, lock bound from ref_clk, 43 slew pins, not taken
+top-d4          celadon_abf  sign-off quick    -0.053   --       +0.055  2,523      0      --          design-repairs.rst, detoured nets routed again, 37 slew pins
+sign-rc11       rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     design-repairs.rst, SIGNOFF PASS, partition unchanged
+sign-top15      celadon_abf  sign-off          -0.053   --       +0.055  2,523      0      822,744     design-repairs.rst, SIGNOFF OPEN (slack, electrical, clocks, goals), top-d4 at fc0d115
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
