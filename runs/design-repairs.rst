@@ -34,6 +34,19 @@ pivot recurrence    tb/vectorize_burst.sh, bursts of six and    29 and 31 cycles
                     eight subbands                                                                      (open)
 ==================  ==========================================  ======================================  ============
 
+The lock bound in the timer that sign-off uses, on the routed netlist
+without parasitics: with the constraints of 8b1f509 it is dropped, with the
+repaired ones both lock synchronizers are bounded at 10 ns, and the data
+check orders the PLL's settings against its reset pin.
+
+.. code-block:: text
+
+   before:  Warning 1554: constraints/celadon_abf.func.sdc line 104, 'u_pll/lock' is not a valid start point.
+            report_checks -from [get_clocks ref_clk]: No paths found.
+   after:   u_clock_reset.u_lock_sync.first_stage$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)    9.54    3.15    6.39 (MET)
+            u_regfile.u_lock_sync.first_stage$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)    9.33    2.44    6.89 (MET)
+            u_pll/bypass (abf_pll)                 39.24    1.31   37.93 (MET)
+
 The core_reset run's steering words now come 210 ns after edge 5 of their
 packet rather than 130 ns, since the acknowledge now waits for the SRAM
 write and the flag window is two ring_clk cycles. On the repaired RTL
