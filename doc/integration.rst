@@ -343,9 +343,8 @@ ports, which the specification derives (celadon-abf specification, Partition
 budgets). The budgets it was signed off at are tabled in the partition
 budget document (Partition budgets at sign-off, doc/budgets.rst). The chip needs them only to
 time the engine flat with the partitions' own views, which the hand-off also
-holds. Flat timing of the top with the four partitions misses setup at ss,
-and two instances use more than the top's share of the reset budget (Open
-items).
+holds. Flat timing of the top with the four partitions meets setup at ss,
+and every instance stays within the top's share of its budgets.
 
 North edge and the weight path
 ------------------------------
