@@ -113,6 +113,19 @@ foreach pin [get_pins {u_pll/bypass u_pll/fb_div[*]}] {
 # The register file releases the reset pin one ring_clk cycle after the
 # write that changes them, so the check is made against the next edge.
 set_multicycle_path 1 -setup -through [get_pins {u_pll/bypass u_pll/fb_div[*]}]
+# The reset pin must be high at the PLL before bypass and the divider change.
+# A ring reset raises it at once and returns them to their reset values two
+# ring_clk edges later at the earliest, through the register file's
+# reset_seen synchronizer; a write that sets pll_reset raises it one ring_clk
+# cycle after the write's edge, and only a later write changes them. So the
+# rise is checked against their change at the next edge, at the least; the
+# top bench's PLL pin monitor fails a change less than 20 ns after the rise.
+foreach pin [get_pins {u_pll/bypass u_pll/fb_div[*]}] {
+  set_data_check -from $pin -rise_to [get_pins u_pll/reset] -setup 1.0
+}
+# The rise is checked against the change at the next ring_clk edge, since
+# bypass and the divider never change at the edge that raises the pin.
+set_multicycle_path 1 -setup -through [get_pins u_pll/reset]
 
 # CROSSINGS
 # All clocks are asynchronous. Each path between two of them ends at a

@@ -54,7 +54,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=mvdr", "+test=workload", "+test=ecc", "+test=core_reset", "+test=sample_reset", "+test=ring_reset", "+test=reset_min", "+test=parked", "+test=flush_restart", "+test=steer_reset", "+test=pll_order"]
+    "plusargs": ["+test=mvdr", "+test=workload", "+test=ecc", "+test=core_reset", "+test=sample_reset", "+test=ring_reset", "+test=reset_min", "+test=parked", "+test=flush_restart", "+test=steer_reset", "+test=pll_order", "+test=pll_ring_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/abf_model.py",

@@ -510,6 +510,10 @@ PLL settings
      - The PLL stops and lock falls, and lock is no longer forced in bypass,
        so the core is reset as by core_rst_n. It leaves reset after pll_reset
        is cleared and lock rises again, at once in bypass.
+   * - ring_rst_n asserted, in bypass or at another divider
+     - The PLL's reset pin rises at once, and bypass and fb_div take their
+       reset values, 0 and 4, at the third or fourth rising ring_clk edge
+       after it, while the pin is high. PLL_CTRL reads 0x11 once the node serves again.
    * - test_mode high
      - The PLL's reset pin is held high, so scan shift never changes the
        settings of a running PLL.
@@ -583,7 +587,10 @@ Resets
        reset until PLL_CTRL is written again and the PLL locks. While the ring
        node is in reset it neither serves nor forwards bytes, so packets to
        other nodes passing through are cut. Settings written before the reset
-       are lost, and the core receives the reset values.
+       are lost, and the core receives the reset values. The PLL's reset pin
+       rises with ring_rst_n, and bypass and fb_div return to 0 and 4 at the
+       third rising ring_clk edge after it, or the fourth, so a PLL running
+       in bypass or at another divider is stopped before its settings change.
    * - all three together
      - The power-up case, followed by the sequence of Start-up.
    * - core and sample together

@@ -682,7 +682,13 @@ and scan_en selects the scan path. sample_clk and ring_clk then run at 25 MHz.
 The PLL reset pin is PLL_CTRL.pll_reset one ring_clk cycle later, or
 test_mode. A write that clears pll_reset changes bypass and fb_div at its
 own edge, so they are at the PLL's pins before its reset pin falls, and a
-data check in the constraints holds that order. In test_mode every reset
+data check in the constraints holds that order. A ring reset raises the
+reset pin at once, while bypass and fb_div have no asynchronous reset: they
+take their reset values at the edges at which the ring reset, passed through
+a two-flop ring_clk synchronizer, is seen, the third rising edge after
+the pin rose at the earliest. So the pin is high at the PLL before they change,
+and a second data check holds that order against their change at the next
+edge. In test_mode every reset
 and every view of another domain's reset is held inactive, and the
 synchronizer flops shift like other scan flops.
 

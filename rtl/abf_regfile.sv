@@ -101,21 +101,38 @@ module abf_regfile (
   // the bit one ring_clk cycle later, so that a write that clears the bit and
   // changes divider or bypass changes them 40 ns before the reset pin falls;
   // the constraints bound their paths to the PLL to half of that.
+  // A ring reset raises the reset pin at once, while divider and bypass have
+  // no asynchronous reset: they take their reset values at the edges at which
+  // reset_seen, the ring reset passed through a two-flop synchronizer, is
+  // high: at the third edge after the reset pin rose at the earliest.
+  logic reset_seen;
+
+  abf_sync u_reset_seen (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (!rst_n),
+    .q     (reset_seen)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_bit <= 1'b1;
       pll_reset <= 1'b1;
-      pll_bypass <= 1'b0;
-      pll_fb_div <= FB_DIV_RESET;
     end else begin
       pll_reset <= reset_bit;
       if (pll_write) begin
         reset_bit <= write_data[0];
-        if (reset_bit) begin
-          pll_bypass <= write_data[1];
-          pll_fb_div <= write_data[7:2];
-        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      pll_bypass <= 1'b0;
+      pll_fb_div <= FB_DIV_RESET;
+    end else if (pll_write && reset_bit) begin
+      pll_bypass <= write_data[1];
+      pll_fb_div <= write_data[7:2];
     end
   end
 

@@ -511,13 +511,19 @@ module celadon_abf_tb;
   real   flush_first_ns;
 
   // PLL PIN MONITOR
-  // bypass and fb_div must be settled at the PLL's own pins before its reset pin falls, and stay still
-  // while it is low. The sign-off bench rules keep a bench out of the design's hierarchy, so this monitor
-  // is built only where PLL_PIN_MONITOR is defined, as tb/run.sh does for every top run. A change is judged
-  // 1 ps later, so that one in the time step at which the reset pin rises is not taken for one while it is low.
+  // bypass and fb_div must be settled at the PLL's own pins before its reset pin falls, stay still while it
+  // is low, and change only once it has been high for PLL_SETTLE. The sign-off bench rules keep a bench out
+  // of the design's hierarchy, so this monitor is built only where PLL_PIN_MONITOR is defined, as tb/run.sh
+  // does for every top run. A change is judged 1 ps later, so that a rise of the reset pin in the same time
+  // step is seen, and judged as a change that did not follow the rise.
 `ifdef PLL_PIN_MONITOR
   localparam real PLL_SETTLE = 20.0;
   real pll_setting_change_ns = -1000.0;
+  real pll_reset_rise_ns = -1000.0;
+  int  pll_changes_in_reset = 0;     // changes judged while the reset pin was high, for the tests' own counts
+
+  always @(posedge dut.u_pll.reset)
+    pll_reset_rise_ns = $realtime;
 
   always @(dut.u_pll.bypass or dut.u_pll.fb_div) begin
     pll_setting_change_ns = $realtime;
@@ -525,6 +531,12 @@ module celadon_abf_tb;
     if (checks_armed && dut.u_pll.reset !== 1'b1)
       fail($sformatf("PLL bypass or fb_div changed at %0.3f ns while the PLL reset pin was low (bypass %b, fb_div %0d)",
                      pll_setting_change_ns, dut.u_pll.bypass, dut.u_pll.fb_div));
+    else if (checks_armed && pll_setting_change_ns - pll_reset_rise_ns < PLL_SETTLE)
+      fail($sformatf("PLL bypass or fb_div changed at %0.3f ns, %0.3f ns after the PLL reset pin rose, under %0.1f ns (bypass %b, fb_div %0d)",
+                     pll_setting_change_ns, pll_setting_change_ns - pll_reset_rise_ns, PLL_SETTLE,
+                     dut.u_pll.bypass, dut.u_pll.fb_div));
+    else if (checks_armed)
+      pll_changes_in_reset++;
   end
 
   always @(negedge dut.u_pll.reset)
@@ -1771,6 +1783,48 @@ module celadon_abf_tb;
     void'(compare_beats(case_weights, 0, CHANNELS, "subband 0 at fb_div 3"));
   endtask
 
+  // PLL SETTINGS AT A RING RESET
+  // The PLL running in bypass (PLL_CTRL 0x13, then 0x12) and then at divider 3 (0x0D, then 0x0C), each time
+  // followed by a ring reset, which returns bypass to 0 and fb_div to 4. The pin monitor requires each of
+  // those changes to come at least PLL_SETTLE after the PLL's reset pin rose; here each reset must also have
+  // given the two changes to the reset values. PLL_CTRL reads its reset value after each reset, and the core
+  // comes back at 100 MHz and gives the identity weights.
+  task automatic test_pll_ring_reset();
+    logic [31:0] settings [2][2];
+    int          changes;
+    settings = '{'{32'h13, 32'h12}, '{32'h0D, 32'h0C}};
+    load_case("identity");
+    release_resets_at_power_up(400.0);
+    for (int n = 0; n < 2; n++) begin
+      ring_write(REG_PLL_CTRL, settings[n][0]);
+      ring_write(REG_PLL_CTRL, settings[n][1]);
+      ring_expect(REG_PLL_CTRL, 32'hFFFFFFFF, settings[n][1], "PLL_CTRL running before the ring reset");
+      wait_lock_and_load(0, 0);
+      repeat ($urandom_range(20, 5)) @(negedge ref_clk);
+      #($urandom_range(39000, 1000) / 1000.0);
+`ifdef PLL_PIN_MONITOR
+      changes = pll_changes_in_reset;
+`endif
+      ring_rst_n = 1'b0;
+      #(400.0);
+`ifdef PLL_PIN_MONITOR
+      check(pll_changes_in_reset - changes >= 1,
+            $sformatf("%0d changes of bypass and fb_div at the ring reset from PLL_CTRL %h, where they were due",
+                      pll_changes_in_reset - changes, settings[n][1]));
+`endif
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (3) @(negedge ring_clk);
+      ring_expect(REG_PLL_CTRL, 32'hFFFFFFFF, PLL_HOLD, "PLL_CTRL after the ring reset");
+    end
+    start_pll();
+    wait_lock_and_load(0, 4 * CHANNELS);
+    wait_core_ready(1000.0, "start after the ring resets");
+    ring_write(REG_COMMAND, 32'h1);
+    collect_beats(CHANNELS, 300.0, "flush after the ring resets");
+    void'(compare_beats(case_weights, 0, CHANNELS, "subband 0 after the ring resets"));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -1784,6 +1838,7 @@ module celadon_abf_tb;
       "flush_restart": test_flush_restart();
       "steer_reset": test_steer_reset();
       "pll_order": test_pll_order();
+      "pll_ring_reset": test_pll_ring_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

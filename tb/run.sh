@@ -23,6 +23,7 @@ top_runs=(
   "+test=flush_restart"
   "+test=steer_reset"
   "+test=pll_order"
+  "+test=pll_ring_reset"
 )
 top_period=10
 rotate_runs=(
@@ -42,7 +43,7 @@ build_bench() {
   local top=$1
   shift
   mkdir -p "$build/$top"
-  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 -j "${BENCH_JOBS:-2}" \
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 -j "${BENCH_JOBS:-2}" --output-split 20000 \
     --top-module "$top" -Mdir "$build/$top" "$@" \
     -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" > "$build/$top/build.log" 2>&1
   if [ ! -x "$build/$top/V$top" ]; then
