@@ -6,9 +6,12 @@
 # - SRAM read-capture clock leaves whose registers spread over more than
 #   leaf_span are split in two, each half on its own clkbuf_16, fed from
 #   the leaf driver's own input (clock slew at tt);
+# - a clock leaf that feeds an SRAM's write clock buffer has its driver
+#   sized to clkbuf_8 at the least (clock slew at tt);
 # - the registers of the vectorize cell's sum3 normalization (u_sum_t) that
-#   miss setup at ss take their clock behind one clock buffer, since their
-#   leaf clocks them 0.55 ns before the registers that launch their paths;
+#   miss setup at ss take their clock behind one clock buffer for each of
+#   their leaves, since their leaves clock them 0.55 ns before the registers
+#   that launch their paths;
 #   every path out of them must keep skew_keep of slack, in the router's
 #   extraction, which read these paths about 0.27 ns slower than sign-off;
 # - nets over the slew limit at ss that run further than eco_long_net cross
@@ -22,7 +25,9 @@
 #   driver cannot grow gets wires twice as wide on met2 to met5, which
 #   halves their resistance;
 # - the flow's timing repair on the routes runs once more, for the setup
-#   that flat timing reads in the router's extraction;
+#   that flat timing reads in the router's extraction, with each partition
+#   input pin over its share of the partition budget held to it by a max
+#   delay for that repair alone;
 # - a partition's reset driver behind more than reset_chain buffers from the
 #   core reset's root takes its input from the second buffer behind the
 #   root, and the buffers left without a load go (the reset budget of the
@@ -37,6 +42,7 @@
 global eco_rules eco_hold_rules eco_corner eco_hold_corner eco_spef eco_limit eco_target eco_long_net
 global eco_locations eco_masters eco_buffered eco_layered eco_rows eco_corridors
 global eco_floor eco_slews eco_cuts eco_reading eco_signoff_aim eco_round_layered eco_wide
+global eco_budget_groups eco_insertion
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_corner [lindex $::env(CORNERS) 0]
@@ -51,6 +57,8 @@ set eco_signoff_aim 0.49
 # Slews are read down to this floor, under every aim.
 set eco_floor 0.40
 set leaf_span 300.0
+set write_leaf_size 8
+set budget_margin 0.1
 set skew_keep 0.05
 set eco_long_net 500.0
 set reset_chain 5
@@ -620,6 +628,32 @@ foreach leaf $leaves {
   incr split
 }
 
+# WRITE CLOCK LEAVES
+# The tree's post step hangs each SRAM's write clock on the nearest leaf
+# through a clkbuf_16 beside the leaf's driver, after the tree sized that
+# driver for its registers alone: a clkbuf_2 leaf with two such buffers and
+# five read-capture registers gave 191 ps of clock slew at tt, over 150.
+# A leaf driver that feeds a write clock buffer takes write_leaf_size at
+# the least.
+set resized_leaves 0
+foreach inst [$block getInsts] {
+  if { ![string match write_clock_buffer* [$inst getName]] } {
+    continue
+  }
+  set driver [eco_driver [[$inst findITerm A] getNet]]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set leaf_inst [$driver getInst]
+  set master [[$leaf_inst getMaster] getName]
+  if { [regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size] && $size < $write_leaf_size } {
+    $leaf_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$write_leaf_size]
+    lappend touched_nets [$driver getNet] [[$leaf_inst findITerm A] getNet]
+    utl::info FLW 953 "[$leaf_inst getName] drives [$inst getName]: $master to clkbuf_$write_leaf_size."
+    incr resized_leaves
+  }
+}
+
 # SUM3 NORMALIZATION CLOCK
 # Sign-off read these registers' setup at -0.055 ns, with their clock 0.55
 # ns earlier than that of the registers that launch their paths. One
@@ -633,20 +667,25 @@ foreach inst [$block getInsts] {
 if { [llength $skew_pins] != 6 } {
   utl::error FLW 928 "Found [llength $skew_pins] of the six u_sum_t normalization registers."
 }
-set skew_leaf [[lindex $skew_pins 0] getNet]
+# Registers on different leaves take a buffer for each leaf.
+set skew_groups [dict create]
 foreach iterm $skew_pins {
-  if { [$iterm getNet] ne $skew_leaf } {
-    utl::error FLW 929 "The u_sum_t normalization registers are on more than one clock leaf."
+  dict lappend skew_groups [[$iterm getNet] getName] $iterm
+}
+set skew_index 0
+dict for {leaf_name iterms} $skew_groups {
+  lassign [eco_centre $iterms] x y
+  set skew_names {}
+  foreach iterm $iterms {
+    lappend skew_names [get_pins [[$iterm getInst] getName]/CLK]
   }
+  set suffix [expr { $skew_index == 0 ? "" : "_$skew_index" }]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $skew_names -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_skew_sum_t$suffix -net_name eco_skew_sum_t${suffix}_clk
+  lappend touched_nets [$block findNet $leaf_name]
+  utl::info FLW 929 "$leaf_name: [llength $iterms] u_sum_t normalization registers behind eco_skew_sum_t$suffix."
+  incr skew_index
 }
-lassign [eco_centre $skew_pins] x y
-set skew_names {}
-foreach iterm $skew_pins {
-  lappend skew_names [get_pins [[$iterm getInst] getName]/CLK]
-}
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $skew_names -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-  -buffer_name eco_skew_sum_t -net_name eco_skew_sum_t_clk
-lappend touched_nets $skew_leaf
 
 # PARTITION RESETS
 # Flat timing found the core reset at u_rotate0's and u_rotate1's rst_n 4.5
@@ -705,7 +744,7 @@ foreach inst [$block getInsts] {
 # within 0.02 ns.
 lappend touched_nets {*}[eco_slew_round 1]
 lassign [eco_route $touched_nets] changed rerouted
-utl::info FLW 934 "Round 1 with $split clock leaves split and the sum3 clock buffer: $changed cells changed, $rerouted nets routed again."
+utl::info FLW 934 "Round 1 with $split clock leaves split, $resized_leaves write clock leaf drivers sized up and the sum3 clock buffers: $changed cells changed, $rerouted nets routed again."
 eco_extract
 eco_state "After round 1"
 set best_pins [dict size [eco_slew_pins $eco_target]]
@@ -772,6 +811,91 @@ foreach round {2 3 4} {
   set best_setup $setup
 }
 
+# PARTITION BUDGETS
+# The specification gives the top a share of each partition input group,
+# counted from the mean clock arrival at the partition's registers
+# (Partition budgets). The top's own check reads the partition's timing
+# view and leaves such paths seconds of slack, so the repairs before may
+# size their buffers down: an angle path to u_rotate1 reached 5.4 ns
+# through a chain of eight buffers, one of them a clkbuf_1, against its
+# share of 5.0 ns. An input pin whose late arrival, less its clock pin's
+# arrival and the partition's mean clock insertion in its slow view, is
+# over its share less budget_margin is held there by a max delay for the
+# timing repair below, and the max delays go once it is done. Only the
+# late arrival is held here; the early side is the hold repair's.
+proc eco_partition_insertion {} {
+  set view ""
+  foreach lib $::env([string toupper $::eco_corner]_LIB_FILES) {
+    if { [string match rotate_cell_*.lib [file tail $lib]] } {
+      set view $lib
+    }
+  }
+  if { $view eq "" } {
+    utl::error FLW 954 "No slow timing view of rotate_cell among the flow's Liberty files."
+  }
+  set file [open $view r]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+    if { ![regexp $pattern $text -> first] } {
+      utl::error FLW 954 "No $kind rise in $view."
+    }
+    lappend values $first
+  }
+  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+}
+
+proc eco_budget_pins { margin } {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "rotate_cell" } {
+      continue
+    }
+    foreach { patterns share } $::eco_budget_groups {
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet [$inst getName]/$pattern] {
+          set path [lindex [find_timing_paths -to $pin -path_delay max -corner $::eco_corner] 0]
+          if { $path eq "" || [$path is_unconstrained] } {
+            continue
+          }
+          set arrival [expr { [$path data_arrival_time] * 1e9 }]
+          set budget_end [expr { [$path target_clk_delay] * 1e9 + $::eco_insertion + $share }]
+          if { $arrival > $budget_end - $margin } {
+            lappend over [list $pin [expr { $budget_end - $margin }] $arrival]
+          }
+        }
+      }
+    }
+  }
+  return $over
+}
+
+set eco_budget_groups {
+  {angle_*}                                5.0
+  {elem_* cmd_* cell_index*}               5.5
+  {ram_re_rd_data* ram_im_rd_data*}        5.0
+  {rst_n}                                  4.0
+}
+set eco_insertion [eco_partition_insertion]
+set budget_held {}
+foreach entry [eco_budget_pins $budget_margin] {
+  lassign $entry pin end arrival
+  # The max delay's required time adds the capture clock's latency and the
+  # view's check to its value: one reading at 0 gives the offset.
+  set_max_delay 0.0 -to $pin
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner $eco_corner] 0]
+  set offset [expr { [$path slack] * 1e9 + $arrival }]
+  set_max_delay [expr { $end - $offset }] -to $pin
+  lappend budget_held $pin
+  utl::info FLW 955 "[get_full_name $pin]: late arrival [format %.3f $arrival] ns, held to [format %.3f $end] ns for the timing repair."
+}
+if { $budget_held != {} } {
+  set best_setup [sta::worst_slack -max]
+}
+utl::info FLW 955 "[llength $budget_held] partition input pins over their share less $budget_margin ns (clock insertion [format %.3f $eco_insertion] ns); worst setup with their max delays [format %.3f [sta::worst_slack -max]] ns."
+
 # TIMING
 # The router's reading of setup is the one that flat timing takes. The
 # flow's own timing repair on the routes runs once more, for timing alone,
@@ -798,12 +922,20 @@ if { $keep } {
   utl::info FLW 948 "Timing repair taken back: worst setup [format %.3f $setup] ns and $pins pins over $eco_limit ns in either extraction, against [format %.3f $best_setup] ns and $best_pins."
 }
 
+if { $budget_held != {} } {
+  unset_path_exceptions -to $budget_held
+}
+
 # CHECK
 eco_extract
 eco_signoff_slews
 set after [eco_state "After the ECO"]
 dict for {name slew} $after {
   utl::info FLW 937 "Left over the limit: $name $slew ns."
+}
+foreach entry [eco_budget_pins 0.0] {
+  lassign $entry pin end arrival
+  utl::warn FLW 956 "[get_full_name $pin] arrives [format %.3f [expr { $arrival - $end }]] ns after its share of the partition budget."
 }
 foreach iterm $skew_pins {
   set pin [get_pins [[$iterm getInst] getName]/Q]
