@@ -1245,6 +1245,11 @@ Changes since the freeze:
 - bfb151c, abf_regfile: the PLL's reset pin follows PLL_CTRL.pll_reset one
   ring_clk cycle later (Clocks, modes and resets), so that bypass and fb_div
   are at the PLL before it falls (test=pll_order).
+- 163140f, abf_regfile: bypass and fb_div have no asynchronous reset and
+  take their reset values from a two-flop synchronizer of the ring reset,
+  two ring_clk cycles after the PLL's reset pin rose at the earliest
+  (Clocks, modes and resets). A ring reset changed them at the instant that
+  it raised the pin (test=pll_ring_reset).
 
 Sign-off status
 ---------------
