@@ -252,7 +252,10 @@ the requirements and the specification alone.
        pins on three nets of weak centre-band drivers, worst 0.5792 ns
        (sign-top11, runs/route-top-ninth.rst). Closed once the repair put
        back the loads that it had grown and the routes got a last timing
-       repair: none, worst 0.458 ns (sign-top12, runs/route-top-tenth.rst).
+       repair: none, worst 0.458 ns (sign-top12,
+       runs/route-top-tenth.rst). The layout of the repaired RTL, with the
+       ECO on its routes: none, worst 0.481 ns (sign-top18,
+       runs/design-repairs-second.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium

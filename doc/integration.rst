@@ -14,9 +14,9 @@ below and nowhere else in the text. doc/integration_tables.py writes those table
 abstract LEF, its final DEF and the scan chain lists of both levels. After a
 layout change ``python3 doc/integration_tables.py --write`` renews them, and
 ``--check`` exits 1 while they differ from the layout. Figures outside the
-tables come from the steps of ``make signoff`` in the working build of commit d82d51b,
-sign-top17 and sign-rc13 (runs/top-eco.rst), unless another run is
-named.
+tables come from the steps of ``make signoff`` in the working build of commit fc0f353,
+sign-top18 and sign-rc14 (runs/design-repairs-second.rst), unless another
+run is named.
 
 Outline and pins
 ----------------
@@ -80,11 +80,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1264.9            yes           whole outline
-met2   1201.1            yes           whole outline
-met3   949.0             yes           whole outline
-met4   477.3             yes           whole outline
-met5   77.8              yes           whole outline
+met1   1317.9            yes           whole outline
+met2   1236.6            yes           whole outline
+met3   1009.7            yes           whole outline
+met4   509.7             yes           whole outline
+met5   96.8              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -171,10 +171,10 @@ the requirement does not share it out.
 =========  =====================  ===========  ===================  ====================
 net        limit                  top          partition            runs
 =========  =====================  ===========  ===================  ====================
-vccd1      2.0% top, 1.0% inside  1.032%       0.011%               sign-top17, sign-rc13
-vssd1      2.0% top, 1.0% inside  0.773%       0.008%               sign-top17, sign-rc13
-vdda       2%                     0.011%       --                   sign-top17
-vssa       2%                     0.011%       --                   sign-top17
+vccd1      2.0% top, 1.0% inside  1.033%       0.011%               sign-top18, sign-rc14
+vssd1      2.0% top, 1.0% inside  0.774%       0.008%               sign-top18, sign-rc14
+vdda       2%                     0.011%       --                   sign-top18
+vssa       2%                     0.011%       --                   sign-top18
 =========  =====================  ===========  ===================  ====================
 
 Both shares are met on every net. The top's figures count each partition
@@ -253,10 +253,10 @@ rows.
 chains  owner                   shift clock  flops per chain  flops
 ======  ======================  ===========  ===============  =====
 0-15    u_rotate0 to u_rotate3  test_clk     1576             25216
-16-27   top                     test_clk     841-845          10115
-28-30   top                     sample_clk   923-932          2782
-31      top                     ring_clk     443              443
-all                                          longest 1576     38556
+16-27   top                     test_clk     841-846          10115
+28-30   top                     sample_clk   923-933          2782
+31      top                     ring_clk     445              445
+all                                          longest 1576     38558
 ======  ======================  ===========  ===============  =====
 
 One load or unload takes 1576 shift cycles, 63.04 us at 25 MHz.
@@ -367,19 +367,16 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top17) ends SIGNOFF
-OPEN on the layout of the repaired RTL after the ECO on its routes: slew at
-ss and the die-area goal miss, each listed in signoff/pending with its
-cause, and the project's own scripts list the partition's utilization
-there too. Setup and hold at every corner, the clock slew and flat timing
-with the partitions pass. Sign-off's DRC of the top did not check metal
+The top is not signed off. Its last whole run (sign-top18) ends SIGNOFF
+OPEN on the die-area goal alone, listed in signoff/pending with its cause,
+and the project's own scripts list the partition's utilization there too.
+Setup and hold at every corner, slew, the clock slew and flat timing with
+the partitions pass. Sign-off's DRC of the top did not check metal
 density.
 
 =======================================  ===================================  ===========================================
 miss                                     figure                               what it means for the chip
 =======================================  ===================================  ===========================================
-slew at ss                               3 pins over 0.5 ns, worst 0.530 ns   none at tt or ff; setup and hold at ss
-                                         on corridor wires of about 1 mm      include these transitions
 pivot recurrence under a burst           29 and 31 cycles against 28          a subband's update takes a few cycles more
                                                                               in such a burst
 PLL timing arcs                          assumed delays to lock               the analog team's views replace them

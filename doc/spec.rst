@@ -1046,9 +1046,9 @@ the south band folded into a pocket under the east column reached the goal
 position of their partitions' pins, and flat timing missed by 0.331 ns, so
 this floorplan stays (run record A third top arrangement).
 
-Global routing ends 2,728 tracks over the layers' adjusted capacity, with
-free tracks on every edge, most of them horizontal ones in the centre band,
-whose logic fills 77.3% of its rows. Only the PLL holds the south band at
+Global routing ends 1,437 tracks over the layers' adjusted capacity, with
+free tracks on every edge (top-f4). The centre band's logic fills 77.3%
+of its rows. Only the PLL holds the south band at
 182 um, and only on the east side. Layouts with the south-west partition and
 its SRAM pair 103.5 um lower, which gives the centre band 560 um of height
 west of corridor c2, ended global routing 293 to 330 tracks over, but each
@@ -1254,12 +1254,11 @@ Changes since the freeze:
 Sign-off status
 ---------------
 
-The steps of ``make signoff`` at commit d82d51b give SIGNOFF PASS for rotate_cell and
-SIGNOFF OPEN for celadon_abf. The top's layout of the repaired RTL, with an
-ECO on its routes, meets setup and hold at every corner (+0.251 and
-+0.055 ns), the clock slew (139.6 ps at tt) and flat timing with the
-partitions, has 3 pins over the slew limit at ss (worst 0.530 ns, on
-corridor wires of about 1 mm), and the die-area goal stays open. The static
-drop is 1.032% on vccd1 and 0.773% on vssd1 against 2.0%. The misses, and
-the project's own script rows, stand in signoff/pending with the attempts
-behind them.
+The steps of ``make signoff`` at commit fc0f353 give SIGNOFF PASS for
+rotate_cell and SIGNOFF OPEN for celadon_abf, on the die-area goal alone.
+The top's layout of the repaired RTL, with an ECO on its routes, meets setup
+and hold at every corner (+0.250 and +0.070 ns), slew (worst 0.481 ns at
+ss), the clock slew (125.0 ps at tt) and flat timing with the partitions.
+The static drop is 1.033% on vccd1 and 0.774% on vssd1 against 2.0%. The
+misses, and the project's own script rows, stand in signoff/pending with the
+attempts behind them.

@@ -134,4 +134,10 @@ sign-top16      celadon_abf  sign-off          +0.231   --       +0.055  2,523  
 top-e8          celadon_abf  sign-off quick    +0.251   --       +0.055  2,523      0      --          top-eco.rst, widened nets' ends at the corridor's mouths, 3 slew pins, flat +0.031
 sign-rc13       rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     top-eco.rst, SIGNOFF PASS, partition unchanged
 sign-top17      celadon_abf  sign-off          +0.251   --       +0.055  2,523      0      823,342     top-eco.rst, SIGNOFF OPEN (electrical, goals), top-e8 at d82d51b
+top-f1          celadon_abf  ECO               --       --       --      1,437      --     --          design-repairs-second.rst, RTL of 163140f, ECO stopped: u_sum_t on four leaves
+top-f2          celadon_abf  sign-off quick    +0.260   --       +0.037  1,437      0      --          design-repairs-second.rst, a sum3 buffer a leaf, clock slew 191.2 ps, not taken
+top-f3          celadon_abf  sign-off quick    +0.249   --       +0.037  1,437      0      --          design-repairs-second.rst, write clock leaf drivers, flat angle budget 5.398 ns, not taken
+top-f4          celadon_abf  sign-off quick    +0.250   --       +0.070  1,437      0      --          design-repairs-second.rst, partition budgets in the timing repair, flat no miss
+sign-rc14       rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     design-repairs-second.rst, SIGNOFF PASS, partition unchanged
+sign-top18      celadon_abf  sign-off          +0.250   --       +0.070  1,437      0      826,438     design-repairs-second.rst, SIGNOFF OPEN (goals), top-f4 at fc0f353
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

@@ -176,3 +176,9 @@ the routed top's utilization is 42.4%.
 Not done: the three slew pins. They need a repeater part-way along the
 corridor wires, which have no rows, or fewer nets through the corridor
 between the south partitions; neither fits an ECO on these routes.
+
+The layout of the register file repair of commit 163140f, laid out again
+from synthesis, came out with no slew pin over the limit after this ECO;
+three rules were added for what it showed (per-leaf sum3 clock buffers,
+write clock leaf drivers, partition input budgets in the timing repair),
+in runs/design-repairs-second.rst.
