@@ -176,6 +176,11 @@ The mutant proofs pass (second_index proved equivalent by k-induction, and
 first_a_ok's counterexample found), and the run ends ``SIGNOFF STEPS
 PASSED``. runs/signoff.csv holds both levels' figures of this run.
 
+A clean clone of commit fb06236 (the code of fc0f353 with these records)
+ran ``.ci/run`` with an empty HOME: CI PASSED, and its final DEF of the top
+has the same checksum as the working build's
+(de083468883b48bb7e3f424f1bface39).
+
 The pivot recurrence
 --------------------
 
