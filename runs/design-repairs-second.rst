@@ -191,15 +191,40 @@ up to four subbands are released in one cycle and eight within two, and
 beat 0 of the last of them waits six cycles where the budget of 26 cycles
 leaves two (29 cycles with six subbands and 31 with eight,
 tb/vectorize_burst.sh). No order of the arbiter bounds that wait, since it
-is the number of beat-0 beats that become due together. A bound needs a
-second path for beats into each partition, so that two beats 0 go out a
-cycle (a second 88-pin angle input on each partition with a second write
-port into its angle store, a second set of beat multipliers at the top and
-88 more wires to each partition through a centre band whose global route
-is already over its adjusted capacity), or a loop three cycles shorter than
-the 25 measured, out of the vectorize pipeline or the partition's pivot
-latency of 9 cycles. Taking the next row's beats into the cells before the
-row completes moves the wait but does not bound it: the release of the
-later row clusters in the same way when the cells fall two rows behind.
-Each of these changes the signed-off partition, its layout and its views,
-and the floorplan; none was attempted in this round.
+is the number of beat-0 beats that become due together.
+
+A wider bus alone does not bound it either. Three stages of the loop take
+one row a cycle: the angle bus, the multipliers of the cell that owns the
+next pivot (one x' half a cycle, Partition interface) and the vectorize
+pipeline (one pivot a cycle). The loops that the top run's assertion
+reported end in row 15, whose pivot comes from cell 3, the owner of column
+15, in every subband; so with two beats 0 a cycle on the bus the same wait
+would build up in cell 3, and with the pivots in four different cells at
+the vectorize cell's input. By
+count (not simulated), the eighth of eight rows released within two cycles
+waits six cycles at whichever of these stages comes first, so a bound under
+such a burst needs a loop of at most 22 cycles from the release, three
+fewer than the 25 measured.
+
+Every stage of that loop is full at the slow corner. The worst setup slack
+into each stage on the routed layout of fc0f353 (the flat timing session's
+netlists and slow parasitics, func, ss_100C_1v60, read once in the timer
+for this record): the vectorize cell's select from the pivot queues into
+stage 0, 0.255 ns; the first stage of the squares, 0.645 ns; the sum of t,
+0.382 ns; the reciprocal square root, 0.486 ns; the beat operand
+registers, 0.150 ns; the beat multipliers, 0.199 ns; in u_rotate1 the
+operand registers, 0.073 ns, and the multipliers' first stage, 0.032 ns.
+The two cycles that cross the centre band (beats in, pivot out) are wire
+cycles inside the partition budgets; the select and the bus arbitration
+each take most of a cycle (the slacks above), more than the top's share of
+those ports (5.0 and 5.5 ns) leaves after the wire. Forming the beat
+products when the angle is written, so that a grant loads the bus register
+directly, takes one cycle out by count (the register between the angle
+register and the beat operands), not three. Taking the next row's beats into the
+cells before the row completes moves the wait but does not bound it: the
+release of the later row clusters in the same way when the cells fall two
+rows behind, and by count they can fall further: cell 3 needs 832
+multiplier cycles for a round of eight subbands, against about 400 for the
+sixteen rows of one subband at 25 cycles each. Each change that would bound the wait
+re-times the vectorize pipeline and the partition, and changes the
+signed-off partition, its layout and its views; none was attempted.
