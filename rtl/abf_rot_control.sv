@@ -51,8 +51,10 @@ module abf_rot_control #(
   output logic [1:0]  write_flip_re,
   output logic [1:0]  write_flip_im,
 
-  // results, next values of the boundary registers
+  // results: the pivot valid and tag registers, loaded a cycle ahead of the result, and the beam
+  // and done output registers
   output logic        pivot_fire,
+  output logic [12:0] pivot_fire_tag,
   output logic        beam_fire,
   output logic [12:0] result_tag,
   output logic        done_fire,
@@ -415,18 +417,26 @@ module abf_rot_control #(
   logic       queue_pop;
 
   // The first-element classes are decoded apart from the full priority chain, because the
-  // prefetch state of every subband depends on them.
+  // prefetch state of every subband depends on them. A row whose first element is the pivot and
+  // has its operands issues that x' half in the cycle in which its beat 0 is in the input
+  // register, when no other pivot half is waiting (the beat is in the beat store for the
+  // operand select of the next cycle).
   logic issue_pivot;
+  logic issue_arrive;
   logic issue_first;
 
   assign issue_pivot = !op_hold && pivot_candidate != 8'd0;
-  assign issue_first = !op_hold && pivot_candidate == 8'd0 && !bubble_request && first_candidate != 8'd0;
+  assign issue_arrive = !op_hold && OP_CYCLES == 1 && pivot_candidate == 8'd0
+                        && arrive_row_start && arrive_pivot && arrive_fast && arrive_need_a
+                        && prefetch_state[arrive_subband] == PREFETCH_VALID;
+  assign issue_first = !op_hold && pivot_candidate == 8'd0 && !issue_arrive && !bubble_request
+                       && first_candidate != 8'd0;
 
   always_comb begin
     issue_kind = ISSUE_NONE;
     if (op_hold) begin
       issue_kind = ISSUE_NONE;
-    end else if (pivot_candidate != 8'd0) begin
+    end else if (pivot_candidate != 8'd0 || issue_arrive) begin
       issue_kind = ISSUE_PIVOT;
     end else if (bubble_request) begin
       issue_kind = ISSUE_NONE;
@@ -445,10 +455,16 @@ module abf_rot_control #(
     queue_pop = 1'b0;
     case (issue_kind)
       ISSUE_PIVOT: begin
-        issue_subband = index_of(pivot_pick);
         issue_b = 1'b0;
-        issue_q = first_q[issue_subband];
-        issue_x = first_x[issue_subband];
+        if (issue_arrive) begin
+          issue_subband = arrive_subband;
+          issue_q = arrive_first_q;
+          issue_x = arrive_x_source;
+        end else begin
+          issue_subband = index_of(pivot_pick);
+          issue_q = first_q[issue_subband];
+          issue_x = first_x[issue_subband];
+        end
       end
       ISSUE_FIRST: begin
         issue_subband = index_of(first_pick);
@@ -555,6 +571,9 @@ module abf_rot_control #(
       if (issue_pivot && pivot_pick[s] && !first_b[s]) begin
         consume[s] = 1'b1;
       end
+      if (issue_arrive && arrive_subband == 3'(s) && !arrive_need_b) begin
+        consume[s] = 1'b1;
+      end
       if (issue_first && first_pick[s] && (first_b_ok[s] ? !first_a[s] : !first_b[s])) begin
         consume[s] = 1'b1;
       end
@@ -615,6 +634,7 @@ module abf_rot_control #(
 
   // WRITE PORT
   logic [2:0] result_subband;
+  logic [2:0] pivot_subband;
 
   always_comb begin
     fifo_pop = !stage[LATENCY].valid && fifo_count != 4'd0;
@@ -633,10 +653,15 @@ module abf_rot_control #(
       write_flip_im = {inject_pending[1] && inject_double[1], inject_pending[1]};
     end
     result_subband = stage[LATENCY].subband;
-    pivot_fire = stage[LATENCY].valid && stage[LATENCY].pivot;
     beam_fire = stage[LATENCY].valid && stage[LATENCY].beam;
     result_tag = {row_mode[result_subband], row_entry[result_subband], row_set[result_subband],
                   result_subband, row_index[result_subband], row_beam[result_subband]};
+    // The pivot leaves on the result registers themselves, so its valid and tag are formed a stage
+    // earlier. The row of an element in flight is still active, so its tag is the same then.
+    pivot_subband = stage[LATENCY-1].subband;
+    pivot_fire = stage[LATENCY-1].valid && stage[LATENCY-1].pivot;
+    pivot_fire_tag = {row_mode[pivot_subband], row_entry[pivot_subband], row_set[pivot_subband],
+                      pivot_subband, row_index[pivot_subband], row_beam[pivot_subband]};
   end
 
   // STORAGE WRITE ENABLES
@@ -761,7 +786,7 @@ module abf_rot_control #(
           row_index[s] <= arrive_row;
           row_beam[s] <= arrive_beam;
           pending[s] <= arrive_writes;
-          first_a[s] <= arrive_fast && arrive_need_a;
+          first_a[s] <= arrive_fast && arrive_need_a && !issue_arrive;
           first_b[s] <= arrive_fast && arrive_need_b;
           first_pivot[s] <= arrive_pivot;
           first_slow[s] <= arrive_has_first && !arrive_fast;
@@ -1091,12 +1116,15 @@ module abf_rot_control #(
     end
   end
 
-  // A pivot half decided in cycle n is in the pivot output register in cycle n + LATENCY + 1,
-  // so issue by the third cycle after beat 0 meets the 10-cycle bound at the ports.
+  // A pivot half decided in cycle n is on the pivot port in cycle n + LATENCY, so issue in the
+  // cycle in which beat 0 is in the input register meets the 7-cycle bound at the ports.
   for (genvar s = 0; s < 8; s++) begin : g_pivot_check
     a_pivot_latency: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(pivot_uncontended[s], 3) |-> !first_a[s]);
+      $past(pivot_uncontended[s], 1) |-> !first_a[s]);
   end
+
+  a_pivot_tag: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(pivot_fire) |-> stage[LATENCY].valid && stage[LATENCY].pivot && result_tag == $past(pivot_fire_tag));
 
   a_row_after_done: assert property (@(posedge clk) disable iff (!rst_n)
     arrive_row_start |-> !active[arrive_subband]);

@@ -1,5 +1,7 @@
-// fp24 reciprocal square root by a piecewise quadratic, four pipeline stages.
-module abf_rsqrt (
+// fp24 reciprocal square root by a piecewise quadratic, in three or four pipeline stages.
+module abf_rsqrt #(
+  parameter int STAGES = 4  // 3 forms the sum and normalizes it in one stage
+) (
   input  logic        clk,
   input  logic [23:0] t,
   output logic [23:0] y
@@ -70,13 +72,19 @@ module abf_rsqrt (
   // The sum is positive and below 2^35, so it is formed modulo 2^35
   assign total = {base_product, 12'd0} - {7'd0, slope_product, 1'b0} + {12'd0, curve_product};
 
-  always_ff @(posedge clk) begin
-    result <= total[34:12];
-    exponent_sum <= exponent_product;
-    zero_sum <= zero_product;
+  if (STAGES == 3) begin : g_merged
+    assign result = total[34:12];
+    assign exponent_sum = exponent_product;
+    assign zero_sum = zero_product;
+  end else begin : g_registered
+    always_ff @(posedge clk) begin
+      result <= total[34:12];
+      exponent_sum <= exponent_product;
+      zero_sum <= zero_product;
+    end
   end
 
-  // STAGE 4: NORMALIZE
+  // LAST STAGE: NORMALIZE
   // A result of 2.0 or more is exactly 2.0 after rounding
   always_ff @(posedge clk) begin
     if (zero_sum) begin

@@ -2,23 +2,18 @@
 module abf_vec_angle (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             p_write,
-  input  logic [2:0]       p_write_subband,
-  input  logic [47:0]      p_write_data,
-  input  logic             lp_write,
-  input  logic [2:0]       lp_write_subband,
-  input  logic [47:0]      lp_write_data,
   input  logic             angle_write,
   input  logic [2:0]       angle_write_subband,
   input  logic [12:0]      angle_write_tag,
   input  logic             angle_write_tzero,
   input  logic [23:0]      angle_write_y,
+  input  logic [47:0]      angle_write_p,
+  input  logic [47:0]      angle_write_lp,
   input  logic [47:0]      angle_write_linvp,
   input  logic [7:0][23:0] prefetch_lr,
   input  logic [7:0][23:0] prefetch_llr,
   input  logic [7:0][23:0] prefetch_r,
   input  logic [7:0]       pipe_busy,
-  output logic [7:0][47:0] hold_p,
   input  logic [3:0]       done_valid,
   input  logic [4*13-1:0]  done_tag,
   output logic [7:0]       pass_done,
@@ -31,11 +26,11 @@ module abf_vec_angle (
   localparam logic [23:0] ONE = 24'h3F0000;
 
   // ANGLE REGISTERS
-  // Each holds y and the factors of the three beat products of one row. p and lambda p are written early,
-  // once beats 0 and 1 of the row before are out, and the rest when y is ready.
+  // Each holds y and the factors of the three beat products of one row, all written when y is ready.
   logic [12:0] hold_tag   [8];
   logic        hold_tzero [8];
   logic [23:0] hold_y     [8];
+  logic [47:0] hold_p     [8];
   logic [47:0] hold_lp    [8];
   logic [47:0] hold_linvp [8];
   logic [23:0] hold_lr    [8];
@@ -44,16 +39,12 @@ module abf_vec_angle (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (p_write && p_write_subband == 3'(s)) begin
-        hold_p[s] <= p_write_data;
-      end
-      if (lp_write && lp_write_subband == 3'(s)) begin
-        hold_lp[s] <= lp_write_data;
-      end
       if (angle_write && angle_write_subband == 3'(s)) begin
         hold_tag[s] <= angle_write_tag;
         hold_tzero[s] <= angle_write_tzero;
         hold_y[s] <= angle_write_y;
+        hold_p[s] <= angle_write_p;
+        hold_lp[s] <= angle_write_lp;
         hold_linvp[s] <= angle_write_linvp;
         hold_lr[s] <= prefetch_lr[s];
         hold_llr[s] <= prefetch_llr[s];
@@ -78,8 +69,10 @@ module abf_vec_angle (
   end
 
   // ARBITRATION
-  // Order: the last beat of an angle whose next pivot is already in the pipeline (its register is needed
-  // within ten cycles), then beat 0 of any angle, then beats 1, then beats 2; round robin within a class.
+  // Order: the last beats of an angle whose next pivot is already in the pipeline (its register is written
+  // again within nine cycles), then beat 0 of any angle, then beats 1, then beats 2. Beats 0 go oldest
+  // first, in the order in which they became due, the lower subband first among those due in the same
+  // cycle; the other classes go round robin.
   logic [7:0]      hold_valid;
   logic [7:0][1:0] beat_next;
   logic [7:0]      released;
@@ -89,6 +82,12 @@ module abf_vec_angle (
   logic [7:0]      second_beat;
   logic [7:0]      last_beat;
   logic [7:0]      request;
+  logic [7:0]      first_beat_q;
+  logic [7:0]      first_new;
+  logic [7:0][7:0] older;            // older[a][b]: beat 0 of a became due before that of b
+  logic [7:0]      first_pick;
+  logic [2:0]      first_index;
+  logic            first_class;
   logic [2:0]      pointer;
   logic [15:0]     rotated;
   logic [2:0]      offset;
@@ -108,10 +107,27 @@ module abf_vec_angle (
       second_beat[s] = eligible[s] && (beat_next[s] == 2'd1);
       last_beat[s] = eligible[s] && (beat_next[s] == 2'd2);
     end
+    // A beat 0 due for the first time is younger than every other due one, and the age bits
+    // take it in only at the end of the cycle.
+    first_new = first_beat & ~first_beat_q;
+    first_index = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      first_pick[s] = first_beat[s];
+      for (int t = 0; t < 8; t++) begin
+        if (t != s && first_beat[t]) begin
+          if (first_new[s] && first_new[t] ? t < s : (first_new[s] || (!first_new[t] && older[t][s]))) begin
+            first_pick[s] = 1'b0;
+          end
+        end
+      end
+      if (first_pick[s]) begin
+        first_index = first_index | 3'(s);
+      end
+    end
+    first_class = (urgent == '0) && (first_beat != '0);
+
     if (urgent != '0) begin
       request = urgent;
-    end else if (first_beat != '0) begin
-      request = first_beat;
     end else if (second_beat != '0) begin
       request = second_beat;
     end else begin
@@ -124,14 +140,18 @@ module abf_vec_angle (
         offset = 3'(n);
       end
     end
-    grant = (request != '0);
-    grant_subband = pointer + offset;
+    grant = first_class || (request != '0);
+    grant_subband = first_class ? first_index : pointer + offset;
 
     // The operands are selected by the one-hot grant, which skips the encode
     // and decode of grant_subband on the path to the operand registers.
     first_rotated = rotated[7:0] & ~(rotated[7:0] - 8'd1);
     select_shifted = {first_rotated, first_rotated} << pointer;
-    grant_select = grant ? select_shifted[15:8] : 8'd1 << pointer;
+    if (first_class) begin
+      grant_select = first_pick;
+    end else begin
+      grant_select = (request != '0) ? select_shifted[15:8] : 8'd1 << pointer;
+    end
     grant_beat = '0;
     for (int s = 0; s < 8; s++) begin
       grant_beat |= grant_select[s] ? beat_next[s] : 2'd0;
@@ -150,7 +170,25 @@ module abf_vec_angle (
       last_row <= '0;
       pass_done <= '0;
       pointer <= 3'd0;
+      first_beat_q <= '0;
+      for (int a = 0; a < 8; a++) begin
+        for (int b = 0; b < 8; b++) begin
+          older[a][b] <= a < b;
+        end
+      end
     end else begin
+      first_beat_q <= first_beat;
+      for (int a = 0; a < 8; a++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (a != b && first_new[a] && first_new[b]) begin
+            older[a][b] <= a < b;
+          end else if (a != b && first_new[a]) begin
+            older[a][b] <= 1'b0;
+          end else if (a != b && first_new[b]) begin
+            older[a][b] <= 1'b1;
+          end
+        end
+      end
       if (grant) begin
         pointer <= grant_subband + 3'd1;
       end
@@ -312,10 +350,6 @@ module abf_vec_angle (
     assert property (@(posedge clk) disable iff (!rst_n)
       (angle_write && angle_write_subband == 3'(s)) |-> (!hold_valid[s] || (grant && grant_subband == 3'(s) && grant_beat == 2'd2)))
       else $error("angle register of subband %0d overwritten", s);
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (p_write && p_write_subband == 3'(s)) |-> (!hold_valid[s] || beat_next[s] == 2'd2))
-      else $error("pivot of subband %0d written before beat 1 went out", s);
 
     assert property (@(posedge clk) disable iff (!rst_n)
       (done_arrive[s] & done_seen[s]) == 4'd0)

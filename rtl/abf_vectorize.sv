@@ -54,11 +54,11 @@ module abf_vectorize (
 
   // PIPELINE REGISTERS
   // Stage n holds the row whose pivot was selected n cycles before.
-  localparam int LAST = 11;
+  localparam int LAST = 10;
 
   logic [LAST:0] stage_valid;        // packed, so that every RTL reader numbers its bits by stage
   logic [12:0] stage_tag   [0:LAST];
-  logic [47:0] stage_p;
+  logic [47:0] stage_p     [0:8];      // the pivot, to the angle register write at stage 8
 
   // SELECTION
   // A pivot goes ahead only once the prefetch of its row is in. Cell pivots go first, in turn; a pass
@@ -182,7 +182,7 @@ module abf_vectorize (
       for (int s = 0; s < 8; s++) begin
         if (select_valid && select_tag[8:6] == 3'(s)) begin
           pipe_busy[s] <= 1'b1;
-        end else if (stage_valid[9] && stage_tag[9][8:6] == 3'(s)) begin
+        end else if (stage_valid[8] && stage_tag[8][8:6] == 3'(s)) begin
           pipe_busy[s] <= 1'b0;
         end
       end
@@ -191,24 +191,26 @@ module abf_vectorize (
 
   always_ff @(posedge clk) begin
     stage_tag[0] <= select_tag;
-    stage_p <= select_p;
+    stage_p[0] <= select_p;
     for (int n = 1; n <= LAST; n++) begin
       stage_tag[n] <= stage_tag[n-1];
     end
+    for (int n = 1; n <= 8; n++) begin
+      stage_p[n] <= stage_p[n-1];
+    end
   end
 
-  // STAGE 0: SQUARES AND LAMBDA P
+  // STAGE 0: SQUARES
   // A frozen pass leaves the pivot out of t; a zero exponent makes the square +0.
   logic        frozen_0;
   logic [23:0] square_re_operand;
   logic [23:0] square_im_operand;
   logic [23:0] square_re;
   logic [23:0] square_im;
-  logic [47:0] lp;
 
   assign frozen_0 = (stage_tag[0][12:11] != 2'd0);
-  assign square_re_operand = {stage_p[23], stage_p[22:16] & {7{!frozen_0}}, stage_p[15:0]};
-  assign square_im_operand = {stage_p[47], stage_p[46:40] & {7{!frozen_0}}, stage_p[39:24]};
+  assign square_re_operand = {stage_p[0][23], stage_p[0][22:16] & {7{!frozen_0}}, stage_p[0][15:0]};
+  assign square_im_operand = {stage_p[0][47], stage_p[0][46:40] & {7{!frozen_0}}, stage_p[0][39:24]};
 
   abf_fp24_mul u_mul_square_re (
     .clk     (clk),
@@ -222,20 +224,6 @@ module abf_vectorize (
     .a       (square_im_operand),
     .b       (square_im_operand),
     .product (square_im)
-  );
-
-  abf_fp24_mul u_mul_lp_re (
-    .clk     (clk),
-    .a       (lambda),
-    .b       (stage_p[23:0]),
-    .product (lp[23:0])
-  );
-
-  abf_fp24_mul u_mul_lp_im (
-    .clk     (clk),
-    .a       (lambda),
-    .b       (stage_p[47:24]),
-    .product (lp[47:24])
   );
 
   // STAGE 2: T
@@ -256,10 +244,10 @@ module abf_vectorize (
 
   // STAGE 5: RECIPROCAL SQUARE ROOT
   logic [23:0] y;
-  logic [23:0] t_delay     [6:9];
-  logic        tzero_delay [6:9];
+  logic [23:0] t_delay     [6:8];
+  logic        tzero_delay [6:8];
 
-  abf_rsqrt u_rsqrt (
+  abf_rsqrt #(.STAGES(3)) u_rsqrt (
     .clk (clk),
     .t   (t),
     .y   (y)
@@ -268,44 +256,56 @@ module abf_vectorize (
   always_ff @(posedge clk) begin
     t_delay[6] <= t;
     tzero_delay[6] <= (t[22:16] == 7'd0);
-    for (int n = 7; n <= 9; n++) begin
+    for (int n = 7; n <= 8; n++) begin
       t_delay[n] <= t_delay[n-1];
       tzero_delay[n] <= tzero_delay[n-1];
     end
   end
 
-  // STAGE 7: LAMBDA_INV P
+  // STAGE 6: LAMBDA P AND LAMBDA_INV P
   // mul(1.0, p) is exactly p, so a frozen pass gets p itself for its third beat.
-  logic [7:0][47:0] hold_p;
-  logic [47:0]      p_selected;
-  logic [23:0]      linv_factor;
-  logic [47:0]      linvp;
+  logic [23:0] linv_factor;
+  logic [47:0] lp;
+  logic [47:0] linvp;
 
   always_ff @(posedge clk) begin
-    p_selected <= hold_p[stage_tag[6][8:6]];
-    linv_factor <= (stage_tag[6][12:11] != 2'd0) ? ONE : lambda_inv;
+    linv_factor <= (stage_tag[5][12:11] != 2'd0) ? ONE : lambda_inv;
   end
+
+  abf_fp24_mul u_mul_lp_re (
+    .clk     (clk),
+    .a       (lambda),
+    .b       (stage_p[6][23:0]),
+    .product (lp[23:0])
+  );
+
+  abf_fp24_mul u_mul_lp_im (
+    .clk     (clk),
+    .a       (lambda),
+    .b       (stage_p[6][47:24]),
+    .product (lp[47:24])
+  );
 
   abf_fp24_mul u_mul_linvp_re (
     .clk     (clk),
     .a       (linv_factor),
-    .b       (p_selected[23:0]),
+    .b       (stage_p[6][23:0]),
     .product (linvp[23:0])
   );
 
   abf_fp24_mul u_mul_linvp_im (
     .clk     (clk),
     .a       (linv_factor),
-    .b       (p_selected[47:24]),
+    .b       (stage_p[6][47:24]),
     .product (linvp[47:24])
   );
 
-  // STAGE 9: RHO
+  // STAGE 8: RHO
   logic [23:0] rho;
 
   abf_fp24_mul u_mul_rho (
     .clk     (clk),
-    .a       (t_delay[9]),
+    .a       (t_delay[8]),
     .b       (y),
     .product (rho)
   );
@@ -331,23 +331,18 @@ module abf_vectorize (
   abf_vec_angle u_angle (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .p_write             (stage_valid[0]),
-    .p_write_subband     (stage_tag[0][8:6]),
-    .p_write_data        (stage_p),
-    .lp_write            (stage_valid[2]),
-    .lp_write_subband    (stage_tag[2][8:6]),
-    .lp_write_data       (lp),
-    .angle_write         (stage_valid[9]),
-    .angle_write_subband (stage_tag[9][8:6]),
-    .angle_write_tag     (stage_tag[9]),
-    .angle_write_tzero   (tzero_delay[9]),
+    .angle_write         (stage_valid[8]),
+    .angle_write_subband (stage_tag[8][8:6]),
+    .angle_write_tag     (stage_tag[8]),
+    .angle_write_tzero   (tzero_delay[8]),
     .angle_write_y       (y),
+    .angle_write_p       (stage_p[8]),
+    .angle_write_lp      (lp),
     .angle_write_linvp   (linvp),
     .prefetch_lr         (prefetch_lr),
     .prefetch_llr        (prefetch_llr),
     .prefetch_r          (prefetch_r),
     .pipe_busy           (pipe_busy),
-    .hold_p              (hold_p),
     .done_valid          (done_valid),
     .done_tag            (done_tag),
     .pass_done           (pass_done),

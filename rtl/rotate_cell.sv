@@ -126,6 +126,7 @@ module rotate_cell #(
   logic [1:0]  write_flip_re;
   logic [1:0]  write_flip_im;
   logic        pivot_fire;
+  logic [12:0] pivot_fire_tag;
   logic        beam_fire;
   logic [12:0] result_tag;
   logic        done_fire;
@@ -173,6 +174,7 @@ module rotate_cell #(
     .write_flip_re    (write_flip_re),
     .write_flip_im    (write_flip_im),
     .pivot_fire       (pivot_fire),
+    .pivot_fire_tag   (pivot_fire_tag),
     .beam_fire        (beam_fire),
     .result_tag       (result_tag),
     .done_fire        (done_fire),
@@ -430,6 +432,9 @@ module rotate_cell #(
   abf_secded_enc u_encode_im (.data (write_data[47:24]), .word (write_word_im));
 
   // BOUNDARY OUTPUT REGISTERS
+  // The pivot leaves on the registers of the sums, which the write port reads in the same cycle.
+  assign pivot_data = result;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pivot_valid <= 1'b0;
@@ -455,8 +460,7 @@ module rotate_cell #(
   end
 
   always_ff @(posedge clk) begin
-    pivot_tag <= result_tag;
-    pivot_data <= result;
+    pivot_tag <= pivot_fire_tag;
     beam_tag <= result_tag;
     beam_data <= result;
     done_tag <= done_row_tag;

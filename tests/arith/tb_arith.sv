@@ -7,6 +7,7 @@ module tb_arith;
   localparam int MUL_LATENCY = 2;
   localparam int SUM3_LATENCY = 3;
   localparam int RSQRT_LATENCY = 4;
+  localparam int RSQRT_SHORT_LATENCY = 3;
 
   logic clk = 1'b0;
 
@@ -67,6 +68,7 @@ module tb_arith;
   logic [23:0] sum3_sum;
   logic [23:0] rsqrt_t;
   logic [23:0] rsqrt_y;
+  logic [23:0] rsqrt_short_y;
   logic [23:0] enc_data;
   logic [29:0] enc_word;
   logic [29:0] dec_word;
@@ -93,6 +95,12 @@ module tb_arith;
     .clk (clk),
     .t   (rsqrt_t),
     .y   (rsqrt_y)
+  );
+
+  abf_rsqrt #(.STAGES(3)) u_rsqrt_short (
+    .clk (clk),
+    .t   (rsqrt_t),
+    .y   (rsqrt_short_y)
   );
 
   abf_secded_enc u_enc (
@@ -125,9 +133,9 @@ module tb_arith;
 
   // CHECKS
   // Outputs are sampled at the falling edge, during the cycle in which they must be valid
-  int checked [5];
-  int failed [5];
-  string names [5] = '{"mul", "sum3", "rsqrt", "enc", "dec"};
+  int checked [6];
+  int failed [6];
+  string names [6] = '{"mul", "sum3", "rsqrt", "enc", "dec", "rsqrt, three stages"};
 
   function automatic void compare(int unit, int index, logic [55:0] operands, logic [29:0] got, logic [29:0] expected);
     checked[unit]++;
@@ -153,6 +161,11 @@ module tb_arith;
     index = cycle - 1 - RSQRT_LATENCY;
     if (index >= 0 && index < rsqrt_count) begin
       compare(2, index, {32'd0, rsqrt_vectors[1 + index][47:24]}, {6'd0, rsqrt_y}, {6'd0, rsqrt_vectors[1 + index][23:0]});
+    end
+    index = cycle - 1 - RSQRT_SHORT_LATENCY;
+    if (index >= 0 && index < rsqrt_count) begin
+      compare(5, index, {32'd0, rsqrt_vectors[1 + index][47:24]}, {6'd0, rsqrt_short_y},
+              {6'd0, rsqrt_vectors[1 + index][23:0]});
     end
     index = cycle - 1;
     if (index >= 0 && index < enc_count) begin
@@ -181,7 +194,7 @@ module tb_arith;
       failed_total += failed[unit];
     end
     if (checked[0] != mul_count || checked[1] != sum3_count || checked[2] != rsqrt_count
-        || checked[3] != enc_count || checked[4] != dec_count) begin
+        || checked[3] != enc_count || checked[4] != dec_count || checked[5] != rsqrt_count) begin
       failed_total++;
       $display("ERROR: a vector table was empty or not fully checked");
     end
