@@ -7,7 +7,9 @@ module rotate_cell_tb;
   localparam int MODE_UNIT = 1;
   localparam int MODE_STEER = 2;
   localparam int MODE_RESTART = 3;
-  localparam int PIVOT_LATENCY_LIMIT = 10;
+  localparam int PIVOT_LATENCY = 7;      // beat 0 in the input register to the pivot on the port, none ahead
+  localparam int PIVOT_TO_BEAT = 15;     // pivot on the port to the next beat 0 in the input register
+  localparam int ENTRY_AFTER_DONE = 6;   // entry row's beat 0 in the input register after the last done
   localparam int WAIT_LIMIT = 3000;
   localparam int WORKING_BASE = 416;
   localparam int LATE_LIMIT = 300;
@@ -542,7 +544,7 @@ module rotate_cell_tb;
             entry_pivot_cycle[s] = cycle;
           if (pivot_data !== pivot_value[s])
             fail($sformatf("pivot of tag %h: %h, expected %h", pivot_tag, pivot_data, pivot_value[s]));
-          // Under contention the specification gives 9 cycles with no other pivot element ahead and 10 with
+          // Under contention the specification gives 7 cycles with no other pivot element ahead and 8 with
           // one: count the pivots of earlier angles that left in this row's window.
           if (contention_check[s] && !latency_check[s]) begin
             ahead = 0;
@@ -552,7 +554,7 @@ module rotate_cell_tb;
                 ahead = ahead + 1;
             if (ahead <= 1) begin
               contention_count = contention_count + 1;
-              if (cycle - (beat0_cycle[s] + 1) > 9 + ahead)
+              if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY + ahead)
                 fail($sformatf("pivot of tag %h took %0d cycles from beat 0 with %0d pivots of earlier angles ahead",
                                pivot_tag, cycle - (beat0_cycle[s] + 1), ahead));
             end
@@ -564,9 +566,9 @@ module rotate_cell_tb;
             latency_count = latency_count + 1;
             if (cycle - (beat0_cycle[s] + 1) > latency_max)
               latency_max = cycle - (beat0_cycle[s] + 1);
-            if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY_LIMIT)
+            if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY)
               fail($sformatf("pivot of tag %h took %0d cycles from beat 0, limit %0d", pivot_tag,
-                             cycle - (beat0_cycle[s] + 1), PIVOT_LATENCY_LIMIT));
+                             cycle - (beat0_cycle[s] + 1), PIVOT_LATENCY));
           end
         end
       end
@@ -790,11 +792,11 @@ module rotate_cell_tb;
     // a few quiet cycles let a late second pivot, beam or done show as an error
     wait_cycles(2);
     row_active[s] = 1'b0;
-    // The top sends the next angle after all cells are done, and at the earliest 16 cycles after this pivot
-    // (vectorize pipeline and angle bus), so the cell_number's next input register is two cycles after done.
+    // The top sends the next angle after all cells are done, and no earlier than the vectorize cell and the
+    // angle bus can form it from this pivot. The cell's next input register is at least two cycles after done.
     wait_until_cycle(done_cycle[s] + 1 + $urandom_range(idle_percent > 0 ? 6 : 0, 0));
     if (pivot_expected[s])
-      wait_until_cycle(pivot_cycle[s] + 15);
+      wait_until_cycle(pivot_cycle[s] + PIVOT_TO_BEAT - 1);
   endtask
 
   task automatic run_row(input int s, input int mode, input int set, input int i, input int beam, input logic entry,
@@ -813,9 +815,12 @@ module rotate_cell_tb;
       if (!preloaded)
         load_elems(s, set, mode);
       wait_elems(s, epoch);
-      // the pivot of the entry row reaches the top's vectorize cell_number through the feed at the same time
-      wait_until_cycle(last_elem_cycle[s] + (check_latency ? 16 : 1 + $urandom_range(6)));
+      // the pass starts a cycle after the last elem write, with its entry pivot at the vectorize cell
+      wait_until_cycle(last_elem_cycle[s] + (check_latency ? PIVOT_TO_BEAT : 1 + $urandom_range(6)));
     end
+    // the entry row's figures hold from its beat 0 arriving a few cycles after the previous pass's last done
+    if (check_latency)
+      wait_until_cycle(done_cycle[s] + ENTRY_AFTER_DONE - 1);
     // the first element's operands are in place for every row but an entry row other than the expected one
     for (int i = first_row; i < 16 && epoch == reset_epoch; i++)
       run_row(s, mode, set, i, beam, i == first_row, check_latency && (i != first_row || i == expected_entry[s]));
@@ -1034,8 +1039,9 @@ module rotate_cell_tb;
 
   // Two pivot elements ready in one cycle. After a restart the r of row 0 is read only once the restart is done,
   // so an update that starts at once keeps its pivot element waiting for a few cycles. An update of another
-  // subband, sent a few cycles later with its operands in place, then meets it for some delay. The older angle
-  // goes first, and the other pivot takes the specification's 10 cycles. Only cell 1 has a pivot element in row 0.
+  // subband, sent a few cycles later with its operands in place, then meets it for some delay. When both are
+  // ready in one cycle the older angle goes first, and the other pivot takes the specification's 8 cycles. Only
+  // cell 1 has a pivot element in row 0.
   task automatic arbitrate(input int first, input int second);
     int   met;
     int   set;
@@ -1074,9 +1080,9 @@ module rotate_cell_tb;
       second_latency = entry_pivot_cycle[second] - (entry_beat0_cycle[second] + 1);
       $display("arbitration, delay %0d: row 0 pivots of subband %0d at cycle %0d and %0d at %0d, %0d after its beat 0",
                delay, first, entry_pivot_cycle[first], second, entry_pivot_cycle[second], second_latency);
-      if (second_latency > PIVOT_LATENCY_LIMIT)
+      if (second_latency > PIVOT_LATENCY + 1)
         fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles from beat 0", delay, second, second_latency));
-      else if (second_latency == PIVOT_LATENCY_LIMIT) begin
+      else if (second_latency == PIVOT_LATENCY + 1) begin
         if (entry_pivot_cycle[first] != entry_pivot_cycle[second] - 1)
           fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles, but no pivot element went one cycle ahead",
                          delay, second, second_latency));

@@ -1,17 +1,52 @@
 `timescale 1ns/1ps
 module vectorize_tb;
+  import bench_fp24_pkg::*;
 
   localparam int SUBBANDS = 8;
   localparam int CELLS = 4;
   localparam int BOUND = 28;
-  localparam int ANGLE_AFTER_PIVOT = 12;  // pivot at the port to angle register: input register and 11 stages
+  localparam int PIVOT_LATENCY = 7;       // beat 0 in the cell's input register to its pivot on the port
+  localparam int VECTORIZE_CYCLES = 10;   // pivot input register to angle register
+  localparam int ANGLE_AFTER_PIVOT = 1 + VECTORIZE_CYCLES;  // pivot at the port to angle register
   localparam int READ_CYCLES = 6;         // an element's SRAM read, as a first element without its operands
-  localparam int WRITE_CYCLES = 9;        // multiplier slot to write-back, taken as long as beat 0 to pivot
+  localparam int WRITE_CYCLES = PIVOT_LATENCY;  // multiplier slot to write-back, as for the pivot element
   localparam int WHEEL = 4096;
   localparam logic [23:0] LAMBDA = 24'h3EFAE1;      // 0.99
   localparam logic [23:0] LAMBDA_INV = 24'h3F0296;  // 1/0.99
   localparam logic [23:0] DELTA = 24'h3F0000;       // 1.0
-  localparam logic [47:0] PIVOT = {24'h3D0000, 24'h3E0000};
+  localparam real RSQRT_ERROR_LIMIT = 0.555;        // units in the last place, 0.55 as the specification rounds it
+
+  // RSQRT TABLE
+  localparam logic [22:0] RSQRT_C0 [64] = '{
+    23'h40000F, 23'h3F05E8, 23'h3E16E0, 23'h3D3229, 23'h3C570B, 23'h3B84DF, 23'h3ABB0D, 23'h39F90B,
+    23'h393E5C, 23'h388A8B, 23'h37DD31, 23'h3735EC, 23'h369463, 23'h35F844, 23'h356144, 23'h34CF1C,
+    23'h34418B, 23'h33B856, 23'h333344, 23'h32B220, 23'h3234BB, 23'h31BAE7, 23'h314479, 23'h30D14A,
+    23'h306134, 23'h2FF415, 23'h2F89CB, 23'h2F2238, 23'h2EBD3F, 23'h2E5AC4, 23'h2DFAAD, 23'h2D9CE3,
+    23'h2D414D, 23'h2C906A, 23'h2BE765, 23'h2B45AB, 23'h2AAABB, 23'h2A161D, 23'h298768, 23'h28FE39,
+    23'h287A37, 23'h27FB11, 23'h27807D, 23'h270A36, 23'h2697FD, 23'h262998, 23'h25BED2, 23'h255779,
+    23'h24F35F, 23'h249259, 23'h243441, 23'h23D8F0, 23'h238046, 23'h232A20, 23'h22D662, 23'h2284F0,
+    23'h2235AE, 23'h21E885, 23'h219D5D, 23'h215420, 23'h210CBA, 23'h20C717, 23'h208325, 23'h2040D3
+  };
+  localparam logic [15:0] RSQRT_C1 [64] = '{
+    16'hFFEA, 16'hF460, 16'hE9AE, 16'hDFBD, 16'hD67C, 16'hCDDA, 16'hC5C8, 16'hBE3A,
+    16'hB724, 16'hB07B, 16'hAA38, 16'hA451, 16'h9EC0, 16'h997D, 16'h9483, 16'h8FCC,
+    16'h8B54, 16'h8716, 16'h830E, 16'h7F38, 16'h7B91, 16'h7816, 16'h74C5, 16'h7199,
+    16'h6E92, 16'h6BAC, 16'h68E7, 16'h663F, 16'h63B3, 16'h6142, 16'h5EEA, 16'h5CAA,
+    16'hB4F6, 16'hACCD, 16'hA53C, 16'h9E35, 16'h97AA, 16'h918F, 16'h8BDA, 16'h8683,
+    16'h8180, 16'h7CCB, 16'h785D, 16'h7431, 16'h7041, 16'h6C88, 16'h6903, 16'h65AE,
+    16'h6285, 16'h5F85, 16'h5CAB, 16'h59F5, 16'h5760, 16'h54EA, 16'h5291, 16'h5053,
+    16'h4E2F, 16'h4C23, 16'h4A2D, 16'h484C, 16'h4680, 16'h44C6, 16'h431E, 16'h4186
+  };
+  localparam logic [10:0] RSQRT_C2 [64] = '{
+    11'h5C6, 11'h55A, 11'h4F9, 11'h4A1, 11'h452, 11'h409, 11'h3C8, 11'h38B,
+    11'h354, 11'h322, 11'h2F4, 11'h2C9, 11'h2A2, 11'h27D, 11'h25B, 11'h23C,
+    11'h21F, 11'h204, 11'h1EB, 11'h1D3, 11'h1BE, 11'h1A9, 11'h196, 11'h184,
+    11'h173, 11'h163, 11'h154, 11'h146, 11'h139, 11'h12C, 11'h120, 11'h115,
+    11'h415, 11'h3C9, 11'h384, 11'h346, 11'h30E, 11'h2DB, 11'h2AC, 11'h282,
+    11'h25B, 11'h237, 11'h216, 11'h1F8, 11'h1DC, 11'h1C3, 11'h1AB, 11'h195,
+    11'h180, 11'h16D, 11'h15B, 11'h14B, 11'h13B, 11'h12D, 11'h11F, 11'h112,
+    11'h106, 11'h0FB, 11'h0F0, 11'h0E6, 11'h0DD, 11'h0D4, 11'h0CC, 11'h0C4
+  };
 
   // RUN SETTINGS
   real   period_ns;
@@ -20,6 +55,7 @@ module vectorize_tb;
   int    updates;
   int    gap;
   int    pivot_latency;
+  int    seed;
   int    timeout_us;
 
   // CLOCK AND RESET
@@ -120,6 +156,97 @@ module vectorize_tb;
     return count;
   endfunction
 
+  // ANGLE MODEL
+  function automatic logic [23:0] rsqrt(input logic [23:0] t);
+    int     e;
+    int     j;
+    longint u;
+    longint q;
+    longint total;
+    longint r;
+    int     exponent;
+    e = int'(t[22:16]);
+    if (e == 0)
+      return FP_ZERO;
+    j = ((e % 2 == 0) ? 32 : 0) + int'(t[15:11]);
+    u = longint'(t[10:0]);
+    q = (u * u) >>> 10;
+    total = (longint'(RSQRT_C0[j]) <<< 12) - 2 * longint'(RSQRT_C1[j]) * u + longint'(RSQRT_C2[j]) * q;
+    r = total >>> 12;
+    exponent = (188 - e) >>> 1;
+    if (r[22])
+      return {1'b0, 7'(exponent + 1), 16'd0};
+    return {1'b0, 7'(exponent), r[20:5]};
+  endfunction
+
+  function automatic logic [47:0] scale(input logic [23:0] factor, input logic [47:0] value);
+    return {mul(factor, value[47:24]), mul(factor, value[23:0])};
+  endfunction
+
+  logic [23:0] diagonal [SUBBANDS][16];
+  logic [71:0] beat_expected [SUBBANDS][16][3];
+  logic        angle_expected [SUBBANDS][16];
+  logic [23:0] rho_expected [SUBBANDS*16][$];
+  int          beats_checked;
+  int          rho_checked;
+  int          delta_writes;
+
+  // The angle of row i from its pivot p and the model's r_ii, and rho in place of r_ii
+  function automatic void model_row(input int s, input int row, input logic [47:0] p);
+    logic [23:0] r;
+    logic [23:0] lr;
+    logic [23:0] llr;
+    logic [23:0] t;
+    logic [23:0] y;
+    logic [23:0] rho;
+    logic [23:0] c;
+    logic [23:0] lc;
+    logic [23:0] cinv;
+    logic [47:0] sine;
+    logic [47:0] ls;
+    logic [47:0] sinv;
+    if (angle_expected[s][row])
+      fail($sformatf("bench: pivot of subband %0d row %0d before the last angle of that row left", s, row));
+    r = diagonal[s][row];
+    lr = mul(LAMBDA, r);
+    llr = mul(LAMBDA, lr);
+    t = sum3(mul(lr, lr), mul(p[23:0], p[23:0]), mul(p[47:24], p[47:24]));
+    if (is_zero(t)) begin
+      c = FP_ONE;
+      lc = FP_ONE;
+      cinv = FP_ONE;
+      sine = '0;
+      ls = '0;
+      sinv = '0;
+      rho = FP_ZERO;
+    end else begin
+      y = rsqrt(t);
+      rho = mul(t, y);
+      c = mul(lr, y);
+      lc = mul(llr, y);
+      cinv = mul(r, y);
+      sine = scale(y, p);
+      ls = scale(y, scale(LAMBDA, p));
+      sinv = scale(y, scale(LAMBDA_INV, p));
+    end
+    beat_expected[s][row][0] = {ls, c};
+    beat_expected[s][row][1] = {sine, lc};
+    beat_expected[s][row][2] = {sinv, cinv};
+    angle_expected[s][row] = 1'b1;
+    diagonal[s][row] = rho;
+    rho_expected[16 * s + row].push_back(rho);
+  endfunction
+
+  function automatic logic [23:0] random_part();
+    if ($urandom_range(99) < 3)
+      return FP_ZERO;
+    return {1'($urandom), 7'($urandom_range(63, 56)), 16'($urandom)};
+  endfunction
+
+  function automatic logic [47:0] random_pivot();
+    return {random_part(), random_part()};
+  endfunction
+
   // ROW STATE
   // Cycles are those in which a signal is at the vectorize cell's port.
   logic        running [SUBBANDS];
@@ -139,13 +266,18 @@ module vectorize_tb;
   int recurrence_least [SUBBANDS];
   int recurrence_count [SUBBANDS];
   int recurrence_over;
+  string recurrence_misses [$];
   int completions [$];
   int pivots_meeting;
+  int pivots_at [int];
+  int order_checked;
+  int out_of_order;
   logic round_shown;
 
   // RETURN SCHEDULE
   logic        pivot_due [CELLS][WHEEL];
   logic [12:0] pivot_due_tag [CELLS][WHEEL];
+  logic [47:0] pivot_due_data [CELLS][WHEEL];
   logic        done_due [CELLS][WHEEL];
   logic [12:0] done_due_tag [CELLS][WHEEL];
 
@@ -155,6 +287,60 @@ module vectorize_tb;
   logic started;
 
   // ANGLE BUS
+  task automatic check_beat(input int s, input int row);
+    beats_checked = beats_checked + 1;
+    if (!angle_expected[s][row]) begin
+      fail($sformatf("beat %0d of subband %0d row %0d, whose pivot was not sent", angle_beat, s, row));
+      return;
+    end
+    if (angle_data !== beat_expected[s][row][angle_beat])
+      fail($sformatf("beat %0d of subband %0d row %0d: %h %h %h, expected %h %h %h", angle_beat, s, row,
+                     angle_data[71:48], angle_data[47:24], angle_data[23:0], beat_expected[s][row][angle_beat][71:48],
+                     beat_expected[s][row][angle_beat][47:24], beat_expected[s][row][angle_beat][23:0]));
+    if (angle_beat == 2'd2)
+      angle_expected[s][row] = 1'b0;
+  endtask
+
+  // Pivots of two cells in one cycle wait in the queues, so the pivots of the next few cycles may be late too
+  function automatic logic pivot_crowded(input int slot);
+    for (int c = slot - CELLS * 2; c <= slot; c++)
+      if (pivots_at.exists(c) && pivots_at[c] > 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The cycle in which beat 0 of the next row becomes due: its angle in the register and the row complete.
+  // -1 where there is none, or where its pivot may have waited in a queue.
+  function automatic int due_cycle(input int s);
+    if (!running[s] || complete_cycle[s] < 0 || pivot_cycle[s] < 0 || pivot_crowded(pivot_cycle[s]))
+      return -1;
+    return max2(pivot_cycle[s] + ANGLE_AFTER_PIVOT, complete_cycle[s] + 1);
+  endfunction
+
+  // Beats 0 go oldest first, the lower subband first among those due in the same cycle. The arbiter grants
+  // a beat 3 cycles before it is on the bus.
+  function automatic void check_beat0_order(input int s, input int now);
+    int    due;
+    int    other;
+    string passed;
+    due = due_cycle(s);
+    if (due < 0)
+      return;
+    order_checked = order_checked + 1;
+    passed = "";
+    for (int t = 0; t < SUBBANDS; t++) begin
+      if (t == s)
+        continue;
+      other = due_cycle(t);
+      if (other >= 0 && other <= now - 3 && (other < due || (other == due && t < s)))
+        passed = {passed, $sformatf(" %0d (due in %0d)", t, other)};
+    end
+    if (passed != "") begin
+      out_of_order = out_of_order + 1;
+      fail($sformatf("beat 0 of subband %0d, due in cycle %0d, went ahead of those of subbands%s", s, due, passed));
+    end
+  endfunction
+
   task automatic observe_angle(input int now);
     int s;
     int row;
@@ -162,6 +348,7 @@ module vectorize_tb;
     int slot;
     int wait_cycles;
     int recurrence;
+    logic [47:0] pivot;
     s = int'(angle_tag[8:6]);
     row = int'(angle_tag[5:2]);
     if (!running[s]) begin
@@ -172,6 +359,11 @@ module vectorize_tb;
       fail($sformatf("angle of subband %0d in mode %0d", s, angle_tag[12:11]));
       return;
     end
+    if (angle_beat == 2'd3) begin
+      fail($sformatf("beat 3 of subband %0d", s));
+      return;
+    end
+    check_beat(s, row);
 
     if (angle_beat != 2'd0) begin
       if (int'(angle_beat) != beats_seen[s] || angle_tag != row_tag[s])
@@ -195,6 +387,7 @@ module vectorize_tb;
       if (row != int'(row_tag[s][5:2]) + 1 || complete_cycle[s] < 0 || complete_cycle[s] >= now) begin
         fail($sformatf("angle of subband %0d row %0d before row %0d completed", s, row, row_tag[s][5:2]));
       end else begin
+        check_beat0_order(s, now);
         wait_cycles = max2(0, complete_cycle[s] + 1 - (pivot_cycle[s] + ANGLE_AFTER_PIVOT));
         recurrence = now - beat0_cycle[s] - wait_cycles;
         recurrence_count[s] = recurrence_count[s] + 1;
@@ -204,6 +397,7 @@ module vectorize_tb;
           recurrence_least[s] = recurrence;
         if (recurrence > BOUND) begin
           recurrence_over = recurrence_over + 1;
+          recurrence_misses.push_back($sformatf("cycle %0d: subband %0d row %0d, %0d cycles", now, s, row, recurrence));
           fail($sformatf("recurrence of subband %0d row %0d is %0d cycles (%0d from beat 0 of row %0d, %0d waiting)", s,
                          row, recurrence, recurrence + wait_cycles, row - 1, wait_cycles));
         end
@@ -222,16 +416,63 @@ module vectorize_tb;
       slot = now + 1 + pivot_latency;
       while (pivot_due[owner][slot % WHEEL])
         slot = slot + 1;
+      pivot = random_pivot();
+      model_row(s, row + 1, pivot);
       pivot_due[owner][slot % WHEEL] = 1'b1;
       pivot_due_tag[owner][slot % WHEEL] = angle_tag;
+      pivot_due_data[owner][slot % WHEEL] = pivot;
       pivot_cycle[s] = slot;
+      pivots_at[slot] = pivots_at.exists(slot) ? pivots_at[slot] + 1 : 1;
     end
+  endtask
+
+  // DIAGONAL WRITES
+  // DELTA while the subbands restart, then each row's rho in the order of its updates
+  task automatic observe_diagonal_write();
+    int address;
+    logic [23:0] wanted;
+    address = int'(diag_wr_addr);
+    if (diag_wr_data[31:30] != 2'b00)
+      fail($sformatf("diagonal write of word %0d has bits [31:30] = %b", address, diag_wr_data[31:30]));
+    if (!started) begin
+      delta_writes = delta_writes + 1;
+      if (diag_wr_data[23:0] !== DELTA)
+        fail($sformatf("restart write of diagonal word %0d: %h, expected %h", address, diag_wr_data[23:0], DELTA));
+      return;
+    end
+    if (rho_expected[address].size() == 0) begin
+      fail($sformatf("diagonal write of word %0d, data %h, with no row of it computed", address, diag_wr_data[23:0]));
+      return;
+    end
+    wanted = rho_expected[address].pop_front();
+    rho_checked = rho_checked + 1;
+    if (diag_wr_data[23:0] !== wanted)
+      fail($sformatf("rho of subband %0d row %0d written as %h, expected %h", address / 16, address % 16,
+                     diag_wr_data[23:0], wanted));
   endtask
 
   // DONE SCHEDULE
   // Every running subband has one row out. The earliest done of each cell follows its multiplier, one half per
   // cycle, in the order of the angles. The row of the i-th angle completes at first + offset(i), its closing done
   // from cell i mod 4 and the other three no later, at most one done per cell and cycle.
+  // In an uneven burst each completion follows the one before by 0 to 2 cycles at random, at most four a cycle.
+  int offsets [SUBBANDS];
+
+  function automatic void draw_offsets(input int count);
+    int together;
+    together = 1;
+    offsets[0] = 0;
+    for (int i = 1; i < count; i++) begin
+      if (test == "uneven")
+        offsets[i] = offsets[i-1] + ((together == CELLS) ? 1 + $urandom_range(1) : $urandom_range(2));
+      else if (gap == 0)
+        offsets[i] = i / CELLS;
+      else
+        offsets[i] = i * gap;
+      together = (offsets[i] == offsets[i-1]) ? together + 1 : 1;
+    end
+  endfunction
+
   task automatic plan_round(input int now);
     int   order [$];
     int   earliest [SUBBANDS][CELLS];
@@ -271,6 +512,7 @@ module vectorize_tb;
         first = max2(first, pivot_cycle[s] + ANGLE_AFTER_PIVOT - 1);
     end
 
+    draw_offsets(order.size());
     fits = 1'b0;
     for (int attempt = 0; attempt < 1000 && !fits; attempt++) begin
       fits = 1'b1;
@@ -281,7 +523,7 @@ module vectorize_tb;
       end
       foreach (order[i]) begin
         s = order[i];
-        finish[s] = (test == "burst") ? first + attempt + i / CELLS : first + attempt + i * gap;
+        finish[s] = first + attempt + offsets[i];
         last = max2(last, finish[s]);
         slot_cycle[i % CELLS].push_back(finish[s]);
         slot_subband[i % CELLS].push_back(s);
@@ -365,6 +607,12 @@ module vectorize_tb;
         if (delta_done[s])
           deltas_done = deltas_done + 1;
 
+      if (ecc_corr || ecc_uncorr)
+        fail($sformatf("ECC event (corrected %b, uncorrectable %b) with no error injected", ecc_corr, ecc_uncorr));
+
+      if (diag_wr_en)
+        observe_diagonal_write();
+
       if (angle_valid)
         observe_angle(now);
 
@@ -386,10 +634,12 @@ module vectorize_tb;
 
       // entries one at a time, with a free cycle after each, as the scheduler offers them
       if (entry_valid && entry_ready) begin
+        model_row(int'(entry_tag[8:6]), 0, entry_data);
         entry_valid <= 1'b0;
       end else if (!entry_valid && started && entry_queue.size() > 0) begin
         entry_valid <= 1'b1;
         entry_tag <= {2'd0, 1'b1, 1'(passes_done[entry_queue[0]] % 2), 3'(entry_queue[0]), 4'd0, 2'd0};
+        entry_data <= random_pivot();
         void'(entry_queue.pop_front());
       end
 
@@ -406,16 +656,72 @@ module vectorize_tb;
 
       if ($countones({pivot_due[0][slot], pivot_due[1][slot], pivot_due[2][slot], pivot_due[3][slot]}) > 1)
         pivots_meeting = pivots_meeting + 1;
+      // idle return ports carry random bits, which the cell must ignore
       for (int k = 0; k < CELLS; k++) begin
         pivot_valid[k] <= pivot_due[k][slot];
-        pivot_tag[13*k +: 13] <= pivot_due_tag[k][slot];
+        pivot_tag[13*k +: 13] <= pivot_due[k][slot] ? pivot_due_tag[k][slot] : 13'($urandom);
+        pivot_data[48*k +: 48] <= pivot_due[k][slot] ? pivot_due_data[k][slot] : {$urandom, 16'($urandom)};
         done_valid[k] <= done_due[k][slot];
-        done_tag[13*k +: 13] <= done_due_tag[k][slot];
+        done_tag[13*k +: 13] <= done_due[k][slot] ? done_due_tag[k][slot] : 13'($urandom);
         pivot_due[k][slot] = 1'b0;
         done_due[k][slot] = 1'b0;
       end
     end
   end
+
+  // OWN ARITHMETIC
+  // mul and sum3 against the reference model's cases, rsqrt over every fraction of an odd and an even exponent
+  // against the specification's error bound
+  logic [99:0] operator_cases [8000];
+
+  function automatic logic check_arithmetic();
+    logic [23:0] result;
+    logic [23:0] t;
+    real exact;
+    real unit;
+    real error;
+    real worst;
+    int wrong;
+    for (int n = 0; n < 8000; n++)
+      operator_cases[n] = 100'd0;
+    $readmemh("tests/cases/rotate/fp24_ops.hex", operator_cases);
+    wrong = 0;
+    for (int n = 0; n < 8000; n++) begin
+      if (operator_cases[n][99:96] == 4'd1)
+        result = mul(operator_cases[n][95:72], operator_cases[n][71:48]);
+      else if (operator_cases[n][99:96] == 4'd2)
+        result = sum3(operator_cases[n][95:72], operator_cases[n][71:48], operator_cases[n][47:24]);
+      else begin
+        fail($sformatf("operator case %0d missing from tests/cases/rotate/fp24_ops.hex", n));
+        return 1'b0;
+      end
+      if (result !== operator_cases[n][23:0])
+        wrong = wrong + 1;
+    end
+    if (wrong != 0)
+      fail($sformatf("bench arithmetic differs from the reference model in %0d of 8000 cases", wrong));
+
+    worst = 0.0;
+    for (int e = 63; e <= 64; e++)
+      for (int f = 0; f < 65536; f++) begin
+        t = {1'b0, 7'(e), 16'(f)};
+        exact = 1.0 / $sqrt(to_real(t));
+        unit = 1.0 / 65536.0;
+        while (exact < unit * 65536.0)
+          unit = unit / 2.0;
+        error = (to_real(rsqrt(t)) - exact) / unit;
+        if (error < 0.0)
+          error = -error;
+        if (error > worst)
+          worst = error;
+      end
+    $display("bench rsqrt: largest error %0.4f units in the last place", worst);
+    if (worst > RSQRT_ERROR_LIMIT) begin
+      fail($sformatf("bench rsqrt is %0.4f units in the last place off, above %0.3f", worst, RSQRT_ERROR_LIMIT));
+      wrong = wrong + 1;
+    end
+    return wrong == 0;
+  endfunction
 
   // SUMMARY
   task automatic finish_run();
@@ -423,6 +729,7 @@ module vectorize_tb;
     int nearby;
     int total;
     int worst;
+    int left;
     most = 0;
     foreach (completions[i]) begin
       nearby = 0;
@@ -443,9 +750,24 @@ module vectorize_tb;
     end
     if (total != active * updates * 15)
       fail($sformatf("bench: %0d recurrences measured, %0d expected", total, active * updates * 15));
+    left = 0;
+    for (int a = 0; a < SUBBANDS * 16; a++)
+      left = left + rho_expected[a].size();
+    $display("%0d beats and %0d rho write-backs checked against the model, %0d rho write-backs missing", beats_checked,
+             rho_checked, left);
+    if (left != 0)
+      fail($sformatf("%0d rows computed by the model never wrote their rho", left));
+    if (beats_checked != 3 * 16 * active * updates)
+      fail($sformatf("bench: %0d beats checked, %0d expected", beats_checked, 3 * 16 * active * updates));
+    if (delta_writes != 16 * SUBBANDS)
+      fail($sformatf("%0d restart writes of the diagonal, expected %0d", delta_writes, 16 * SUBBANDS));
+    $display("beats 0 out of order on the bus: %0d of %0d", out_of_order, order_checked);
     $display("%0d row completions, at most %0d of them within two cycles; %0d recurrences over %0d cycles",
              completions.size(), most, recurrence_over, BOUND);
     $display("cycles with pivots of two cells at the vectorize cell: %0d", pivots_meeting);
+    foreach (recurrence_misses[n])
+      if (n < 20)
+        $display("recurrence over the bound at %s", recurrence_misses[n]);
     $display("FIGURE recurrence_worst %0d", worst);
     $display("FIGURE completions_in_two_cycles %0d", most);
     if (errors == 0)
@@ -466,23 +788,32 @@ module vectorize_tb;
     if (!$value$plusargs("updates=%d", updates))
       updates = 3;
     if (!$value$plusargs("gap=%d", gap))
-      gap = 4;
+      gap = (test == "spread") ? 4 : 0;
     if (!$value$plusargs("pivot_latency=%d", pivot_latency))
-      pivot_latency = 9;
+      pivot_latency = PIVOT_LATENCY;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
     timeout_us = 500;
+    void'($urandom(seed));
 
     errors = 0;
     cycle = 0;
     recurrence_over = 0;
     pivots_meeting = 0;
+    order_checked = 0;
+    out_of_order = 0;
     round_shown = 1'b0;
     deltas_done = 0;
+    delta_writes = 0;
+    beats_checked = 0;
+    rho_checked = 0;
     started = 1'b0;
     for (int k = 0; k < CELLS; k++) begin
       multiplier_free[k] = 0;
       for (int n = 0; n < WHEEL; n++) begin
         pivot_due[k][n] = 1'b0;
         pivot_due_tag[k][n] = 13'd0;
+        pivot_due_data[k][n] = 48'd0;
         done_due[k][n] = 1'b0;
         done_due_tag[k][n] = 13'd0;
       end
@@ -501,26 +832,40 @@ module vectorize_tb;
       recurrence_worst[s] = 0;
       recurrence_least[s] = 1000;
       recurrence_count[s] = 0;
+      for (int i = 0; i < 16; i++) begin
+        diagonal[s][i] = DELTA;
+        angle_expected[s][i] = 1'b0;
+      end
     end
-    if (test != "burst" && test != "spread") begin
+    if (test == "burst" && (gap < 0 || gap > 2)) begin
+      fail("bench: a burst has its completions 0 to 2 cycles apart");
+      finish_run();
+    end
+    if (test == "spread" && gap < 3) begin
+      fail("bench: a spread has its completions at least 3 cycles apart");
+      finish_run();
+    end
+    if (test != "burst" && test != "spread" && test != "uneven") begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
-    if (active < 1 || active > SUBBANDS || updates < 1 || gap < 1 || pivot_latency < 9) begin
-      fail("bench: subbands 1 to 8, updates and gap at least 1, pivot latency at least 9");
+    if (active < 1 || active > SUBBANDS || updates < 1 || pivot_latency < PIVOT_LATENCY) begin
+      fail($sformatf("bench: subbands 1 to 8, updates at least 1, pivot latency at least %0d", PIVOT_LATENCY));
       finish_run();
     end
+    if (!check_arithmetic())
+      finish_run();
 
     clk = 1'b0;
     rst_n = 1'b0;
     pivot_valid = 4'd0;
     pivot_tag = '0;
-    pivot_data = {CELLS{PIVOT}};
+    pivot_data = '0;
     done_valid = 4'd0;
     done_tag = '0;
     entry_valid = 1'b0;
     entry_tag = 13'd0;
-    entry_data = PIVOT;
+    entry_data = 48'd0;
     delta_request = 8'd0;
 
     fork
@@ -535,8 +880,9 @@ module vectorize_tb;
     repeat (6) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    $display("test %s, %0d subbands, %0d updates each, pivot %0d cycles after beat 0 at the cell%s", test, active,
-             updates, pivot_latency, (test == "spread") ? $sformatf(", completions %0d cycles apart", gap) : "");
+    $display("test %s, %0d subbands, %0d updates each, completions %s, pivot %0d cycles after beat 0 at the cell", test,
+             active, updates, (test == "uneven") ? "0 to 2 cycles apart" : (gap == 0) ? "four a cycle" :
+             $sformatf("%0d cycles apart", gap), pivot_latency);
 
     // DELTA into every diagonal word, as a restart does
     @(negedge clk);

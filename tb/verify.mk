@@ -12,3 +12,11 @@ $(addprefix coverage-,$(COVERAGE_LEVELS)): coverage-%:
 	@cat $(COVERAGE_ROOT)/$*/coverage/uncovered.txt
 
 coverage: $(addprefix coverage-,$(COVERAGE_LEVELS))
+
+# VECTORIZE BURSTS
+VECTORIZE_BUILD ?= build/tb/vectorize
+
+.PHONY: vectorize-burst
+
+vectorize-burst:
+	BENCH_BUILD=$(VECTORIZE_BUILD) tb/vectorize_burst.sh
