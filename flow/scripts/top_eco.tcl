@@ -8,9 +8,10 @@
 #   the leaf driver's own input (clock slew at tt);
 # - a clock leaf that feeds an SRAM's write clock buffer has its driver
 #   sized to clkbuf_8 at the least (clock slew at tt);
-# - the registers of the vectorize cell's sum3 normalization (u_sum_t) that
-#   miss setup at ss take their clock behind one clock buffer for each of
-#   their leaves, since their leaves clock them 0.55 ns before the registers
+# - the registers of the vectorize cell's sum3 normalization (u_sum_t),
+#   where the sign-off extraction reads a setup miss at them at ss, take
+#   their clock behind one clock buffer for each of their leaves, since
+#   their leaves clock them 0.55 ns before the registers
 #   that launch their paths;
 #   every path out of them must keep skew_keep of slack, in the router's
 #   extraction, which read these paths about 0.27 ns slower than sign-off;
@@ -42,7 +43,7 @@
 global eco_rules eco_hold_rules eco_corner eco_hold_corner eco_spef eco_limit eco_target eco_long_net
 global eco_locations eco_masters eco_buffered eco_layered eco_rows eco_corridors
 global eco_floor eco_slews eco_cuts eco_reading eco_signoff_aim eco_round_layered eco_wide
-global eco_budget_groups eco_insertion
+global eco_budget_groups eco_insertion eco_layer_batch
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_corner [lindex $::env(CORNERS) 0]
@@ -61,6 +62,11 @@ set write_leaf_size 8
 set budget_margin 0.1
 set skew_keep 0.05
 set eco_long_net 500.0
+# A round puts at most this many long nets on met3 to met5, the slowest
+# first: a first round of 7 left no pin over the limit on top-g2, a round 4
+# of 13 lengthened them by up to 19%, and a first round of 25 on top-g4
+# detoured them from about 1,050 to 2,500 um through corridor c2.
+set eco_layer_batch 8
 set reset_chain 5
 set eco_buffered 0
 set eco_layered {}
@@ -132,7 +138,7 @@ proc eco_extract {} {
 # the higher readings put 45 long corridor nets on met3 to met5 in the first
 # round, whose met4 could not hold them (46 pins over the limit after it,
 # worst 1.07 ns).
-proc eco_signoff_slews {} {
+proc eco_signoff_read {} {
   set def $::env(RESULTS_DIR)/5_3_eco.def
   write_def $def
   set ::env(ECO_DEF) $def
@@ -145,6 +151,10 @@ proc eco_signoff_slews {} {
     utl::error FLW 940 "The sign-off extraction failed ($log): $message"
   }
   read_spef -corner $::eco_corner $::eco_spef.signoff
+}
+
+proc eco_signoff_slews {} {
+  eco_signoff_read
   dict for {name slew} [eco_report_slews] {
     if { ![dict exists $::eco_slews $name] || [dict get $::eco_slews $name] < $slew } {
       dict set ::eco_slews $name $slew
@@ -481,7 +491,8 @@ proc eco_slew_round { round } {
   set wide_nets {}
   set resized 0
   set buffered 0
-  dict for {net_name slew} $over {
+  set ordered [lsort -real -decreasing -stride 2 -index 1 [dict get $over]]
+  foreach {net_name slew} $ordered {
     set net [$block findNet $net_name]
     set wire [$net getWire]
     set length [expr { $wire eq "NULL" ? 0 : [$wire getLength] / double($dbu) }]
@@ -508,7 +519,8 @@ proc eco_slew_round { round } {
       continue
     } elseif { $round == 4 } {
       # sized below
-    } elseif { $length > $::eco_long_net && $net_name ni $::eco_layered } {
+    } elseif { $length > $::eco_long_net && $net_name ni $::eco_layered
+               && [llength $long_nets] < $::eco_layer_batch } {
       lappend long_nets $net
       lappend ::eco_layered $net_name
       lappend touched $net
@@ -655,9 +667,11 @@ foreach inst [$block getInsts] {
 }
 
 # SUM3 NORMALIZATION CLOCK
-# Sign-off read these registers' setup at -0.055 ns, with their clock 0.55
-# ns earlier than that of the registers that launch their paths. One
-# clkbuf_2 ahead of their clock pins delays them by about 0.15 ns at ss.
+# Sign-off read these registers' setup at -0.055 ns on an earlier layout
+# (runs/design-repairs-second.rst), with their clock 0.55 ns earlier than
+# that of the registers that launch their paths. One clkbuf_2 ahead of their clock pins delays them by
+# about 0.15 ns at ss, which the paths out of them lose, so the buffers go
+# in only where the sign-off extraction reads a setup miss at the registers.
 set skew_pins {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_vectorize\.u_sum_t\.(shift\\?\[\d\\?\]|zero)\$_DFF} [$inst getName]] } {
@@ -666,6 +680,19 @@ foreach inst [$block getInsts] {
 }
 if { [llength $skew_pins] != 6 } {
   utl::error FLW 928 "Found [llength $skew_pins] of the six u_sum_t normalization registers."
+}
+eco_signoff_read
+set skew_setup {}
+foreach iterm $skew_pins {
+  lappend skew_setup [get_property [get_pins [[$iterm getInst] getName]/D] slack_max]
+}
+read_spef -corner $eco_corner $eco_spef.$eco_corner
+set skew_worst [tcl::mathfunc::min {*}$skew_setup]
+if { $skew_worst >= 0.0 } {
+  utl::info FLW 913 "u_sum_t normalization registers: worst setup [format %.3f $skew_worst] ns in the sign-off extraction, no clock buffer."
+  set skew_pins {}
+} else {
+  utl::info FLW 913 "u_sum_t normalization registers: worst setup [format %.3f $skew_worst] ns in the sign-off extraction."
 }
 # Registers on different leaves take a buffer for each leaf.
 set skew_groups [dict create]
@@ -733,24 +760,25 @@ foreach inst [$block getInsts] {
 }
 
 # SLEW, IN ROUNDS
-# The first round's repairs go with the clock and reset changes. Rounds 2
-# and 3 take what the rounds before left or made, such as an antenna buffer
-# on a long net, and its sizes and legalization move neighbours: each is
-# kept only where it leaves fewer pins over the aim, or as many with better
-# setup, and worst setup within 0.02 ns of the round before, else taken
-# back. Round 4 takes the nets over eco_signoff_aim in either extraction,
-# in two passes, and is kept only where it leaves fewer pins over the limit
-# in either extraction, or as many with better setup, with worst setup
-# within 0.02 ns.
-lappend touched_nets {*}[eco_slew_round 1]
+# The clock and reset changes are routed and kept first. Each round then
+# takes what the layout before it left or made, such as an antenna buffer
+# on a long net, and its sizes and legalization move neighbours: rounds 1
+# to 3 are each kept only where they leave fewer pins over the aim, or as
+# many with better setup, and worst setup within 0.02 ns of the layout
+# before, else taken back. On top-g4 a first round kept unjudged put 25
+# corridor nets on met3 to met5, which detoured them from about 1,050 to
+# 2,500 um and took the pins over the limit from 23 to 40. Round 4 takes
+# the nets over eco_signoff_aim in either extraction, in two passes, and is
+# kept only where it leaves fewer pins over the limit in either extraction,
+# or as many with better setup, with worst setup within 0.02 ns.
 lassign [eco_route $touched_nets] changed rerouted
-utl::info FLW 934 "Round 1 with $split clock leaves split, $resized_leaves write clock leaf drivers sized up and the sum3 clock buffers: $changed cells changed, $rerouted nets routed again."
+utl::info FLW 934 "Clock and reset changes with $split clock leaves split, $resized_leaves write clock leaf drivers sized up and the sum3 clock buffers: $changed cells changed, $rerouted nets routed again."
 eco_extract
-eco_state "After round 1"
+eco_state "After the clock and reset changes"
 set best_pins [dict size [eco_slew_pins $eco_target]]
 set best_setup [sta::worst_slack -max]
 set skip_round_3 0
-foreach round {2 3 4} {
+foreach round {1 2 3 4} {
   if { $round == 3 && $skip_round_3 } {
     continue
   }
