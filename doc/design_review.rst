@@ -25,20 +25,23 @@ the requirements and the specification alone.
        three beats, and the recurrence takes 29 cycles, or 31 with the
        optional top registers, against 28.
      - high
-     - The first beat of a waiting angle goes ahead of the remaining beats of
-       others, the vectorize cell takes one pivot per cycle, at most two
-       pivots arrive in one cycle, and no top register sits on the angle or
-       pivot path. The budget is 27 cycles with one cycle of wait.
+     - Beats 0 go ahead of beats 1 and 2, oldest first; only the last beats
+       of an angle whose register is needed again go ahead of them. The
+       vectorize cell takes one pivot per cycle and no top
+       register sits on the angle or pivot path. The vectorize pipeline,
+       with a three-stage reciprocal square root, and the rotate cell's
+       7-cycle pivot path give a budget of 22 cycles, which leaves the six
+       cycles of wait that eight beats 0 due within two cycles need
+       (specification, Vectorize).
      - Recurrence assertion of 28 cycles in the vectorize cell, checked in
-       every top bench run and under full load in test=workload. The cell's
-       10-cycle segment: the rotate_cell bench runs (FIGURE pivot_latency 9,
-       at most one cycle more per competing pivot). Two pivots in one cycle:
-       the partition bench's run test=arbitration makes two subbands' pivot
-       elements meet in cell 1 and bounds the later one at 10 cycles; at the
-       top two pivots meet only by chance in test=workload. Not met for a
-       burst of row completions: tb/vectorize_burst.sh completes the rows of
-       six or eight subbands within two cycles, and their beats 0 then wait
-       up to six cycles on the bus (29 and 31 cycles, open).
+       every top bench run and under full load in test=workload. Bursts of
+       two to eight subbands' row completions 0 to 2 cycles apart, and
+       uneven bursts: make vectorize-burst, a CI step (worst 28 cycles, for
+       eight subbands in two cycles). The cell's 7-cycle segment: the
+       rotate_cell bench runs (FIGURE pivot_latency 7, at most one cycle
+       more per competing pivot); the partition bench's run
+       test=arbitration makes two subbands' pivot elements meet in cell 1
+       and bounds the later one at 8 cycles.
    * - 2
      - Five 416.54 um macros with 40 um gaps need 2,243 um of the west column
        against 2,090 um between the bands. P2, the MX copy of P0, puts its
@@ -255,7 +258,9 @@ the requirements and the specification alone.
        repair: none, worst 0.458 ns (sign-top12,
        runs/route-top-tenth.rst). The layout of the repaired RTL, with the
        ECO on its routes: none, worst 0.481 ns (sign-top18,
-       runs/design-repairs-second.rst).
+       runs/design-repairs-second.rst). Open again with the RTL of the
+       22-cycle recurrence: 23 pins on corridor c2 wires, worst 0.717 ns
+       (sign-top19, runs/pivot-recurrence.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium
@@ -334,7 +339,8 @@ the requirements and the specification alone.
      - Confirmed: the routed partition reads 60.7% with taps, since the input
        diodes and the repair added cells; the die-area goal of 541,000 um2
        allows no more core. A smaller hold margin, a narrower east clearance
-       and both together reached 60.16%, 60.2% and 60.1% (60.4% committed).
+       and both together reached 60.16%, 60.2% and 60.1% (60.4% committed,
+       61.3% with the partition of the 22-cycle recurrence).
        Listed in signoff/pending.
      - make check-final; sign-rc3; runs/partition-utilization.rst.
    * - F4

@@ -14,8 +14,8 @@ below and nowhere else in the text. doc/integration_tables.py writes those table
 abstract LEF, its final DEF and the scan chain lists of both levels. After a
 layout change ``python3 doc/integration_tables.py --write`` renews them, and
 ``--check`` exits 1 while they differ from the layout. Figures outside the
-tables come from the steps of ``make signoff`` in the working build of commit fc0f353,
-sign-top18 and sign-rc14 (runs/design-repairs-second.rst), unless another
+tables come from the steps of ``make signoff`` in the working build of the
+RTL of commit 562cc0e, sign-top19 and sign-rc15 (runs/pivot-recurrence.rst), unless another
 run is named.
 
 Outline and pins
@@ -80,11 +80,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1317.9            yes           whole outline
-met2   1236.6            yes           whole outline
-met3   1009.7            yes           whole outline
-met4   509.7             yes           whole outline
-met5   96.8              yes           whole outline
+met1   1249.4            yes           whole outline
+met2   1176.9            yes           whole outline
+met3   950.1             yes           whole outline
+met4   462.0             yes           whole outline
+met5   78.2              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -171,10 +171,10 @@ the requirement does not share it out.
 =========  =====================  ===========  ===================  ====================
 net        limit                  top          partition            runs
 =========  =====================  ===========  ===================  ====================
-vccd1      2.0% top, 1.0% inside  1.033%       0.011%               sign-top18, sign-rc14
-vssd1      2.0% top, 1.0% inside  0.774%       0.008%               sign-top18, sign-rc14
-vdda       2%                     0.011%       --                   sign-top18
-vssa       2%                     0.011%       --                   sign-top18
+vccd1      2.0% top, 1.0% inside  1.038%       0.010%               sign-top19, sign-rc15
+vssd1      2.0% top, 1.0% inside  0.778%       0.008%               sign-top19, sign-rc15
+vdda       2%                     0.011%       --                   sign-top19
+vssa       2%                     0.011%       --                   sign-top19
 =========  =====================  ===========  ===================  ====================
 
 Both shares are met on every net. The top's figures count each partition
@@ -252,14 +252,14 @@ rows.
 ======  ======================  ===========  ===============  =====
 chains  owner                   shift clock  flops per chain  flops
 ======  ======================  ===========  ===============  =====
-0-15    u_rotate0 to u_rotate3  test_clk     1576             25216
-16-27   top                     test_clk     841-846          10115
+0-15    u_rotate0 to u_rotate3  test_clk     1563-1564        25020
+16-27   top                     test_clk     869-873          10451
 28-30   top                     sample_clk   923-933          2782
 31      top                     ring_clk     445              445
-all                                          longest 1576     38558
+all                                          longest 1564     38698
 ======  ======================  ===========  ===============  =====
 
-One load or unload takes 1576 shift cycles, 63.04 us at 25 MHz.
+One load or unload takes 1564 shift cycles, 62.56 us at 25 MHz.
 
 .. generated table scan ends
 
@@ -367,21 +367,22 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top18) ends SIGNOFF
-OPEN on the die-area goal alone, listed in signoff/pending with its cause,
-and the project's own scripts list the partition's utilization there too.
-Setup and hold at every corner, slew, the clock slew and flat timing with
-the partitions pass. Sign-off's DRC of the top did not check metal
+The top is not signed off. Its last whole run (sign-top19) ends SIGNOFF
+OPEN on the die-area goal and on slew at ss, listed in signoff/pending with
+their causes, and the project's own scripts list the partition's
+utilization and a report-output share in flat timing there too. Setup and
+hold at every corner, the clock slew and flat timing's slack pass. Sign-off's DRC of the top did not check metal
 density.
 
 =======================================  ===================================  ===========================================
 miss                                     figure                               what it means for the chip
 =======================================  ===================================  ===========================================
-pivot recurrence under a burst           29 and 31 cycles against 28          a subband's update takes a few cycles more
-                                                                              in such a burst
+slew at ss, corridor c2                  23 pins, worst 0.717 ns against 0.5  wires of 1 to 1.4 mm from the south band
+                                                                              to the centre band switch slower than the
+                                                                              library's limit at the slow corner
 PLL timing arcs                          assumed delays to lock               the analog team's views replace them
 outline against its goal                 6,999,248 um2 against 6,550,000 um2  the outline is at the 7 mm2 limit
-rotate_cell utilization                  60.4% routed against 60%             none
+rotate_cell utilization                  61.3% routed against 60%             none
 SRAM contents across scan                not kept                             the steering vectors are loaded again after
                                                                               a test
 =======================================  ===================================  ===========================================

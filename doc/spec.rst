@@ -90,8 +90,11 @@ operator   module          L
 =========  ==============  ===
 mul        abf_fp24_mul    2
 sum3, add  abf_fp24_sum3   3
-rsqrt      abf_rsqrt       4
+rsqrt      abf_rsqrt       4, or 3 in the vectorize cell
 =========  ==============  ===
+
+The vectorize cell builds its rsqrt with STAGES = 3, which forms the sum of
+the last stage below and normalizes it in one cycle; the result is the same.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -382,11 +385,16 @@ Rules at this boundary:
   for row 0 after any other pass. A first element whose operands are not in
   place, as in an entry row other than the one expected, is read like the
   other elements, and its pivot comes about 6 cycles later.
-- From the cycle beat 0 is in its input register to the cycle pivot_valid is
-  in its output register takes 9 cycles, and 10 when one other pivot element
-  goes first. For an entry row these figures hold when beat 0 arrives at
-  least 6 cycles after the previous pass's last done. The top relies on at
-  most 10 when no other pivot element competes.
+- A pivot element whose operands are in the cell issues its x' half in the
+  cycle in which its beat 0 is in the input register, unless another pivot
+  element is waiting; it reads the beat from the angle store in the next
+  cycle. The pivot leaves on the registers of the element's sums, which the
+  write port reads in the same cycle, with pivot_valid and pivot_tag in
+  registers of their own. From the cycle beat 0 is in its input register to
+  the cycle pivot_valid is on its port takes 7 cycles, and 8 when one other
+  pivot element goes first. For an entry row these figures hold when beat 0
+  arrives at least 6 cycles after the previous pass's last done. The top
+  relies on 7 when no other pivot element competes.
 - A row's done leaves the cell in the cycle of its last write-back, or in
   the next cycle in which the done port is free.
   A word is read only after its last write has left the cell, so a read and
@@ -412,7 +420,7 @@ Rules at this boundary:
   the selected SRAM.
 - MULTIPLIERS = 6 runs one half per cycle. Values 3 to 5 build three
   multipliers and one sum3, take two cycles per half and give a pivot latency
-  of 10 cycles, or 11 when another element is in the multipliers. The top
+  of 9 cycles, or 10 when another element is in the multipliers. The top
   uses 6.
 
 Partition budgets
@@ -573,21 +581,28 @@ pipeline, and forms lambda r, lambda^2 r and (lambda r)^2, or r^2 for a frozen
 pass.
 
 The angle register of a subband holds y, the pivot, lambda p, lambda_inv p,
-r, lambda r and lambda^2 r of one row. The three beat products are formed by
-three multipliers between the bus arbiter and the bus register, whose output
-registers drive the angle bus. c = 1.0 is formed as mul(1.0, 1.0), and a
-frozen pass takes mul(1.0, p) = p for its third beat.
+r, lambda r and lambda^2 r of one row, all written in the cycle in which y
+leaves the reciprocal square root (stage 8); the pivot rides the pipeline to
+that stage, and lambda p and lambda_inv p are formed from it in stages 6 and
+7. The three beat products are formed by three multipliers between the bus
+arbiter and the bus register, whose output registers drive the angle bus.
+c = 1.0 is formed as mul(1.0, 1.0), and a frozen pass takes mul(1.0, p) = p
+for its third beat.
 
-An angle waits in its register until every cell has reported the previous row
-done. The angle bus sends one beat per cycle, in this order:
+A beat 0 is due once its angle is in the register and every cell has
+reported the previous row done. The angle bus sends one beat per cycle, in
+this order:
 
-1. the last beat of an angle whose subband already has its next pivot in the
-   vectorize pipeline, because the register is written again ten cycles later
+1. the last beats of an angle whose subband already has its next pivot in
+   the vectorize pipeline, because the register is written again within nine
+   cycles
 2. beat 0 of any angle
 3. beat 1
 4. beat 2
 
-Subbands take turns within a class.
+Beats 0 go oldest first, in the order in which they became due, the lower
+subband first among those that became due in the same cycle. Subbands take
+turns within the other classes.
 
 Recurrence budget, angle register to angle register, with no wait for
 row completion:
@@ -595,21 +610,42 @@ row completion:
 ============================================================  ======
 segment                                                        cycles
 ============================================================  ======
-vectorize: pivot input register to angle register              11
+vectorize: pivot input register to angle register              10
 bus arbiter: angle register to beat operand register           1
 beat products: operand register to angle bus register          2
 angle bus: vectorize register to partition input register      1
-rotate cell: beat 0 input register to pivot output register    10
-pivot return: partition output register to vectorize input     1
-total                                                          26
+rotate cell: beat 0 input register to pivot on its port        7
+pivot return: partition port to vectorize input register       1
+total                                                          22
 ============================================================  ======
 
 An assertion in the top checks that the angle-to-angle time of every row,
 less the time its angle waited for row completion, is at most 28 cycles.
-The budget leaves two cycles of wait on the bus. When the rows of more than
-four subbands complete within a cycle or two, beat 0 of the later angles
-waits longer behind the others' and the bound is missed (29 cycles with six
-subbands and 31 with eight, tb/vectorize_burst.sh).
+The budget leaves six cycles of wait on the bus. With no beat of class 1
+due, no beat 0 waits longer:
+
+- Each cell reports at most one done a cycle and the pipeline writes at most
+  one angle a cycle, so at most five beats 0 become due in one cycle.
+- A beat 0 waits only for beats 0 that became due before it, or in the same
+  cycle with a lower subband, and the bus grants one of them every cycle
+  until it goes. In that time no subband has a second beat 0 due, since its
+  loop is 22 cycles, so at most seven go ahead of it.
+- If the first of those became due d cycles before it, d of them are granted
+  before it is due, so it waits at most min(8, 5(d + 1)) - 1 - d cycles: 4
+  for d = 0, 6 for d = 1 and fewer for larger d.
+
+The count takes each pivot as 7 cycles after its beat 0 reaches the cell,
+as it is for every row whose first element has its operands in the cell (all
+rows but an entry row read without them). The pivots then reach the vectorize
+cell one a cycle, in the order of their beats 0, and none waits in a queue.
+
+Two cases fall outside the count. A beat of class 1 goes ahead of due beats
+0, at most two for each such subband. It is due only where a subband's beat 1
+or 2 has not gone in the 12 cycles from its beat 0 to its pivot's return,
+while beats 0 of other subbands became due. A pivot that comes late, from an
+entry row read like the other elements, can meet another cell's pivot at the
+vectorize input and hold it back a cycle. tb/vectorize_burst.sh reaches
+neither case.
 
 In update mode rho is written back to the diagonal SRAM at the end of the
 pipeline. A restart writes DELTA into the subband's 16 diagonal words in
@@ -1250,15 +1286,24 @@ Changes since the freeze:
   two ring_clk cycles after the PLL's reset pin rose at the earliest
   (Clocks, modes and resets). A ring reset changed them at the instant that
   it raised the pin (test=pll_ring_reset).
+- 562cc0e, abf_rsqrt, abf_vectorize, abf_vec_angle, abf_rot_control and
+  rotate_cell: the pivot recurrence takes 22 cycles with no wait (a
+  three-stage reciprocal square root in the vectorize cell, the pivot x'
+  half issued as its beat 0 arrives, the pivot on the sum registers), the
+  pivot is written into the angle register with y, and beats 0 go oldest
+  first (Vectorize). Bursts of six and eight row completions took the
+  recurrence to 29 and 31 cycles (tb/vectorize_burst.sh,
+  runs/pivot-recurrence.rst).
 
 Sign-off status
 ---------------
 
-The steps of ``make signoff`` at commit fc0f353 give SIGNOFF PASS for
-rotate_cell and SIGNOFF OPEN for celadon_abf, on the die-area goal alone.
-The top's layout of the repaired RTL, with an ECO on its routes, meets setup
-and hold at every corner (+0.250 and +0.070 ns), slew (worst 0.481 ns at
-ss), the clock slew (125.0 ps at tt) and flat timing with the partitions.
-The static drop is 1.033% on vccd1 and 0.774% on vssd1 against 2.0%. The
-misses, and the project's own script rows, stand in signoff/pending with the
-attempts behind them.
+The steps of ``make signoff`` on the RTL of commit 562cc0e give SIGNOFF
+PASS for rotate_cell and SIGNOFF OPEN for celadon_abf, on the die-area goal
+and on slew at ss (sign-rc15, sign-top19). The top's layout meets setup and
+hold at every corner (+0.357 and +0.080 ns), the clock slew (135.0 ps at
+tt) and flat timing's slack, but leaves 23 pins over the 0.5 ns slew limit
+at ss (worst 0.717 ns) on wires through corridor c2, and u_rotate0's report
+outputs use 5.900 ns of the top's 5.5 ns share. The static drop is 1.038%
+on vccd1 and 0.778% on vssd1 against 2.0%. The misses, and the project's
+own script rows, stand in signoff/pending with the attempts behind them.

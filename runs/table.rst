@@ -140,4 +140,14 @@ top-f3          celadon_abf  sign-off quick    +0.249   --       +0.037  1,437  
 top-f4          celadon_abf  sign-off quick    +0.250   --       +0.070  1,437      0      --          design-repairs-second.rst, partition budgets in the timing repair, flat no miss
 sign-rc14       rotate_cell  sign-off          +0.172   0        +0.129  --         0      312,689     design-repairs-second.rst, SIGNOFF PASS, partition unchanged
 sign-top18      celadon_abf  sign-off          +0.250   --       +0.070  1,437      0      826,438     design-repairs-second.rst, SIGNOFF OPEN (goals), top-f4 at fc0f353
+top-g1          celadon_abf  ECO               -0.016   --       +0.088  969        --     --          pivot-recurrence.rst, RTL with the first age order, ECO stopped: u_sum_t clock buffer
+top-g2          celadon_abf  ECO               +0.081   --       +0.120  969        --     --          pivot-recurrence.rst, sum3 buffer only on a miss, 0 slew pins, RTL superseded
+top-g3          celadon_abf  detailed route    --       --       --      4,448      --     --          pivot-recurrence.rst, beats 1 and 2 in registers of their own, 871 pins over 0.46 ns in slew round 3, stopped
+top-g4          celadon_abf  sign-off quick    +0.110   --       +0.079  1,352      0      --          pivot-recurrence.rst, RTL of 562cc0e, 48 slew pins, not taken
+top-g5          celadon_abf  ECO               +0.094   --       +0.079  1,352      --     --          pivot-recurrence.rst, slew rounds judged, 23 pins in either extraction
+top-g6          celadon_abf  ECO               +0.099   --       +0.079  1,352      --     --          pivot-recurrence.rst, 8 nets on met3 to met5 a round, 23 pins in either extraction
+top-g7          celadon_abf  global route      --       --       --      3,743      --     --          pivot-recurrence.rst, age order registered, 18 edges short, stopped
+top-g8          celadon_abf  sign-off quick    +0.099   --       +0.079  1,352      0      --          pivot-recurrence.rst, top-g6 from synthesis, 23 slew pins
+sign-rc15       rotate_cell  sign-off          +0.266   0        +0.109  --         0      317,611     pivot-recurrence.rst, SIGNOFF PASS, 7-cycle pivot
+sign-top19      celadon_abf  sign-off          +0.357   --       +0.080  1,352      0      824,204     pivot-recurrence.rst, SIGNOFF OPEN (electrical, goals), top-g8 at 2cf2763
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
