@@ -161,6 +161,9 @@ top power at the workload                   316.8 mW                    317.7 mW
    SIGNOFF OPEN celadon_abf (not signed off): 29 passed; open: electrical, goals; not applicable: frozen, faults, record
    FLAT MISS func ss_100C_1v60 u_rotate0 report: top 5.900 of 5.5 ns, partition 1.984 of 4.2 ns, early 0.512 ns
 
+A clean clone of 512e289 ran ``.ci/run`` (CI PASSED) and built the same
+final DEF of the top as the working build.
+
 The twelve top runs of tb/run.sh, with the PLL pin monitor, pass on this
 RTL (41.3 s; test=workload 867 cycles a round). Both slew at ss and the
 report-output share are listed in signoff/pending; neither is mended. The
