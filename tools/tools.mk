@@ -61,3 +61,7 @@ simulate_netlist = $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed 1 --threa
 
 # $(call simulate_four_state,TOP,FILE_LIST,SEED,PLUSARGS): registers and memories start unknown
 simulate_four_state = $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed $(3) --threads 2 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY=\#0 $(4)
+
+# $(call simulate_bench,TOP,FILE_LIST,SEED,DEFINES,PARAMETERS): an RTL bench in four states, with
+# macros and NAME=VALUE words for the top's parameters; the caller adds the plusargs
+simulate_bench = $(SIM_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed $(3) --threads 2 --build-threads 2 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=\#0 $(addprefix -D,$(4)) $(addprefix -G,$(5))
