@@ -419,9 +419,14 @@ Rules at this boundary:
   (double) of the next R-entry write (an r' write-back or a restart word) to
   the selected SRAM.
 - MULTIPLIERS = 6 runs one half per cycle. Values 3 to 5 build three
-  multipliers and one sum3, take two cycles per half and give a pivot latency
-  of 9 cycles, or 10 when another element is in the multipliers. The top
-  uses 6.
+  multipliers and one sum3 and take two cycles per half. A pivot element's
+  x' half then issues in the cycle after its beat 0 is in the input
+  register, or one cycle later when another half is in its second cycle,
+  and two cycles later for each pivot element that goes first. The pivot
+  latency is 9 cycles, 10 when another half is in its second cycle, and two
+  more for each pivot element ahead. At full load the cell then keeps a
+  round of eight updates within 1,800 cycles, twice the top's 900, so the
+  top uses 6. The partition bench runs at 3 as well (tb/README.rst).
 
 Partition budgets
 -----------------

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
-module rotate_cell_tb;
+module rotate_cell_tb #(
+  parameter int MULTIPLIERS = 6
+);
   import bench_fp24_pkg::*;
 
   localparam int SUBBANDS = 8;
@@ -7,12 +9,20 @@ module rotate_cell_tb;
   localparam int MODE_UNIT = 1;
   localparam int MODE_STEER = 2;
   localparam int MODE_RESTART = 3;
-  localparam int PIVOT_LATENCY = 7;      // beat 0 in the input register to the pivot on the port, none ahead
-  localparam int PIVOT_TO_BEAT = 15;     // pivot on the port to the next beat 0 in the input register
-  localparam int ENTRY_AFTER_DONE = 6;   // entry row's beat 0 in the input register after the last done
   localparam int WAIT_LIMIT = 3000;
   localparam int WORKING_BASE = 416;
   localparam int LATE_LIMIT = 300;
+
+  // PIVOT TIMING AND RATE
+  localparam bit FULL_RATE = MULTIPLIERS >= 6;                // one half per cycle, else two cycles per half
+  localparam int PIVOT_LATENCY = FULL_RATE ? 7 : 9;           // beat 0 in the input register to the pivot, none ahead
+  localparam int SECOND_CYCLE = FULL_RATE ? 0 : 1;            // added by a half in its second cycle
+  localparam int PIVOT_SLOT = FULL_RATE ? 1 : 2;              // added by each pivot element ahead
+  localparam int AHEAD_FROM = FULL_RATE ? 0 : PIVOT_LATENCY;  // least time from beat 0 to a pivot ahead
+  localparam int AHEAD_LIMIT = FULL_RATE ? 1 : SUBBANDS;      // most pivots ahead under a limit
+  localparam int ROUND_LIMIT = FULL_RATE ? 900 : 1800;        // round of eight updates at the least rate
+  localparam int PIVOT_TO_BEAT = 15;     // pivot on the port to the next beat 0 in the input register
+  localparam int ENTRY_AFTER_DONE = 6;   // entry row's beat 0 in the input register after the last done
 
   typedef struct packed {
     logic [1:0]  beat;
@@ -96,7 +106,15 @@ module rotate_cell_tb;
   logic        scan_en;
   logic        test_mode;
 
+  // The sign-off bench must not override the cell's parameters, so the cell
+  // takes the bench's MULTIPLIERS only where ROTATE_CELL_MULTIPLIERS is defined.
+`ifdef ROTATE_CELL_MULTIPLIERS
+  rotate_cell #(
+    .MULTIPLIERS (MULTIPLIERS)
+  ) dut (
+`else
   rotate_cell dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .cell_index     (cell_index),
@@ -497,6 +515,9 @@ module rotate_cell_tb;
     int s;
     int chosen;
     int ahead;
+    int last_ahead;
+    int latency;
+    int limit;
     logic accepted;
     logic judge;
     angle_beat_t beat;
@@ -544,19 +565,29 @@ module rotate_cell_tb;
             entry_pivot_cycle[s] = cycle;
           if (pivot_data !== pivot_value[s])
             fail($sformatf("pivot of tag %h: %h, expected %h", pivot_tag, pivot_data, pivot_value[s]));
-          // Under contention the specification gives 7 cycles with no other pivot element ahead and 8 with
-          // one: count the pivots of earlier angles that left in this row's window.
+          // Under contention each pivot element ahead adds a slot, and at three multipliers a half in its second
+          // cycle adds one more. There only pivots that left PIVOT_LATENCY cycles after this beat 0 or later count
+          // as ahead, because an earlier one issued before this one could. The pivots ahead then go back to back,
+          // so this one leaves one slot after the last of them.
+          latency = cycle - (beat0_cycle[s] + 1);
           if (contention_check[s] && !latency_check[s]) begin
             ahead = 0;
+            last_ahead = 0;
             foreach (pivot_log[n])
-              if (pivot_log[n].subband != s && pivot_log[n].cycle > beat0_cycle[s]
-                  && pivot_log[n].beat0 < beat0_cycle[s])
+              if (pivot_log[n].subband != s && pivot_log[n].cycle > beat0_cycle[s] + AHEAD_FROM
+                  && pivot_log[n].beat0 < beat0_cycle[s]) begin
                 ahead = ahead + 1;
-            if (ahead <= 1) begin
+                if (pivot_log[n].cycle > last_ahead)
+                  last_ahead = pivot_log[n].cycle;
+              end
+            limit = PIVOT_LATENCY + SECOND_CYCLE + PIVOT_SLOT * ahead;
+            if (!FULL_RATE && ahead > 0 && last_ahead + PIVOT_SLOT - (beat0_cycle[s] + 1) < limit)
+              limit = last_ahead + PIVOT_SLOT - (beat0_cycle[s] + 1);
+            if (ahead <= AHEAD_LIMIT) begin
               contention_count = contention_count + 1;
-              if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY + ahead)
+              if (latency > limit)
                 fail($sformatf("pivot of tag %h took %0d cycles from beat 0 with %0d pivots of earlier angles ahead",
-                               pivot_tag, cycle - (beat0_cycle[s] + 1), ahead));
+                               pivot_tag, latency, ahead));
             end
           end
           pivot_log.push_back('{s, cycle, beat0_cycle[s]});
@@ -564,11 +595,11 @@ module rotate_cell_tb;
             void'(pivot_log.pop_front());
           if (latency_check[s]) begin
             latency_count = latency_count + 1;
-            if (cycle - (beat0_cycle[s] + 1) > latency_max)
-              latency_max = cycle - (beat0_cycle[s] + 1);
-            if (cycle - (beat0_cycle[s] + 1) > PIVOT_LATENCY)
-              fail($sformatf("pivot of tag %h took %0d cycles from beat 0, limit %0d", pivot_tag,
-                             cycle - (beat0_cycle[s] + 1), PIVOT_LATENCY));
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency > PIVOT_LATENCY)
+              fail($sformatf("pivot of tag %h took %0d cycles from beat 0, limit %0d", pivot_tag, latency,
+                             PIVOT_LATENCY));
           end
         end
       end
@@ -1040,8 +1071,9 @@ module rotate_cell_tb;
   // Two pivot elements ready in one cycle. After a restart the r of row 0 is read only once the restart is done,
   // so an update that starts at once keeps its pivot element waiting for a few cycles. An update of another
   // subband, sent a few cycles later with its operands in place, then meets it for some delay. When both are
-  // ready in one cycle the older angle goes first, and the other pivot takes the specification's 8 cycles. Only
-  // cell 1 has a pivot element in row 0.
+  // ready in one cycle the older angle goes first, and the other pivot takes one pivot slot more than its
+  // latency alone: 8 cycles, or 11 at three multipliers. There it may take 10 with none ahead, when another half
+  // was in its second cycle, and 12 when that held back the first pivot. Only cell 1 has a pivot element in row 0.
   task automatic arbitrate(input int first, input int second);
     int   met;
     int   set;
@@ -1080,12 +1112,12 @@ module rotate_cell_tb;
       second_latency = entry_pivot_cycle[second] - (entry_beat0_cycle[second] + 1);
       $display("arbitration, delay %0d: row 0 pivots of subband %0d at cycle %0d and %0d at %0d, %0d after its beat 0",
                delay, first, entry_pivot_cycle[first], second, entry_pivot_cycle[second], second_latency);
-      if (second_latency > PIVOT_LATENCY + 1)
+      if (second_latency > PIVOT_LATENCY + SECOND_CYCLE + PIVOT_SLOT)
         fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles from beat 0", delay, second, second_latency));
-      else if (second_latency == PIVOT_LATENCY + 1) begin
-        if (entry_pivot_cycle[first] != entry_pivot_cycle[second] - 1)
-          fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles, but no pivot element went one cycle ahead",
-                         delay, second, second_latency));
+      else if (second_latency > PIVOT_LATENCY + SECOND_CYCLE) begin
+        if (entry_pivot_cycle[first] != entry_pivot_cycle[second] - PIVOT_SLOT)
+          fail($sformatf("delay %0d: pivot of subband %0d took %0d cycles, but no pivot element went %s ahead",
+                         delay, second, second_latency, FULL_RATE ? "one cycle" : "two cycles"));
         else
           met = met + 1;
       end
@@ -1170,7 +1202,8 @@ module rotate_cell_tb;
   endfunction
 
   // Every subband updated back to back. Each element writes one R word, so the R writes in the window count the
-  // elements. The specification's round of eight updates in 900 cycles sets the least rate of this cell.
+  // elements. The specification's round of eight updates in 900 cycles, or 1,800 at three multipliers, sets the
+  // least rate of this cell.
   task automatic phase_sustained(input int updates);
     int  entries;
     int  cycles;
@@ -1200,24 +1233,24 @@ module rotate_cell_tb;
 
     entries = SUBBANDS * entry_count();
     cycles = sustained_to_cycle - sustained_from_cycle;
-    if (sustained_from_cycle < 0 || sustained_to_cycle < 0 || cycles < 2 * 900) begin
+    if (sustained_from_cycle < 0 || sustained_to_cycle < 0 || cycles < 2 * ROUND_LIMIT) begin
       fail($sformatf("bench: sustained window from cycle %0d to %0d is under two rounds", sustained_from_cycle,
                      sustained_to_cycle));
       return;
     end
     rate = real'(sustained_writes) / real'(cycles);
-    least_rate = real'(entries) / 900.0;
+    least_rate = real'(entries) / real'(ROUND_LIMIT);
     round_cycles = real'(entries) / rate;
     $display("sustained: %0d elements in %0d cycles (%0.0f to %0.0f ns), %0.4f per cycle, one every %0.3f cycles",
              sustained_writes, cycles, sustained_from_ns, sustained_to_ns, rate, 1.0 / rate);
-    $display("sustained: %0d elements a round at this rate take %0.1f cycles, at most 900 (%0.4f per cycle)",
-             entries, round_cycles, least_rate);
+    $display("sustained: %0d elements a round at this rate take %0.1f cycles, at most %0d (%0.4f per cycle)",
+             entries, round_cycles, ROUND_LIMIT, least_rate);
     $display("FIGURE round_cycles %0d", $rtoi(round_cycles + 0.5));
     $display("FIGURE sustained_from_ns %0d", $rtoi(sustained_from_ns));
     $display("FIGURE sustained_to_ns %0d", $rtoi(sustained_to_ns));
     if (rate < least_rate)
-      fail($sformatf("sustained rate %0.4f elements per cycle, below the %0.4f of a 900-cycle round", rate,
-                     least_rate));
+      fail($sformatf("sustained rate %0.4f elements per cycle, below the %0.4f of a %0d-cycle round", rate,
+                     least_rate, ROUND_LIMIT));
   endtask
 
   task automatic phase_arbitration();
@@ -1670,7 +1703,13 @@ module rotate_cell_tb;
     rst_n = 1'b1;
     wait_cycles(4);
 
-    $display("cell %0d, test %s, seed %0d", cell_number, test, seed);
+    $display("cell %0d, %0d multipliers, test %s, seed %0d", cell_number, MULTIPLIERS, test, seed);
+    if (MULTIPLIERS < 3 || MULTIPLIERS > 6)
+      fail($sformatf("bench: %0d multipliers, outside the accepted 3 to 6", MULTIPLIERS));
+`ifndef ROTATE_CELL_MULTIPLIERS
+    if (MULTIPLIERS != 6)
+      fail($sformatf("bench: figures for %0d multipliers, but the cell is built with 6", MULTIPLIERS));
+`endif
     restart_all();
     if (test == "all" || test == "latency")
       phase_latency();
