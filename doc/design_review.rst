@@ -25,9 +25,10 @@ the requirements and the specification alone.
        three beats, and the recurrence takes 29 cycles, or 31 with the
        optional top registers, against 28.
      - high
-     - Beats 0 go ahead of beats 1 and 2, oldest first; only the last beats
-       of an angle whose register is needed again go ahead of them. The
-       vectorize cell takes one pivot per cycle and no top
+     - The angle bus sends the beat with the earliest deadline: a beat 0
+       within six cycles of becoming due, beats 1 and 2 before the next
+       angle of their subband can be written. The vectorize cell takes one
+       pivot per cycle, the pivot due in the cycle first, and no top
        register sits on the angle or pivot path. The vectorize pipeline,
        with a three-stage reciprocal square root, and the rotate cell's
        7-cycle pivot path give a budget of 22 cycles, which leaves the six
@@ -36,8 +37,10 @@ the requirements and the specification alone.
      - Recurrence assertion of 28 cycles in the vectorize cell, checked in
        every top bench run and under full load in test=workload. Bursts of
        two to eight subbands' row completions 0 to 2 cycles apart, and
-       uneven bursts: make vectorize-burst, a CI step (worst 28 cycles, for
-       eight subbands in two cycles). The cell's 7-cycle segment: the
+       uneven bursts, beats 1 and 2 of four to seven subbands ahead of a
+       due beat 0 (test=overtake), and a late pivot meeting an on-time one
+       at the vectorize input (test=late_entry): make vectorize-burst, a CI
+       step (worst 28 cycles, for eight subbands in two cycles). The cell's 7-cycle segment: the
        rotate_cell bench runs (FIGURE pivot_latency 7, at most one cycle
        more per competing pivot); the partition bench's run
        test=arbitration makes two subbands' pivot elements meet in cell 1

@@ -578,12 +578,18 @@ Vectorize
 ~~~~~~~~~
 
 Pivots from the four cells enter a two-entry queue per cell. The vectorize
-cell takes one pivot per cycle, the cells' queues in turn, and a pass entry in
-a cycle that no cell pivot takes. A pivot goes ahead only once the prefetch of
-its row is in. The prefetch reads r of the next row of a subband from the
-diagonal SRAM when the pivot of the row before is five stages into the
-pipeline, and forms lambda r, lambda^2 r and (lambda r)^2, or r^2 for a frozen
-pass.
+cell takes one pivot per cycle and a pass entry in a cycle that no cell
+pivot takes. A pivot goes ahead only once the prefetch of its row is in. The
+pivot that is due in the cycle goes first, from the head or the tail of its
+queue: a pivot is due 9 cycles after its beat 0 leaves on the angle bus,
+which is when it arrives if its cell returns it 7 cycles after beat 0 is in
+the cell's input register. The other pivots go in turn, the cells' queue
+heads round robin. A late pivot, such as one from an entry row that a cell
+read without its operands, therefore never holds back a pivot that is on
+time, at the cost of its own wait. The prefetch reads r of the next row of a
+subband from the diagonal SRAM when the pivot of the row before is five
+stages into the pipeline, and forms lambda r, lambda^2 r and (lambda r)^2,
+or r^2 for a frozen pass.
 
 The angle register of a subband holds y, the pivot, lambda p, lambda_inv p,
 r, lambda r and lambda^2 r of one row, all written in the cycle in which y
@@ -595,19 +601,20 @@ c = 1.0 is formed as mul(1.0, 1.0), and a frozen pass takes mul(1.0, p) = p
 for its third beat.
 
 A beat 0 is due once its angle is in the register and every cell has
-reported the previous row done. The angle bus sends one beat per cycle, in
-this order:
+reported the previous row done. The angle bus sends one beat per cycle,
+earliest deadline first. Each beat has a deadline in the arbiter's cycles:
 
-1. the last beats of an angle whose subband already has its next pivot in
-   the vectorize pipeline, because the register is written again within nine
-   cycles
-2. beat 0 of any angle
-3. beat 1
-4. beat 2
+- beat 0, 6 cycles after it became due, the wait that the recurrence budget
+  leaves;
+- beats 1 and 2, 20 and 21 cycles after their beat 0, since the next angle
+  of the subband can be written 21 cycles after its beat 0 (beat 2 may go
+  in the cycle of that write).
 
-Beats 0 go oldest first, in the order in which they became due, the lower
-subband first among those that became due in the same cycle. Subbands take
-turns within the other classes.
+On equal deadlines beats 1 and 2 go first, then the lower subband. Beats 0
+thus go in the order in which they became due, the lower subband first
+among those that became due in the same cycle. Each subband keeps a 6-bit
+urgency that reaches 21 at its next beat's deadline, and the arbiter grants
+the highest.
 
 Recurrence budget, angle register to angle register, with no wait for
 row completion:
@@ -625,32 +632,47 @@ total                                                          22
 ============================================================  ======
 
 An assertion in the top checks that the angle-to-angle time of every row,
-less the time its angle waited for row completion, is at most 28 cycles.
-The budget leaves six cycles of wait on the bus. With no beat of class 1
-due, no beat 0 waits longer:
+less the time its angle waited for row completion, is at most 28 cycles. The budget leaves six cycles of wait on
+the bus, and no beat misses its deadline:
 
-- Each cell reports at most one done a cycle and the pipeline writes at most
-  one angle a cycle, so at most five beats 0 become due in one cycle.
-- A beat 0 waits only for beats 0 that became due before it, or in the same
-  cycle with a lower subband, and the bus grants one of them every cycle
-  until it goes. In that time no subband has a second beat 0 due, since its
-  loop is 22 cycles, so at most seven go ahead of it.
-- If the first of those became due d cycles before it, d of them are granted
-  before it is due, so it waits at most min(8, 5(d + 1)) - 1 - d cycles: 4
-  for d = 0, 6 for d = 1 and fewer for larger d.
+- Take the first deadline D that a beat would miss, and the busy period
+  [t1, D] before it: the longest run of cycles up to D in each of which the
+  bus sent a beat whose deadline is D or earlier. Every beat sent in it, and
+  the one that misses, became eligible in it, so the beats that became
+  eligible at t1 or later with deadlines of D or earlier outnumber its
+  S = D - t1 + 1 cycles.
+- Those beats are beats 0 that became due from t1 to D - 6, and beats 1 and
+  2 of angles whose beat 0 went from t1 - 1 to D - 21 (a beat 1 alone for
+  one that went at D - 20). The bus sends one beat 0 per cycle, each cell
+  reports at most one done a cycle and the pipeline writes at most one angle
+  a cycle, so at most five beats 0 become due in a cycle. Beats 0 of one
+  subband become due at least 22 cycles apart, since its next angle is
+  written 21 cycles after its beat 0 at the earliest.
+- For S up to 8 only beats 0 count, at most five due in one cycle and eight
+  in two. Up to 28 each subband has at most one beat 0 and one angle's beats
+  1 and 2 in the count, which is 8 + 2(S - 20) beats at most. Up to 42 a
+  second beat 0 of a subband needs its first to go in the first S - 28
+  cycles, which allows S - 4 beats at most.
+- A longer busy period needs the subbands' rows to come nearly every 22
+  cycles all through it, since eight subbands with a row every 24 cycles
+  load the bus fully. A beat 0 that waits puts its subband's next beat 0 as
+  much later, so the load falls while beats wait. The count does not cover
+  this case. The vectorize bench drives it with all eight subbands' rows
+  completing within two cycles of each other, row after row (worst 28
+  cycles, tb/vectorize_burst.sh).
 
 The count takes each pivot as 7 cycles after its beat 0 reaches the cell,
-as it is for every row whose first element has its operands in the cell (all
-rows but an entry row read without them). The pivots then reach the vectorize
-cell one a cycle, in the order of their beats 0, and none waits in a queue.
-
-Two cases fall outside the count. A beat of class 1 goes ahead of due beats
-0, at most two for each such subband. It is due only where a subband's beat 1
-or 2 has not gone in the 12 cycles from its beat 0 to its pivot's return,
-while beats 0 of other subbands became due. A pivot that comes late, from an
-entry row read like the other elements, can meet another cell's pivot at the
-vectorize input and hold it back a cycle. tb/vectorize_burst.sh reaches
-neither case.
+as it is for every row whose first element has its operands in the cell.
+Those pivots reach the vectorize cell one a cycle, in the order of their
+beats 0, each in the cycle in which it is due, and none waits for a late
+one. An entry row that a cell reads without its operands, because it is
+not the entry row that the cell expects (Partition interface), returns its
+pivot about 6 cycles late. That row's own angle-to-angle time is therefore outside the
+28 cycles: 22 cycles, the pivot's lateness, the wait of its entry beat 0
+and its wait at the vectorize input, which ends in the first cycle with no
+pivot due. The top's assertion leaves out only the row after an entry row
+whose pivot was not in its queue in its due cycle, and the vectorize bench
+reports that row's figures (tb/vectorize_burst.sh, test=late_entry).
 
 In update mode rho is written back to the diagonal SRAM at the end of the
 pipeline. A restart writes DELTA into the subband's 16 diagonal words in
@@ -1299,6 +1321,15 @@ Changes since the freeze:
   first (Vectorize). Bursts of six and eight row completions took the
   recurrence to 29 and 31 cycles (tb/vectorize_burst.sh,
   runs/pivot-recurrence.rst).
+- this change, abf_vec_angle, abf_vectorize and abf_vec_pivot_queue: the
+  angle bus sends the beat with the earliest deadline (Vectorize), in place
+  of sending the last beats of an angle whose next pivot was in the
+  pipeline ahead of every due beat 0, and the vectorize cell takes the pivot
+  due in the cycle first, from the head or the tail of its queue. Beats 1
+  and 2 of seven subbands went ahead of a due beat 0 and took its
+  recurrence to 30 cycles, and a late pivot of an entry row held another
+  cell's pivot a cycle and took its row to 29 (tb/vectorize_burst.sh,
+  test=overtake and test=late_entry, runs/recurrence-deadlines.rst).
 
 Sign-off status
 ---------------

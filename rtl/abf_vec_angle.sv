@@ -13,7 +13,6 @@ module abf_vec_angle (
   input  logic [7:0][23:0] prefetch_lr,
   input  logic [7:0][23:0] prefetch_llr,
   input  logic [7:0][23:0] prefetch_r,
-  input  logic [7:0]       pipe_busy,
   input  logic [3:0]       done_valid,
   input  logic [4*13-1:0]  done_tag,
   output logic [7:0]       pass_done,
@@ -69,91 +68,45 @@ module abf_vec_angle (
   end
 
   // ARBITRATION
-  // Order: the last beats of an angle whose next pivot is already in the pipeline (its register is written
-  // again within nine cycles), then beat 0 of any angle, then beats 1, then beats 2. Beats 0 go oldest
-  // first, in the order in which they became due, the lower subband first among those due in the same
-  // cycle; the other classes go round robin.
+  // Earliest deadline first. A due beat 0 must go within 6 cycles of becoming due, and beats 1 and 2
+  // within 20 and 21 cycles of their beat 0, since the next angle of the subband can be written 21 cycles
+  // after it. urgency counts up to 21 at each deadline: 15 plus the cycles waited for a beat 0, the cycles
+  // since beat 0 plus one for beat 1, and the cycles since beat 0 for beat 2. The most urgent beat goes,
+  // beats 1 and 2 first on a tie, then the lower subband.
   logic [7:0]      hold_valid;
   logic [7:0][1:0] beat_next;
   logic [7:0]      released;
   logic [7:0]      eligible;
-  logic [7:0]      urgent;
-  logic [7:0]      first_beat;
-  logic [7:0]      second_beat;
-  logic [7:0]      last_beat;
-  logic [7:0]      request;
-  logic [7:0]      first_beat_q;
-  logic [7:0]      first_new;
-  logic [7:0][7:0] older;            // older[a][b]: beat 0 of a became due before that of b
-  logic [7:0]      first_pick;
-  logic [2:0]      first_index;
-  logic            first_class;
-  logic [2:0]      pointer;
-  logic [15:0]     rotated;
-  logic [2:0]      offset;
+  logic [7:0]      later_beat;       // beat 1 or 2 is next
+  logic [7:0][5:0] urgency;
+  logic [7:0]      grant_select;     // one-hot form of grant_subband
   logic            grant;
   logic [2:0]      grant_subband;
-  logic [7:0]      first_rotated;
-  logic [15:0]     select_shifted;
-  logic [7:0]      grant_select;     // one-hot form of grant_subband
   logic [1:0]      grant_beat;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       released[s] = hold_tag[s][10] || row_complete[s];
       eligible[s] = hold_valid[s] && (released[s] || beat_next[s] != 2'd0);
-      urgent[s] = eligible[s] && pipe_busy[s];
-      first_beat[s] = eligible[s] && (beat_next[s] == 2'd0);
-      second_beat[s] = eligible[s] && (beat_next[s] == 2'd1);
-      last_beat[s] = eligible[s] && (beat_next[s] == 2'd2);
+      later_beat[s] = beat_next[s] != 2'd0;
     end
-    // A beat 0 due for the first time is younger than every other due one, and the age bits
-    // take it in only at the end of the cycle.
-    first_new = first_beat & ~first_beat_q;
-    first_index = 3'd0;
     for (int s = 0; s < 8; s++) begin
-      first_pick[s] = first_beat[s];
+      grant_select[s] = eligible[s];
       for (int t = 0; t < 8; t++) begin
-        if (t != s && first_beat[t]) begin
-          if (first_new[s] && first_new[t] ? t < s : (first_new[s] || (!first_new[t] && older[t][s]))) begin
-            first_pick[s] = 1'b0;
+        if (t != s && eligible[t]) begin
+          if (urgency[t] > urgency[s]
+              || (urgency[t] == urgency[s] && (later_beat[t] && !later_beat[s]
+                                                || (later_beat[t] == later_beat[s] && t < s)))) begin
+            grant_select[s] = 1'b0;
           end
         end
       end
-      if (first_pick[s]) begin
-        first_index = first_index | 3'(s);
-      end
     end
-    first_class = (urgent == '0) && (first_beat != '0);
-
-    if (urgent != '0) begin
-      request = urgent;
-    end else if (second_beat != '0) begin
-      request = second_beat;
-    end else begin
-      request = last_beat;
-    end
-    rotated = {request, request} >> pointer;
-    offset = 3'd0;
-    for (int n = 7; n >= 0; n--) begin
-      if (rotated[n]) begin
-        offset = 3'(n);
-      end
-    end
-    grant = first_class || (request != '0);
-    grant_subband = first_class ? first_index : pointer + offset;
-
-    // The operands are selected by the one-hot grant, which skips the encode
-    // and decode of grant_subband on the path to the operand registers.
-    first_rotated = rotated[7:0] & ~(rotated[7:0] - 8'd1);
-    select_shifted = {first_rotated, first_rotated} << pointer;
-    if (first_class) begin
-      grant_select = first_pick;
-    end else begin
-      grant_select = (request != '0) ? select_shifted[15:8] : 8'd1 << pointer;
-    end
+    grant = eligible != '0;
+    grant_subband = 3'd0;
     grant_beat = '0;
     for (int s = 0; s < 8; s++) begin
+      grant_subband |= grant_select[s] ? 3'(s) : 3'd0;
       grant_beat |= grant_select[s] ? beat_next[s] : 2'd0;
     end
   end
@@ -169,34 +122,20 @@ module abf_vec_angle (
       row_complete <= '0;
       last_row <= '0;
       pass_done <= '0;
-      pointer <= 3'd0;
-      first_beat_q <= '0;
-      for (int a = 0; a < 8; a++) begin
-        for (int b = 0; b < 8; b++) begin
-          older[a][b] <= a < b;
-        end
-      end
+      urgency <= {8{6'd15}};
     end else begin
-      first_beat_q <= first_beat;
-      for (int a = 0; a < 8; a++) begin
-        for (int b = 0; b < 8; b++) begin
-          if (a != b && first_new[a] && first_new[b]) begin
-            older[a][b] <= a < b;
-          end else if (a != b && first_new[a]) begin
-            older[a][b] <= 1'b0;
-          end else if (a != b && first_new[b]) begin
-            older[a][b] <= 1'b1;
-          end
-        end
-      end
-      if (grant) begin
-        pointer <= grant_subband + 3'd1;
-      end
       for (int s = 0; s < 8; s++) begin
         pass_done[s] <= last_row[s] && row_complete[s];
-        if (grant && grant_subband == 3'(s)) begin
+        if (grant_select[s]) begin
+          urgency[s] <= (beat_next[s] == 2'd0) ? 6'd2 : (beat_next[s] == 2'd1) ? urgency[s] : 6'd15;
+        end else if (eligible[s]) begin
+          urgency[s] <= (urgency[s] == 6'd63) ? urgency[s] : urgency[s] + 6'd1;
+        end else begin
+          urgency[s] <= 6'd15;
+        end
+        if (grant_select[s]) begin
           beat_next[s] <= beat_next[s] + 2'd1;
-          if (grant_beat == 2'd2) begin
+          if (beat_next[s] == 2'd2) begin
             hold_valid[s] <= 1'b0;
           end
         end
@@ -204,7 +143,7 @@ module abf_vec_angle (
           hold_valid[s] <= 1'b1;
           beat_next[s] <= 2'd0;
         end
-        if (grant && grant_subband == 3'(s) && grant_beat == 2'd0) begin
+        if (grant_select[s] && beat_next[s] == 2'd0) begin
           done_seen[s] <= '0;
           row_complete[s] <= 1'b0;
           last_row[s] <= (hold_tag[s][5:2] == 4'd15);
@@ -332,6 +271,22 @@ module abf_vec_angle (
     end
   end
 
+  // The deadlines of beats 1 and 2 rest on the next angle write coming 21 cycles after beat 0 at the
+  // earliest.
+  int since_first [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n) begin
+        since_first[s] <= 1000;
+      end else if (grant_select[s] && beat_next[s] == 2'd0) begin
+        since_first[s] <= 1;
+      end else if (since_first[s] < 1000) begin
+        since_first[s] <= since_first[s] + 1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (angle_write && angle_write_subband == 3'(s)) begin
@@ -342,14 +297,15 @@ module abf_vec_angle (
     end
   end
 
+  // The bound on recurrence is checked in the vectorize cell, which knows whether the pivot came on time.
   for (genvar s = 0; s < 8; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (angle_write && angle_write_subband == 3'(s) && !angle_write_tag[10]) |-> (recurrence[s] < 28))
-      else $error("recurrence of subband %0d row %0d is %0d cycles", s, angle_write_tag[5:2], recurrence[s] + 1);
-
     assert property (@(posedge clk) disable iff (!rst_n)
       (angle_write && angle_write_subband == 3'(s)) |-> (!hold_valid[s] || (grant && grant_subband == 3'(s) && grant_beat == 2'd2)))
       else $error("angle register of subband %0d overwritten", s);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (angle_write && angle_write_subband == 3'(s)) |-> (since_first[s] >= 21))
+      else $error("angle of subband %0d written %0d cycles after its beat 0", s, since_first[s]);
 
     assert property (@(posedge clk) disable iff (!rst_n)
       (done_arrive[s] & done_seen[s]) == 4'd0)

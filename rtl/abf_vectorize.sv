@@ -37,8 +37,11 @@ module abf_vectorize (
 
   // PIVOT QUEUES
   logic [3:0]       queue_pop;
+  logic [3:0]       queue_pop_tail;
   logic [3:0]       head_valid;
   logic [3:0][60:0] head_data;
+  logic [3:0]       tail_valid;
+  logic [3:0][60:0] tail_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
     abf_vec_pivot_queue u_queue (
@@ -47,8 +50,11 @@ module abf_vectorize (
       .push       (pivot_valid[k]),
       .push_data  ({pivot_tag[13*k +: 13], pivot_data[48*k +: 48]}),
       .pop        (queue_pop[k]),
+      .pop_tail   (queue_pop_tail[k]),
       .head_valid (head_valid[k]),
-      .head_data  (head_data[k])
+      .head_data  (head_data[k]),
+      .tail_valid (tail_valid[k]),
+      .tail_data  (tail_data[k])
     );
   end
 
@@ -60,14 +66,42 @@ module abf_vectorize (
   logic [12:0] stage_tag   [0:LAST];
   logic [47:0] stage_p     [0:8];      // the pivot, to the angle register write at stage 8
 
+  // PIVOT DUE
+  // A pivot that is on time is in its queue 9 cycles after its beat 0 leaves on the angle bus. The delay
+  // line names the subband whose pivot is due in each cycle, so that a late pivot, from an entry row that
+  // a cell read without its operands, never holds back one that is on time.
+  localparam int DUE_CYCLES = 9;
+
+  logic [DUE_CYCLES:1] due_valid;
+  logic [2:0]          due_subband [1:DUE_CYCLES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_valid <= '0;
+    end else begin
+      due_valid <= {due_valid[DUE_CYCLES-1:1], angle_valid && (angle_beat == 2'd0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    due_subband[1] <= angle_tag[8:6];
+    for (int n = 2; n <= DUE_CYCLES; n++) begin
+      due_subband[n] <= due_subband[n-1];
+    end
+  end
+
   // SELECTION
-  // A pivot goes ahead only once the prefetch of its row is in. Cell pivots go first, in turn; a pass
-  // entry takes a cycle that no cell pivot wants.
+  // A pivot goes ahead only once the prefetch of its row is in. The pivot due in this cycle goes first,
+  // from the head or the tail of its queue, then the other cell pivots in turn; a pass entry takes a cycle
+  // that no cell pivot wants.
   logic [7:0]  prefetch_ready;
+  logic [3:0]  due_head;
+  logic [3:0]  due_tail;
   logic [3:0]  candidate;
   logic [1:0]  queue_pointer;
   logic [7:0]  rotated;
   logic [1:0]  offset;
+  logic        take_due;
   logic        take_queue;
   logic [1:0]  take_index;
   logic        entry_prefetched;
@@ -79,8 +113,13 @@ module abf_vectorize (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      due_head[k] = due_valid[DUE_CYCLES] && head_valid[k] && (head_data[k][54 +: 3] == due_subband[DUE_CYCLES])
+                    && prefetch_ready[head_data[k][54 +: 3]];
+      due_tail[k] = due_valid[DUE_CYCLES] && tail_valid[k] && (tail_data[k][54 +: 3] == due_subband[DUE_CYCLES])
+                    && prefetch_ready[tail_data[k][54 +: 3]];
       candidate[k] = head_valid[k] && prefetch_ready[head_data[k][54 +: 3]];
     end
+    take_due = (due_head | due_tail) != '0;
     rotated = {candidate, candidate} >> queue_pointer;
     offset = 2'd0;
     for (int n = 3; n >= 0; n--) begin
@@ -88,11 +127,16 @@ module abf_vectorize (
         offset = 2'(n);
       end
     end
-    take_queue = (candidate != '0);
+    take_queue = (candidate != '0) || take_due;
     take_index = queue_pointer + offset;
+    for (int k = 0; k < 4; k++) begin
+      if (due_head[k] || due_tail[k]) begin
+        take_index = 2'(k);
+      end
+    end
     take_entry = !take_queue && entry_prefetched && prefetch_ready[entry_tag[8:6]];
     select_valid = take_queue || take_entry;
-    head = head_data[take_index];
+    head = (due_tail != '0) ? tail_data[take_index] : head_data[take_index];
     if (take_queue) begin
       // Row i + 1 of the same pass, not an entry row; a pivot comes from rows 0 to 14 only
       select_tag = (head[60:48] & ~13'h0400) + 13'h0004;
@@ -101,7 +145,8 @@ module abf_vectorize (
       select_tag = entry_tag;
       select_p = entry_data;
     end
-    queue_pop = take_queue ? (4'd1 << take_index) : 4'd0;
+    queue_pop = (take_queue && due_tail == '0) ? (4'd1 << take_index) : 4'd0;
+    queue_pop_tail = due_tail;
   end
 
   assign entry_ready = take_entry;
@@ -132,7 +177,7 @@ module abf_vectorize (
       end else if (take_entry) begin
         entry_prefetched <= 1'b0;
       end
-      if (take_queue) begin
+      if (take_queue && !take_due) begin
         queue_pointer <= take_index + 2'd1;
       end
     end
@@ -166,25 +211,15 @@ module abf_vectorize (
   );
 
   // STAGE CONTROL
-  logic [7:0] pipe_busy;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n <= LAST; n++) begin
         stage_valid[n] <= 1'b0;
       end
-      pipe_busy <= '0;
     end else begin
       stage_valid[0] <= select_valid;
       for (int n = 1; n <= LAST; n++) begin
         stage_valid[n] <= stage_valid[n-1];
-      end
-      for (int s = 0; s < 8; s++) begin
-        if (select_valid && select_tag[8:6] == 3'(s)) begin
-          pipe_busy[s] <= 1'b1;
-        end else if (stage_valid[8] && stage_tag[8][8:6] == 3'(s)) begin
-          pipe_busy[s] <= 1'b0;
-        end
       end
     end
   end
@@ -342,7 +377,6 @@ module abf_vectorize (
     .prefetch_lr         (prefetch_lr),
     .prefetch_llr        (prefetch_llr),
     .prefetch_r          (prefetch_r),
-    .pipe_busy           (pipe_busy),
     .done_valid          (done_valid),
     .done_tag            (done_tag),
     .pass_done           (pass_done),
@@ -355,6 +389,49 @@ module abf_vectorize (
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n) entry_prefetched |-> entry_valid)
     else $error("pass entry withdrawn before it was taken");
+
+  // RECURRENCE CHECK
+  // A pivot is late when it is not in its queue in the cycle in which it is due. The next rows of entry
+  // rows whose pivot came late are outside the bound of 28 cycles, every other row must keep it.
+  logic       due_present;
+  logic [7:0] pivot_late;
+  logic       stage_late [0:8];
+
+  always_comb begin
+    due_present = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      due_present |= head_valid[k] && (head_data[k][54 +: 3] == due_subband[DUE_CYCLES]);
+      due_present |= tail_valid[k] && (tail_data[k][54 +: 3] == due_subband[DUE_CYCLES]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_late <= '0;
+      for (int n = 0; n <= 8; n++) begin
+        stage_late[n] <= 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (take_queue && head[56:54] == 3'(s)) begin
+          pivot_late[s] <= 1'b0;
+        end else if (due_valid[DUE_CYCLES] && due_subband[DUE_CYCLES] == 3'(s) && !due_present) begin
+          pivot_late[s] <= 1'b1;
+        end
+      end
+      stage_late[0] <= take_queue && pivot_late[head[56:54]] && head[58];
+      for (int n = 1; n <= 8; n++) begin
+        stage_late[n] <= stage_late[n-1];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_recurrence
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (stage_valid[8] && stage_tag[8][8:6] == 3'(s) && !stage_tag[8][10] && !stage_late[8])
+      |-> (u_angle.recurrence[s] < 28))
+      else $error("recurrence of subband %0d row %0d is %0d cycles", s, stage_tag[8][5:2], u_angle.recurrence[s] + 1);
+  end
 `endif
 
 endmodule

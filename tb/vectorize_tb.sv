@@ -57,6 +57,10 @@ module vectorize_tb;
   int    pivot_latency;
   int    seed;
   int    timeout_us;
+  int    burst;          // overtake: subbands in the burst of completions
+  int    offset;         // overtake: shift of the out-of-phase completion
+  int    on_time_cell;   // late_entry: owner of the pivot that meets the late one
+  int    held_row;       // late_entry: row whose beat 0 closes the burst
 
   // CLOCK AND RESET
   logic clk;
@@ -280,6 +284,37 @@ module vectorize_tb;
   logic [47:0] pivot_due_data [CELLS][WHEEL];
   logic        done_due [CELLS][WHEEL];
   logic [12:0] done_due_tag [CELLS][WHEEL];
+  logic        pivot_due_late [CELLS][WHEEL];
+
+  // SCRIPTED CASES
+  // The overtake and late_entry tests plan the dones of each row on its own once it has sent beat 2, except for
+  // the rows that the case holds back and completes at cycles of its choosing.
+  logic  scripted;
+  int    case_phase;
+  int    outlier;                     // overtake: the subband out of phase with the burst
+  int    outlier_due;
+  int    burst_beat0;                 // overtake: first beat 0 of the burst's rows 1 on the bus
+  int    overtaking;
+  logic  outlier_sent;
+  int    late_subband;                // late_entry: its entry row is read without operands
+  int    late_recurrence;
+  int    entry_latency;               // entry accepted to its beat 0 due, the least seen
+  int    entry_accept [SUBBANDS];
+  int    row_earliest [SUBBANDS][CELLS];
+  logic  row_held [SUBBANDS];
+  int    last_other_done [SUBBANDS];
+  int    pivot_port [SUBBANDS][16];   // port cycle of the pivot of each row
+  logic  pivot_late [SUBBANDS][16];
+  int    bus_wait [SUBBANDS][16];     // beat 0 from due to grant, -1 where its due is not known
+  int    on_time_at [int];
+  int    rho_subband [$];
+  int    rho_row [$];
+  int    rho_offset [$];
+  logic  rho_crowded [$];
+  logic  rho_late [$];
+  string meeting_lines [$];
+  int    meeting_subband;
+  int    meeting_row;
 
   // ENTRIES
   int   entry_queue [$];
@@ -309,11 +344,25 @@ module vectorize_tb;
     return 1'b0;
   endfunction
 
+  // In the scripted cases an on-time pivot never waits behind a late one, so only on-time pivots crowd
+  function automatic logic on_time_crowded(input int slot);
+    for (int c = slot - CELLS * 2; c <= slot; c++)
+      if (on_time_at.exists(c) && on_time_at[c] > 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // The cycle in which beat 0 of the next row becomes due: its angle in the register and the row complete.
   // -1 where there is none, or where its pivot may have waited in a queue.
   function automatic int due_cycle(input int s);
-    if (!running[s] || complete_cycle[s] < 0 || pivot_cycle[s] < 0 || pivot_crowded(pivot_cycle[s]))
+    if (!running[s] || complete_cycle[s] < 0 || pivot_cycle[s] < 0)
       return -1;
+    if (scripted) begin
+      if (pivot_late[s][int'(row_tag[s][5:2]) + 1] || on_time_crowded(pivot_cycle[s]))
+        return -1;
+    end else if (pivot_crowded(pivot_cycle[s])) begin
+      return -1;
+    end
     return max2(pivot_cycle[s] + ANGLE_AFTER_PIVOT, complete_cycle[s] + 1);
   endfunction
 
@@ -348,6 +397,9 @@ module vectorize_tb;
     int slot;
     int wait_cycles;
     int recurrence;
+    int latency;
+    int due;
+    logic late;
     logic [47:0] pivot;
     s = int'(angle_tag[8:6]);
     row = int'(angle_tag[5:2]);
@@ -370,9 +422,14 @@ module vectorize_tb;
         fail($sformatf("beat %0d of subband %0d row %0d out of order (%0d beats of row %0d seen)", angle_beat, s,
                        row, beats_seen[s], row_tag[s][5:2]));
       beats_seen[s] = beats_seen[s] + 1;
+      if (scripted && test == "overtake" && case_phase == 2 && s != outlier && !outlier_sent &&
+          now - 3 >= outlier_due)
+        overtaking = overtaking + 1;
       if (angle_beat == 2'd2) begin
         beat2_cycle[s] = now;
         row_open[s] = 1'b1;
+        if (scripted)
+          open_row(s, now);
       end
       return;
     end
@@ -383,6 +440,8 @@ module vectorize_tb;
     if (angle_tag[10]) begin
       if (row != 0)
         fail($sformatf("entry angle of subband %0d at row %0d", s, row));
+      if (scripted && entry_accept[s] >= 0 && (entry_latency < 0 || now - 3 - entry_accept[s] < entry_latency))
+        entry_latency = now - 3 - entry_accept[s];
     end else begin
       if (row != int'(row_tag[s][5:2]) + 1 || complete_cycle[s] < 0 || complete_cycle[s] >= now) begin
         fail($sformatf("angle of subband %0d row %0d before row %0d completed", s, row, row_tag[s][5:2]));
@@ -391,15 +450,29 @@ module vectorize_tb;
         wait_cycles = max2(0, complete_cycle[s] + 1 - (pivot_cycle[s] + ANGLE_AFTER_PIVOT));
         recurrence = now - beat0_cycle[s] - wait_cycles;
         recurrence_count[s] = recurrence_count[s] + 1;
-        if (recurrence > recurrence_worst[s])
-          recurrence_worst[s] = recurrence;
-        if (recurrence < recurrence_least[s])
-          recurrence_least[s] = recurrence;
-        if (recurrence > BOUND) begin
-          recurrence_over = recurrence_over + 1;
-          recurrence_misses.push_back($sformatf("cycle %0d: subband %0d row %0d, %0d cycles", now, s, row, recurrence));
-          fail($sformatf("recurrence of subband %0d row %0d is %0d cycles (%0d from beat 0 of row %0d, %0d waiting)", s,
-                         row, recurrence, recurrence + wait_cycles, row - 1, wait_cycles));
+        if (scripted) begin
+          due = due_cycle(s);
+          bus_wait[s][row] = (due >= 0) ? now - 3 - due : -1;
+        end
+        // The row after an entry row read without operands is outside the bound, because its pivot is late.
+        // The script counts the RTL's recurrence assertions on the row named here apart from the others, and
+        // only the others fail the run.
+        if (scripted && pivot_late[s][row]) begin
+          late_recurrence = recurrence;
+          $display("late row: subband %0d row %0d, beat 0 in cycle %0d, recurrence %0d cycles (%0d waiting)", s,
+                   row, now, recurrence, wait_cycles);
+        end else begin
+          if (recurrence > recurrence_worst[s])
+            recurrence_worst[s] = recurrence;
+          if (recurrence < recurrence_least[s])
+            recurrence_least[s] = recurrence;
+          if (recurrence > BOUND) begin
+            recurrence_over = recurrence_over + 1;
+            recurrence_misses.push_back($sformatf("cycle %0d: subband %0d row %0d, %0d cycles", now, s, row,
+                                                  recurrence));
+            fail($sformatf("recurrence of subband %0d row %0d is %0d cycles (%0d from beat 0 of row %0d, %0d waiting)",
+                           s, row, recurrence, recurrence + wait_cycles, row - 1, wait_cycles));
+          end
         end
       end
     end
@@ -413,23 +486,39 @@ module vectorize_tb;
     pivot_cycle[s] = -1;
     if (row < 15) begin
       owner = (row + 1) % CELLS;
-      slot = now + 1 + pivot_latency;
+      late = scripted && angle_tag[10] && s == late_subband && passes_done[s] == 0;
+      latency = late ? pivot_latency + READ_CYCLES : pivot_latency;
+      slot = now + 1 + latency;
       while (pivot_due[owner][slot % WHEEL])
         slot = slot + 1;
       pivot = random_pivot();
       model_row(s, row + 1, pivot);
+      if (scripted)
+        note_meeting(owner, slot, s, row + 1, late);
       pivot_due[owner][slot % WHEEL] = 1'b1;
       pivot_due_tag[owner][slot % WHEEL] = angle_tag;
       pivot_due_data[owner][slot % WHEEL] = pivot;
+      pivot_due_late[owner][slot % WHEEL] = late;
       pivot_cycle[s] = slot;
       pivots_at[slot] = pivots_at.exists(slot) ? pivots_at[slot] + 1 : 1;
+      if (scripted) begin
+        pivot_port[s][row + 1] = slot;
+        pivot_late[s][row + 1] = late;
+        if (!late)
+          on_time_at[slot] = on_time_at.exists(slot) ? on_time_at[slot] + 1 : 1;
+      end
     end
+    if (scripted && test == "overtake" && row == 1 && s != outlier && burst_beat0 < 0)
+      burst_beat0 = now;
+    if (scripted && test == "overtake" && row == 2 && s == outlier && case_phase == 2)
+      outlier_sent = 1'b1;
   endtask
 
   // DIAGONAL WRITES
   // DELTA while the subbands restart, then each row's rho in the order of its updates
-  task automatic observe_diagonal_write();
+  task automatic observe_diagonal_write(input int now);
     int address;
+    int row;
     logic [23:0] wanted;
     address = int'(diag_wr_addr);
     if (diag_wr_data[31:30] != 2'b00)
@@ -446,6 +535,16 @@ module vectorize_tb;
     end
     wanted = rho_expected[address].pop_front();
     rho_checked = rho_checked + 1;
+
+    // rho leaves the end of the pipeline, so its write times the pivot's start there
+    row = address % 16;
+    if (scripted && row > 0 && pivot_port[address / 16][row] >= 0) begin
+      rho_subband.push_back(address / 16);
+      rho_row.push_back(row);
+      rho_offset.push_back(now - pivot_port[address / 16][row]);
+      rho_crowded.push_back(on_time_crowded(pivot_port[address / 16][row]));
+      rho_late.push_back(pivot_late[address / 16][row]);
+    end
     if (diag_wr_data[23:0] !== wanted)
       fail($sformatf("rho of subband %0d row %0d written as %h, expected %h", address / 16, address % 16,
                      diag_wr_data[23:0], wanted));
@@ -591,6 +690,212 @@ module vectorize_tb;
     end
   endtask
 
+  // ROW BY ROW
+  // The multipliers take the rows in the order in which they send beat 2, as in plan_round.
+  function automatic logic holds_row(input int s, input int row);
+    if (test == "overtake")
+      return (case_phase == 0 && row == 0) || (case_phase <= 1 && s == outlier && row == 1);
+    return case_phase == 0 && s != late_subband && row == held_row - 1;
+  endfunction
+
+  function automatic void schedule_done(input int k, input int at, input int s);
+    done_due[k][at % WHEEL] = 1'b1;
+    done_due_tag[k][at % WHEEL] = row_tag[s];
+  endfunction
+
+  function automatic void mark_complete(input int s, input int at);
+    complete_cycle[s] = at;
+    completions.push_back(at);
+    row_open[s] = 1'b0;
+    row_held[s] = 1'b0;
+  endfunction
+
+  // The closing done in the cycle of completion, from the given cell or else the one that finishes last, and
+  // each other cell's done in the latest free cycle before it. Returns the cycle of completion.
+  function automatic int plan_row(input int s, input int target, input int closing, input int now);
+    int   finish;
+    int   closer;
+    int   slot [CELLS];
+    logic placed;
+    finish = max2(target, now + 1);
+    for (int k = 0; k < CELLS; k++)
+      finish = max2(finish, row_earliest[s][k]);
+    closer = closing;
+    if (closer < 0) begin
+      closer = 0;
+      for (int k = 1; k < CELLS; k++)
+        if (row_earliest[s][k] >= row_earliest[s][closer])
+          closer = k;
+    end
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 1000 && !placed; attempt++) begin
+      placed = !done_due[closer][finish % WHEEL];
+      slot[closer] = finish;
+      for (int k = 0; k < CELLS; k++) begin
+        if (k == closer)
+          continue;
+        slot[k] = -1;
+        for (int c = finish - 1; c >= max2(row_earliest[s][k], now + 1) && slot[k] < 0; c--)
+          if (!done_due[k][c % WHEEL])
+            slot[k] = c;
+        if (slot[k] < 0)
+          placed = 1'b0;
+      end
+      if (!placed)
+        finish = finish + 1;
+    end
+    if (!placed) begin
+      fail($sformatf("bench: no done schedule found for subband %0d row %0d", s, row_tag[s][5:2]));
+      return -1;
+    end
+    for (int k = 0; k < CELLS; k++)
+      schedule_done(k, slot[k], s);
+    mark_complete(s, finish);
+    return finish;
+  endfunction
+
+  task automatic open_row(input int s, input int now);
+    int row;
+    int start;
+    row = int'(row_tag[s][5:2]);
+    for (int k = 0; k < CELLS; k++) begin
+      start = max2(multiplier_free[k], max2(beat0_cycle[s] + 1 + READ_CYCLES, beat2_cycle[s] + 1));
+      multiplier_free[k] = start + 2 * elements(row, k);
+      row_earliest[s][k] = multiplier_free[k] - 1 + WRITE_CYCLES;
+    end
+    if (holds_row(s, row))
+      row_held[s] = 1'b1;
+    else
+      void'(plan_row(s, now + 1, -1, now));
+  endtask
+
+  // A late pivot and an on-time pivot of another cell at the port in one cycle
+  function automatic void note_meeting(input int owner, input int slot, input int s, input int row, input logic late);
+    int other;
+    int other_row;
+    string late_part;
+    string on_time_part;
+    for (int k = 0; k < CELLS; k++) begin
+      if (k == owner || !pivot_due[k][slot % WHEEL] || pivot_due_late[k][slot % WHEEL] == late)
+        continue;
+      other = int'(pivot_due_tag[k][slot % WHEEL][8:6]);
+      other_row = int'(pivot_due_tag[k][slot % WHEEL][5:2]) + 1;
+      meeting_subband = late ? other : s;
+      meeting_row = late ? other_row : row;
+      late_part = late ? $sformatf("subband %0d row %0d (cell %0d)", s, row, owner) :
+                         $sformatf("subband %0d row %0d (cell %0d)", other, other_row, k);
+      on_time_part = late ? $sformatf("subband %0d row %0d (cell %0d)", other, other_row, k) :
+                            $sformatf("subband %0d row %0d (cell %0d)", s, row, owner);
+      meeting_lines.push_back($sformatf("late pivot of %s and on-time pivot of %s at the port in cycle %0d", late_part,
+                                        on_time_part, slot));
+    end
+  endfunction
+
+  // OVERTAKE
+  // Subband 7 enters first and its row 0 completes 18 cycles before the other rows 0. Of those, the burst
+  // completes four a cycle with the closing dones from cells 0 to 3, and the rest follow gap cycles apart. Row 1 of
+  // subband 7 completes 9 + offset cycles after the first beat 0 of the other rows 1 is on the bus, while their
+  // beats 1 and 2 still wait behind those beats 0.
+  task automatic advance_overtake(input int now);
+    int target;
+    int at;
+    int finish;
+    int outlier_target;
+    if (case_phase == 0) begin
+      for (int s = 0; s < active; s++)
+        if (!row_held[s] || row_tag[s][5:2] != 4'd0)
+          return;
+      // cycles past the last earliest done leave room for every cell's other dones
+      target = now + 19;
+      for (int k = 0; k < CELLS; k++) begin
+        target = max2(target, row_earliest[outlier][k] + 18);
+        for (int s = 0; s < outlier; s++)
+          target = max2(target, row_earliest[s][k] + outlier);
+      end
+      finish = plan_row(outlier, target - 18, 3, now);
+      if (finish != target - 18)
+        fail($sformatf("bench: row 0 of subband %0d completes in cycle %0d, planned for %0d", outlier, finish,
+                       target - 18));
+      for (int s = 0; s < outlier; s++) begin
+        at = (s < burst) ? target + s / CELLS : target + (burst - 1) / CELLS + (s - burst + 1) * gap;
+        finish = plan_row(s, at, s % CELLS, now);
+        if (finish != at)
+          fail($sformatf("bench: row 0 of subband %0d completes in cycle %0d, planned for %0d", s, finish, at));
+      end
+      $display("rows 0 complete: subband %0d in cycle %0d, subbands 0 to %0d in cycles %0d and %0d, the rest %0d apart",
+               outlier, target - 18, burst - 1, target, target + (burst - 1) / CELLS, gap);
+      case_phase = 1;
+    end else if (case_phase == 1 && burst_beat0 >= 0 && row_held[outlier]) begin
+      outlier_target = burst_beat0 + 9 + offset;
+      finish = plan_row(outlier, outlier_target, 3, now);
+      if (finish != outlier_target)
+        fail($sformatf("bench: row 1 of subband %0d completes in cycle %0d, planned for %0d", outlier, finish,
+                       outlier_target));
+      outlier_due = finish + 1;
+      $display("first beat 0 of the burst's rows 1 in cycle %0d; row 1 of subband %0d completes in cycle %0d",
+               burst_beat0, outlier, finish);
+      case_phase = 2;
+    end
+  endtask
+
+  // LATE ENTRY
+  // The other seven subbands are held at row held_row - 1 with the angles of row held_row in their registers.
+  // Their dones go out but for the closing ones, and the late subband's entry is offered. Once it is taken, the
+  // closing dones make the first four rows due with the entry's beat 0 and the other three a cycle later, so
+  // beats 0 are granted in subband order with the entry second and subband 7 last, six cycles apart. The
+  // entry's late pivot then meets the on-time pivot of subband 7 at the port.
+  int burst_order [$];
+
+  task automatic advance_late_entry(input int now);
+    if (case_phase != 0 || entry_latency < 0)
+      return;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      if (s == late_subband)
+        continue;
+      if (!row_held[s] || pivot_port[s][held_row] < 0 || pivot_port[s][held_row] + ANGLE_AFTER_PIVOT > now)
+        return;
+    end
+    burst_order.delete();
+    for (int s = 0; s < SUBBANDS; s++)
+      if (s != late_subband)
+        burst_order.push_back(s);
+    foreach (burst_order[i]) begin
+      last_other_done[burst_order[i]] = -1;
+      for (int k = 0; k < CELLS; k++) begin
+        int at;
+        if (k == i % CELLS)
+          continue;
+        at = max2(now + 1, row_earliest[burst_order[i]][k]);
+        while (done_due[k][at % WHEEL])
+          at = at + 1;
+        schedule_done(k, at, burst_order[i]);
+        last_other_done[burst_order[i]] = max2(last_other_done[burst_order[i]], at);
+      end
+    end
+    entry_queue.push_back(late_subband);
+    case_phase = 1;
+  endtask
+
+  task automatic release_burst(input int now);
+    int s;
+    int at;
+    int burst_due;
+    burst_due = now + entry_latency;
+    foreach (burst_order[i]) begin
+      s = burst_order[i];
+      at = burst_due - 1 + i / CELLS;
+      if (at < now + 1 || at <= last_other_done[s] || done_due[i % CELLS][at % WHEEL]) begin
+        fail($sformatf("bench: row %0d of subband %0d cannot complete in cycle %0d", row_tag[s][5:2], s, at));
+        continue;
+      end
+      schedule_done(i % CELLS, at, s);
+      mark_complete(s, at);
+    end
+    $display("entry of subband %0d taken in cycle %0d, due in %0d; rows %0d complete in cycles %0d and %0d",
+             late_subband, now, burst_due, held_row - 1, burst_due - 1, burst_due);
+    case_phase = 2;
+  endtask
+
   // CHECKS AT THE EDGE
   // At each edge the bench sees the outputs of the cycle that ends there and sets its inputs for the next one.
   always @(posedge clk) begin
@@ -611,7 +916,7 @@ module vectorize_tb;
         fail($sformatf("ECC event (corrected %b, uncorrectable %b) with no error injected", ecc_corr, ecc_uncorr));
 
       if (diag_wr_en)
-        observe_diagonal_write();
+        observe_diagonal_write(now);
 
       if (angle_valid)
         observe_angle(now);
@@ -634,6 +939,9 @@ module vectorize_tb;
 
       // entries one at a time, with a free cycle after each, as the scheduler offers them
       if (entry_valid && entry_ready) begin
+        entry_accept[int'(entry_tag[8:6])] = now;
+        if (scripted && test == "late_entry" && case_phase == 1 && int'(entry_tag[8:6]) == late_subband)
+          release_burst(now);
         model_row(int'(entry_tag[8:6]), 0, entry_data);
         entry_valid <= 1'b0;
       end else if (!entry_valid && started && entry_queue.size() > 0) begin
@@ -651,8 +959,12 @@ module vectorize_tb;
           if (!row_open[s])
             all_open = 1'b0;
         end
-      if (any_running && all_open)
+      if (!scripted && any_running && all_open)
         plan_round(now);
+      if (scripted && started && test == "overtake")
+        advance_overtake(now);
+      if (scripted && started && test == "late_entry")
+        advance_late_entry(now);
 
       if ($countones({pivot_due[0][slot], pivot_due[1][slot], pivot_due[2][slot], pivot_due[3][slot]}) > 1)
         pivots_meeting = pivots_meeting + 1;
@@ -664,6 +976,7 @@ module vectorize_tb;
         done_valid[k] <= done_due[k][slot];
         done_tag[13*k +: 13] <= done_due[k][slot] ? done_due_tag[k][slot] : 13'($urandom);
         pivot_due[k][slot] = 1'b0;
+        pivot_due_late[k][slot] = 1'b0;
         done_due[k][slot] = 1'b0;
       end
     end
@@ -724,6 +1037,58 @@ module vectorize_tb;
   endfunction
 
   // SUMMARY
+  // An on-time pivot must start down the pipeline in the cycle after it is at the port. The least time from
+  // the port to the rho write among on-time pivots that met no other on-time pivot is taken as the pipeline's,
+  // and a longer one is a pivot held at the input.
+  task automatic finish_case();
+    int nominal;
+    int held;
+    string detail;
+    nominal = -1;
+    held = 0;
+    foreach (rho_offset[n])
+      if (!rho_late[n] && !rho_crowded[n] && (nominal < 0 || rho_offset[n] < nominal))
+        nominal = rho_offset[n];
+    if (nominal < 0)
+      fail("bench: no rho write-back timed against an on-time pivot");
+    foreach (rho_offset[n]) begin
+      if (rho_late[n]) begin
+        $display("FIGURE late_pivot_input_wait %0d", rho_offset[n] - nominal);
+      end else if (!rho_crowded[n] && rho_offset[n] != nominal) begin
+        held = held + 1;
+        detail = $sformatf("rho written %0d cycles after the pivot was at the port, %0d for the other on-time pivots",
+                           rho_offset[n], nominal);
+        fail($sformatf("on-time pivot of subband %0d row %0d held %0d cycles at the vectorize input (%s)",
+                       rho_subband[n], rho_row[n], rho_offset[n] - nominal, detail));
+      end
+    end
+    $display("%0d rho write-backs timed, %0d on-time pivots held at the vectorize input", rho_offset.size(), held);
+    $display("FIGURE rho_after_pivot %0d", nominal);
+
+    if (test == "overtake") begin
+      if (outlier_due < 0) begin
+        fail($sformatf("bench: row 1 of subband %0d was never completed by the case", outlier));
+      end else begin
+        $display("FIGURE outlier_due_after_burst %0d", outlier_due - burst_beat0);
+        $display("FIGURE overtaking_beats %0d", overtaking);
+        $display("FIGURE outlier_bus_wait %0d", bus_wait[outlier][2]);
+      end
+    end
+
+    if (test == "late_entry") begin
+      foreach (meeting_lines[n])
+        $display("pivots meeting: %s", meeting_lines[n]);
+      if (meeting_lines.size() == 0)
+        fail($sformatf("bench: the late pivot of subband %0d met no on-time pivot of another cell", late_subband));
+      else
+        $display("FIGURE on_time_row_bus_wait %0d", bus_wait[meeting_subband][meeting_row - 1]);
+      if (late_recurrence < 0)
+        fail($sformatf("bench: row 1 of subband %0d sent no beat 0", late_subband));
+      else
+        $display("FIGURE late_row_recurrence %0d", late_recurrence);
+    end
+  endtask
+
   task automatic finish_run();
     int most;
     int nearby;
@@ -768,6 +1133,8 @@ module vectorize_tb;
     foreach (recurrence_misses[n])
       if (n < 20)
         $display("recurrence over the bound at %s", recurrence_misses[n]);
+    if (scripted)
+      finish_case();
     $display("FIGURE recurrence_worst %0d", worst);
     $display("FIGURE completions_in_two_cycles %0d", most);
     if (errors == 0)
@@ -788,11 +1155,22 @@ module vectorize_tb;
     if (!$value$plusargs("updates=%d", updates))
       updates = 3;
     if (!$value$plusargs("gap=%d", gap))
-      gap = (test == "spread") ? 4 : 0;
+      gap = (test == "spread") ? 4 : (test == "overtake") ? 1 : 0;
     if (!$value$plusargs("pivot_latency=%d", pivot_latency))
       pivot_latency = PIVOT_LATENCY;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("burst=%d", burst))
+      burst = 7;
+    if (!$value$plusargs("offset=%d", offset))
+      offset = 0;
+    if (!$value$plusargs("cell=%d", on_time_cell))
+      on_time_cell = 0;
+    if (!$value$plusargs("row=%d", held_row))
+      held_row = (on_time_cell == 0) ? 7 : (on_time_cell == 2) ? 5 : 6;
+    scripted = (test == "overtake" || test == "late_entry");
+    if (scripted)
+      active = SUBBANDS;
     timeout_us = 500;
     void'($urandom(seed));
 
@@ -816,6 +1194,32 @@ module vectorize_tb;
         pivot_due_data[k][n] = 48'd0;
         done_due[k][n] = 1'b0;
         done_due_tag[k][n] = 13'd0;
+      end
+    end
+    case_phase = 0;
+    outlier = SUBBANDS - 1;
+    outlier_due = -1;
+    outlier_sent = 1'b0;
+    burst_beat0 = -1;
+    overtaking = 0;
+    late_subband = (test == "late_entry") ? 1 : -1;
+    late_recurrence = -1;
+    entry_latency = -1;
+    meeting_subband = 0;
+    meeting_row = 1;
+    for (int k = 0; k < CELLS; k++)
+      for (int n = 0; n < WHEEL; n++)
+        pivot_due_late[k][n] = 1'b0;
+    for (int s = 0; s < SUBBANDS; s++) begin
+      entry_accept[s] = -1;
+      row_held[s] = 1'b0;
+      last_other_done[s] = -1;
+      for (int k = 0; k < CELLS; k++)
+        row_earliest[s][k] = 0;
+      for (int i = 0; i < 16; i++) begin
+        pivot_port[s][i] = -1;
+        pivot_late[s][i] = 1'b0;
+        bus_wait[s][i] = -1;
       end
     end
     for (int s = 0; s < SUBBANDS; s++) begin
@@ -845,8 +1249,21 @@ module vectorize_tb;
       fail("bench: a spread has its completions at least 3 cycles apart");
       finish_run();
     end
-    if (test != "burst" && test != "spread" && test != "uneven") begin
+    if (test != "burst" && test != "spread" && test != "uneven" && !scripted) begin
       fail($sformatf("unknown test %s", test));
+      finish_run();
+    end
+    if (test == "overtake" && (burst < 4 || burst > 7 || offset < -8 || offset > 8 || gap < 1 || gap > 3)) begin
+      fail("bench: an overtake has a burst of 4 to 7 subbands, an offset of -8 to 8 cycles and a gap of 1 to 3");
+      finish_run();
+    end
+    if (test == "late_entry" && (on_time_cell == 1 || on_time_cell < 0 || on_time_cell >= CELLS ||
+                                 held_row < 1 || held_row > 14 || (held_row + 1) % CELLS != on_time_cell)) begin
+      fail("bench: a late entry meets the pivot of cell 0, 2 or 3, from a row of 1 to 14 whose next row it owns");
+      finish_run();
+    end
+    if (scripted && pivot_latency != PIVOT_LATENCY) begin
+      fail($sformatf("bench: the %s test takes every on-time pivot at %0d cycles", test, PIVOT_LATENCY));
       finish_run();
     end
     if (active < 1 || active > SUBBANDS || updates < 1 || pivot_latency < PIVOT_LATENCY) begin
@@ -881,8 +1298,8 @@ module vectorize_tb;
     @(negedge clk);
     rst_n = 1'b1;
     $display("test %s, %0d subbands, %0d updates each, completions %s, pivot %0d cycles after beat 0 at the cell", test,
-             active, updates, (test == "uneven") ? "0 to 2 cycles apart" : (gap == 0) ? "four a cycle" :
-             $sformatf("%0d cycles apart", gap), pivot_latency);
+             active, updates, scripted ? "placed by the case" : (test == "uneven") ? "0 to 2 cycles apart" :
+             (gap == 0) ? "four a cycle" : $sformatf("%0d cycles apart", gap), pivot_latency);
 
     // DELTA into every diagonal word, as a restart does
     @(negedge clk);
@@ -892,10 +1309,18 @@ module vectorize_tb;
     while (deltas_done < SUBBANDS)
       @(posedge clk);
 
+    // the out-of-phase subband enters first, and the late entry waits for its case
+    if (test == "overtake") begin
+      $display("case: burst of %0d, the rest %0d cycles apart, offset %0d", burst, gap, offset);
+      entry_queue.push_back(outlier);
+    end
+    if (test == "late_entry")
+      $display("case: on-time pivot from cell %0d after row %0d", on_time_cell, held_row);
     for (int s = 0; s < active; s++) begin
       running[s] = 1'b1;
       updates_left[s] = updates;
-      entry_queue.push_back(s);
+      if (!(test == "overtake" && s == outlier) && s != late_subband)
+        entry_queue.push_back(s);
     end
     started = 1'b1;
 
