@@ -178,7 +178,7 @@ model-test:
 # Every step runs even after a failure, and the run fails if any step failed.
 # The proof comes after the layout, so that it takes each level's netlist
 # from its routed block. The simulation checks read the layout netlists too.
-CI_STEPS = lock bench rotate-three vectorize-burst mutants mutant-proofs model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
+CI_STEPS = lock bench rotate-three vectorize-burst angle-bus-proof angle-bus-counterexamples mutants mutant-proofs model-test counts views-rotate_cell place layout-celadon_abf views-celadon_abf early equiv \
   check-layout check-final scan-sim four-state coverage
 CI_BACKGROUND = mutants-celadon_abf
 

@@ -655,11 +655,18 @@ the bus, and no beat misses its deadline:
   cycles, which allows S - 4 beats at most.
 - A longer busy period needs the subbands' rows to come nearly every 22
   cycles all through it, since eight subbands with a row every 24 cycles
-  load the bus fully. A beat 0 that waits puts its subband's next beat 0 as
-  much later, so the load falls while beats wait. The count does not cover
-  this case. The vectorize bench drives it with all eight subbands' rows
-  completing within two cycles of each other, row after row (worst 28
-  cycles, tb/vectorize_burst.sh).
+  load the bus fully, and a beat 0 that waits puts its subband's next beat 0
+  as much later. The count by hand stops here. A proof covers every case
+  (make angle-bus-proof): for any dones, at most one per cell and cycle and
+  none twice for a row, and any angle writes at least 21 cycles after their
+  subband's beat 0, it shows that abf_vec_angle grants one beat in every
+  cycle with an eligible one, writes no angle over beats still to go, and
+  lets no beat 0 wait past 6 cycles. It proves by induction that each
+  subband of the RTL moves as a small model of the arbiter does
+  (tests/formal/angle_bus_model.cpp), and the model then visits all of its
+  10,010,464 states that are reachable from reset. Both bounds are reached
+  with no margin, a wait of 6 and a beat 2 at 21 cycles, and with angle
+  writes allowed 19 cycles after beat 0 the model finds one overwritten.
 
 The count takes each pivot as 7 cycles after its beat 0 reaches the cell,
 as it is for every row whose first element has its operands in the cell.
@@ -1321,7 +1328,7 @@ Changes since the freeze:
   first (Vectorize). Bursts of six and eight row completions took the
   recurrence to 29 and 31 cycles (tb/vectorize_burst.sh,
   runs/pivot-recurrence.rst).
-- this change, abf_vec_angle, abf_vectorize and abf_vec_pivot_queue: the
+- 534d9ee, abf_vec_angle, abf_vectorize and abf_vec_pivot_queue: the
   angle bus sends the beat with the earliest deadline (Vectorize), in place
   of sending the last beats of an angle whose next pivot was in the
   pipeline ahead of every due beat 0, and the vectorize cell takes the pivot
