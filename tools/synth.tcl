@@ -1,15 +1,18 @@
 # Words: top, output folder, constraints file, file list, then any number of
-# "-blackbox MODULE" and "-lib LIBERTY" pairs for the boxes' views.
+# "-blackbox MODULE" and "-lib LIBERTY" pairs for the boxes' views, and
+# "-effort LEVEL" (medium unless given).
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set sdc [lindex $argv 2]
 set file_list [lindex $argv 3]
 set boxes {}
 set box_libs {}
+set effort medium
 foreach {option value} [lrange $argv 4 end] {
   switch -- $option {
     -blackbox { lappend boxes $value }
     -lib { lappend box_libs $value }
+    -effort { set effort $value }
     default { error "synth.tcl: unknown word $option" }
   }
 }
@@ -64,7 +67,7 @@ set_thread_count 8
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort medium -stages $out/stages
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt

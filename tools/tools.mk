@@ -4,7 +4,10 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 # $(call synthesize,TOP,OUT,SDC,FILE_LIST,BOX_WORDS)
-synthesize = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1
+# The partition is synthesized at high effort, which also builds at medium
+# effort and keeps the better netlist; the top stays at medium.
+SYNTH_OPTIONS_rotate_cell = -effort high
+synthesize = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(SYNTH_OPTIONS_$(1)) > $(2)/synth.log 2>&1
 
 # $(call synth_summary,RUN_FOLDER): the run's closing figures
 synth_summary = grep -h "FLOW-040" $(1)/synth.log
@@ -37,6 +40,9 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 # The router's own repair on extracted parasitics, after the top's detailed
 # routing
 export ROUTED_REPAIR_TCL = $(abspath tools/route_repair.tcl)
+
+# The router's own setup repair on the partition's global routes
+export GLOBAL_ROUTE_REPAIR_TCL = $(abspath tools/global_route_repair.tcl)
 
 # The router's own finishing passes, after a later change on the routes
 export ROUTE_FINISH_TCL = $(abspath tools/route_finish.tcl)
