@@ -117,7 +117,8 @@ $(foreach level,rotate_cell celadon_abf,$(eval $(call place_level,$(level))))
 ROUTED_ODB_rotate_cell = $(call layout_results,rotate_cell)/5_route.odb
 ROUTE_DRC_rotate_cell = $(LAYOUT_ROOT)/rotate_cell/flow/reports/sky130hd/rotate_cell/base/5_route_drc.rpt
 ROUTE_INPUTS_rotate_cell = $(LAYOUT_ROOT)/stamps/place-rotate_cell.sha $(PLACED_DEF_rotate_cell) \
-  $(addprefix flow/scripts/,post_cts.tcl antenna_repair.tcl tie_padding.tcl)
+  $(addprefix flow/scripts/,post_cts.tcl rotate_cell_global_route.tcl antenna_repair.tcl tie_padding.tcl) \
+  $(GLOBAL_ROUTE_REPAIR_TCL) $(ROUTED_REPAIR_TCL)
 FINISH_INPUTS_rotate_cell = $(LAYOUT_ROOT)/stamps/route-rotate_cell.sha flow/scripts/rotate_cell_gds_pins.py
 
 $(LAYOUT_ROOT)/stamps/route-rotate_cell.sha: FORCE $(PLACED_DEF_rotate_cell)

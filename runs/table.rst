@@ -150,4 +150,9 @@ top-g7          celadon_abf  global route      --       --       --      3,743  
 top-g8          celadon_abf  sign-off quick    +0.099   --       +0.079  1,352      0      --          pivot-recurrence.rst, top-g6 from synthesis, 23 slew pins
 sign-rc15       rotate_cell  sign-off          +0.266   0        +0.109  --         0      317,611     pivot-recurrence.rst, SIGNOFF PASS, 7-cycle pivot
 sign-top19      celadon_abf  sign-off          +0.357   --       +0.080  1,352      0      824,204     pivot-recurrence.rst, SIGNOFF OPEN (electrical, goals), top-g8 at 2cf2763
+util-1          rotate_cell  sign-off quick    +0.045   0        +0.092  --         0      311,601     partition-utilization.rst, hold margin 0.10 ns, setup repair on failing paths, 60.19%, 4 inputs bare
+util-2          rotate_cell  sign-off quick    +0.129   0        +0.096  --         0      311,877     partition-utilization.rst, hold margin 0.12 ns, 60.24%, 2 inputs bare
+util-3          rotate_cell  sign-off quick    +0.105   0        +0.104  --         0      303,455     partition-utilization.rst, high-effort synthesis, 58.7%, slew and clock slew failed
+util-4          rotate_cell  sign-off quick    +0.155   0        +0.103  --         0      307,546     partition-utilization.rst, clkbuf tree, scan enable tree held, 59.4%, flat -0.079 ns inside
+util-5          rotate_cell  sign-off          +0.288   0        +0.103  --         0      307,546     partition-utilization.rst, SIGNOFF PASS, repair on the extracted routes, 59.4%
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================

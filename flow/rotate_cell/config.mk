@@ -56,15 +56,37 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_repair.tcl
 # clears SDC_FILE by then.
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of the kit's clock buffers alone. Left to choose, the
+# tree builder took plain buffers and inverters for one netlist, and the
+# clock pins' slew at the typical corner reached 158 ps against 150.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/post_cts.tcl
 # Scan inputs timed for hold behind the tree
 export SCAN_INPUTS = scan_in[*]
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired to 0.10 ns at the fast corner, behind the tree and on the
+# global routes. On the routes of sign-rc15, sign-off read hold up to 0.08
+# ns below the global routes' estimate (0.06 ns on scan links), so this
+# leaves about 0.02 ns. The 0.15 ns taken before padded about 800 scan
+# links that met hold by 0.12 to 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.10
 
 # ROUTING
+# The repair on the global routes is the partition's own hook, which keeps
+# setup repair to the failing paths and buffers the inputs that hold repair
+# left bare. Its setup margin covers the 0.10 ns by which sign-off read the
+# worst path below the global routes' estimate on one of these layouts.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/tie_padding.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/antenna_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_SETUP_MARGIN = 0.1
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/rotate_cell_global_route.tcl
+# After detailed routing, timing is repaired once more on the routes with
+# extracted parasitics (the router's own repair, named by the tools' make
+# include). Flat timing extracts the routes the same way, and without this
+# step it read the path into ram_re_rd_addr[3] at -0.079 ns where sign-off's
+# own extraction read +0.155 ns.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 
 # FINISH
 export PWR_NETS_VOLTAGES = vccd1 1.8

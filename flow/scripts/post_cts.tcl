@@ -20,6 +20,26 @@ if { [info exists ::env(SCAN_INPUTS)] } {
   set_input_delay {*}$scan_clock -max 0.0 $scan_inputs
 }
 
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, so the setup repair sees no
+# path through its buffer tree and may take buffers out, and no later repair
+# buffers a constant net. Once that left one buffer driving 266 scan enables
+# at 3.4 ns against the 1.5 ns limit. The tree stays as placement built it.
+proc hold_buffer_tree { net } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {__(buf|inv|clkbuf|clkinv)_} [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          hold_buffer_tree [$output getNet]
+        }
+      }
+    }
+  }
+}
+hold_buffer_tree [[[ord::get_db_block] findBTerm scan_en] getNet]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
