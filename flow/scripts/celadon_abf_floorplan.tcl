@@ -327,11 +327,24 @@ proc soft_blockage { x1 y1 x2 y2 } {
   }
 }
 
+# Each corridor keeps an island of rows at the middle of the partition row
+# for the repeaters of the wires that cross it: a wire from band to band
+# runs over 900 um in a corridor, which a buf_16 cannot drive within the
+# slew limit at ss (23 pins of top-g8, up to 0.717 ns). The island's rails
+# join the trunks through the grid's narrow stacks. A soft blockage keeps
+# global placement out, and the repairs may use them.
+set island_rows 30
 foreach y [list $south_y $north_y] {
   set top [expr { $y + $partition_height }]
-  remove_rows [expr { $west_column + $sram_width }] $y $west_x $top
-  remove_rows [expr { $west_x + $partition_width }] $y $east_x $top
-  remove_rows [expr { $east_x + $partition_width }] $y $east_column $top
+  set island_low [expr { $y + ($partition_height - $island_rows * $row_height) / 2.0 }]
+  set island_low [expr { $core_bottom + round(($island_low - $core_bottom) / $row_height) * $row_height }]
+  set island_high [expr { $island_low + $island_rows * $row_height }]
+  foreach { x1 x2 } [list [expr { $west_column + $sram_width }] $west_x [expr { $west_x + $partition_width }] $east_x \
+                         [expr { $east_x + $partition_width }] $east_column] {
+    remove_rows $x1 $y $x2 $island_low
+    remove_rows $x1 $island_high $x2 $top
+    soft_blockage $x1 $island_low $x2 $island_high
+  }
 }
 
 set column_bottom [lindex [pair_limits $pair_box 2] 0]

@@ -493,6 +493,14 @@ proc slew_round { round } {
   if { $reverted > 0 || $withdrawn > 0 } {
     detailed_placement
   }
+  # The repeaters kept are held, so that the timing repairs after this one
+  # cannot take them out again.
+  dict for {name plan} $planned {
+    set repeater [$block findInst $name]
+    if { $repeater ne "NULL" } {
+      $repeater setDoNotTouch 1
+    }
+  }
   foreach inst [$block getInsts] {
     if { [dict exists $statuses [$inst getName]] } {
       $inst setPlacementStatus [dict get $statuses [$inst getName]]

@@ -27,12 +27,12 @@
 #   halves their resistance;
 # - the flow's timing repair on the routes runs once more, for the setup
 #   that flat timing reads in the router's extraction, with each partition
-#   input pin over its share of the partition budget held to it by a max
-#   delay for that repair alone;
-# - a partition's reset driver behind more than reset_chain buffers from the
-#   core reset's root takes its input from the second buffer behind the
-#   root, and the buffers left without a load go (the reset budget of the
-#   specification, Partition budgets).
+#   port over its share of the partition budget held to it by a max delay
+#   for that repair alone;
+# - each partition's reset pin gets a branch of its own, three held buf_16,
+#   from the last gate of the core reset tree, and the old branch's buffers
+#   left without a load go (the reset budget of the specification,
+#   Partition budgets).
 # Only the changed cells, the neighbours that legalization moves and their
 # nets are routed again. The routes must end with no marker. Setup and hold
 # are read in the router's extraction, and slew in it too, but for the last
@@ -67,7 +67,6 @@ set eco_long_net 500.0
 # of 13 lengthened them by up to 19%, and a first round of 25 on top-g4
 # detoured them from about 1,050 to 2,500 um through corridor c2.
 set eco_layer_batch 8
-set reset_chain 5
 set eco_buffered 0
 set eco_layered {}
 set eco_wide {}
@@ -715,38 +714,156 @@ dict for {leaf_name iterms} $skew_groups {
 }
 
 # PARTITION RESETS
-# Flat timing found the core reset at u_rotate0's and u_rotate1's rst_n 4.5
-# ns after the clock at ss, against the top's share of 4.0 ns: their chain
-# of eight buffers ran to the south edge of the centre band and back north.
-# Only non-inverting buffers are passed by.
-set rewired {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "rotate_cell" } {
-    continue
+# The core reset reaches each partition's rst_n at the end of a branch of
+# the whole core's reset tree, which the placement's repair built for its
+# thousands of loads: on one layout eleven buffers and a gate took 3.8 ns,
+# and flat timing read 4.5 to 5.2 ns of the top's 4.0 ns share (Partition
+# budgets). A copy of the tree's last gate stands beside the register that
+# drives it, with its inputs taken from their sources ahead of the tree's
+# buffers, and each rst_n gets a branch of its own from the copy: a buf_16
+# beside it, one more at the middle of the way and one at the pin, all held
+# so that no repair undoes them. The old branch's buffers that then drive
+# nothing go. A branch from the gate itself, six buffers behind the
+# register, left the pins 0.7 to 1.0 ns over the share.
+proc eco_row_point { x y } {
+  set best {}
+  set best_distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - 20 * [[$row getSite] getWidth]) }]
+    set row_y [$box yMin]
+    set distance [expr { abs($row_x - $x) + abs($row_y + [$box dy] / 2 - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best_distance $distance
+      set best [list $row_x $row_y]
+    }
   }
+  return $best
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rotate_cell" } {
+    lappend partitions $inst
+  }
+}
+set reset_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set reset_copies [dict create]
+
+# The source of a pin's signal ahead of any buffers
+proc eco_source { iterm } {
+  set driver [eco_driver [$iterm getNet]]
+  while { $driver ne "NULL" && [regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]] } {
+    set driver [eco_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $driver
+}
+
+foreach inst $partitions {
+  set pin [$inst findITerm rst_n]
   set chain {}
-  set driver [eco_driver [[$inst findITerm rst_n] getNet]]
+  set driver [eco_driver [$pin getNet]]
   while { $driver ne "NULL" && [regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]] } {
     lappend chain [$driver getInst]
     set driver [eco_driver [[[$driver getInst] findITerm A] getNet]]
   }
-  set first [lindex $chain 0]
-  if { [llength $chain] <= $reset_chain || $first in $rewired } {
+  if { $driver eq "NULL" || [llength $chain] < 2 } {
+    utl::info FLW 945 "[$inst getName]/rst_n: [llength $chain] buffers behind it, left as it is."
     continue
   }
-  set tap [[[lindex $chain end-1] findITerm X] getNet]
-  set input [$first findITerm A]
-  set old [$input getNet]
-  $input disconnect
-  $input connect $tap
-  lappend rewired $first
-  lappend touched_nets $old $tap
-  # Buffers of the old chain that now drive nothing
+  set gate [$driver getInst]
+  if { ![dict exists $reset_copies [$gate getName]] } {
+    set copy [odb::dbInst_create $block [$gate getMaster] eco_reset_gate]
+    set place ""
+    set origins {}
+    foreach iterm [$gate getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set origin [eco_source $iterm]
+      if { $origin eq "NULL" } {
+        utl::error FLW 960 "No source for [$gate getName]/[[$iterm getMTerm] getName]."
+      }
+      lappend origins [list [[$iterm getMTerm] getName] $origin]
+      if { $place eq "" && [string match *DFF* [[$origin getInst] getName]] } {
+        set place [eco_centre [list $origin]]
+      }
+    }
+    if { $place eq "" } {
+      set place [eco_centre [list $driver]]
+    }
+    # An input whose source stands away from the copy reaches it through a
+    # buf_16 beside the source, and one more every 600 um of the way, so
+    # that the source keeps its own load: taken straight from an o21ai's
+    # output 0.7 mm away, the copy's input read 2.7 ns of slew.
+    set reach [expr { 600 * $dbu }]
+    set count 0
+    foreach entry $origins {
+      lassign $entry term origin
+      set net [$origin getNet]
+      lappend touched_nets $net
+      lassign [eco_centre [list $origin]] from_x from_y
+      lassign $place to_x to_y
+      set distance [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+      if { $distance > 20 * $dbu } {
+        set stages [expr { int(ceil($distance / double($reach))) }]
+        for { set stage 0 } { $stage < $stages } { incr stage } {
+          set name eco_reset_input_$count
+          set buffer [odb::dbInst_create $block $reset_master $name]
+          set output [odb::dbNet_create $block ${name}_net]
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm X] connect $output
+          set x [expr { $from_x + ($to_x - $from_x) * $stage / $stages }]
+          set y [expr { $from_y + ($to_y - $from_y) * $stage / $stages }]
+          $buffer setLocation {*}[eco_row_point $x $y]
+          $buffer setPlacementStatus PLACED
+          $buffer setDoNotTouch 1
+          lappend touched_nets $output
+          set net $output
+          incr count
+        }
+      }
+      [$copy findITerm $term] connect $net
+    }
+    set copy_net [odb::dbNet_create $block eco_reset_gate_net]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    $copy setLocation {*}[eco_row_point {*}$place]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    dict set reset_copies [$gate getName] [list $copy_net $place]
+    utl::info FLW 945 "eco_reset_gate: a copy of [$gate getName] ([[$gate getMaster] getName]) at ([join [lmap v $place { format %.0f [expr { $v / double($dbu) }] }] {, }])."
+  }
+  lassign [dict get $reset_copies [$gate getName]] source place
+  lassign $place gate_x gate_y
+  set box [$pin getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set old [$pin getNet]
+  set input $source
+  set stops [list [list $gate_x $gate_y] [list [expr { ($gate_x + $pin_x) / 2 }] [expr { ($gate_y + $pin_y) / 2 }]] \
+               [list $pin_x $pin_y]]
+  set index 0
+  foreach stop $stops {
+    set name eco_reset_[$inst getName]_$index
+    set buffer [odb::dbInst_create $block $reset_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[eco_row_point {*}$stop]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend touched_nets $input $output
+    set input $output
+    incr index
+  }
+  $pin disconnect
+  $pin connect $input
+  lappend touched_nets $old
+  # Buffers of the old branch that now drive nothing, from the pin back
   set removed {}
-  foreach buffer [lrange $chain 1 end-2] {
+  foreach buffer $chain {
     set output [[$buffer findITerm X] getNet]
-    set loads [expr { [llength [$output getITerms]] - 1 + [llength [$output getBTerms]] }]
-    if { $loads > 0 } {
+    if { [llength [$output getITerms]] - 1 + [llength [$output getBTerms]] > 0 } {
       break
     }
     set upstream [[$buffer findITerm A] getNet]
@@ -756,7 +873,7 @@ foreach inst [$block getInsts] {
     set touched_nets [lsearch -all -inline -not -exact $touched_nets $output]
     lappend touched_nets $upstream
   }
-  utl::info FLW 945 "[$inst getName]/rst_n: [$first getName] behind [llength $chain] buffers now takes [$tap getName]; removed: $removed."
+  utl::info FLW 945 "[$inst getName]/rst_n: a branch of its own from eco_reset_gate in place of [llength $chain] buffers; removed: $removed."
 }
 
 # SLEW, IN ROUNDS
@@ -840,17 +957,24 @@ foreach round {1 2 3 4} {
 }
 
 # PARTITION BUDGETS
-# The specification gives the top a share of each partition input group,
+# The specification gives the top a share of each partition port group,
 # counted from the mean clock arrival at the partition's registers
 # (Partition budgets). The top's own check reads the partition's timing
 # view and leaves such paths seconds of slack, so the repairs before may
 # size their buffers down: an angle path to u_rotate1 reached 5.4 ns
 # through a chain of eight buffers, one of them a clkbuf_1, against its
-# share of 5.0 ns. An input pin whose late arrival, less its clock pin's
-# arrival and the partition's mean clock insertion in its slow view, is
-# over its share less budget_margin is held there by a max delay for the
-# timing repair below, and the max delays go once it is done. Only the
-# late arrival is held here; the early side is the hold repair's.
+# share of 5.0 ns, and u_rotate0's beam_valid reached the weight output's
+# registers with 5.9 ns of the report outputs' 5.5. A port over its share
+# less budget_margin is held there by a max delay for the timing repair
+# below, and the max delays go once it is done: an input pin by its late
+# arrival, less the capture clock's arrival at the partition and the
+# partition's mean clock insertion in its slow view; an output pin by the
+# top's part of the setup window of its worst path, which is the window
+# less the slack and less the late arrival at the pin from the launching
+# partition's mean clock arrival. Paths to and from the chip's ports spend
+# the rest of their window under the chip's own port budget and are left
+# out. Only the late arrival is held here; the early side is the hold
+# repair's.
 proc eco_partition_insertion {} {
   set view ""
   foreach lib $::env([string toupper $::eco_corner]_LIB_FILES) {
@@ -875,23 +999,57 @@ proc eco_partition_insertion {} {
   return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
 }
 
+# The top's part of an output path's setup window, as flat timing counts it.
+# The path starts at the partition's pin, so the launching clock's arrival
+# is read at the partition's clock pin.
+proc eco_output_share { path pin clock_pin } {
+  set arrival ""
+  foreach point [get_property $path points] {
+    if { [get_full_name [get_property $point pin]] eq [get_full_name $pin] } {
+      set arrival [get_property $point arrival]
+    }
+  }
+  if { $arrival eq "" } {
+    utl::error FLW 957 "The worst path through [get_full_name $pin] does not name it."
+  }
+  set launch [get_property $clock_pin arrival_max_rise]
+  set window [expr { [$path target_clk_time] - ([$path target_clk_arrival] + [$path crpr] - [$path margin]
+                                                 - [$path data_required_time]) }]
+  set partition [expr { $arrival - $launch - $::eco_insertion }]
+  return [expr { $window * 1e9 - $partition - [$path slack] * 1e9 }]
+}
+
+# Ports over their share less a margin: each entry holds the pin, its
+# direction, the figure to hold it to and the figure it has.
 proc eco_budget_pins { margin } {
   set over {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] ne "rotate_cell" } {
       continue
     }
-    foreach { patterns share } $::eco_budget_groups {
+    foreach { direction patterns share } $::eco_budget_groups {
       foreach pattern $patterns {
         foreach pin [get_pins -quiet [$inst getName]/$pattern] {
-          set path [lindex [find_timing_paths -to $pin -path_delay max -corner $::eco_corner] 0]
-          if { $path eq "" || [$path is_unconstrained] } {
+          if { $direction eq "in" } {
+            set path [lindex [find_timing_paths -to $pin -path_delay max -corner $::eco_corner] 0]
+            if { $path eq "" || [$path is_unconstrained] } {
+              continue
+            }
+            set arrival [expr { [$path data_arrival_time] * 1e9 }]
+            set budget_end [expr { [$path target_clk_delay] * 1e9 + $::eco_insertion + $share }]
+            if { $arrival > $budget_end - $margin } {
+              lappend over [list $pin in [expr { $budget_end - $margin }] $arrival]
+            }
             continue
           }
-          set arrival [expr { [$path data_arrival_time] * 1e9 }]
-          set budget_end [expr { [$path target_clk_delay] * 1e9 + $::eco_insertion + $share }]
-          if { $arrival > $budget_end - $margin } {
-            lappend over [list $pin [expr { $budget_end - $margin }] $arrival]
+          set path [lindex [find_timing_paths -through $pin -path_delay max -corner $::eco_corner] 0]
+          if { $path eq "" || [$path is_unconstrained]
+               || [string first / [get_full_name [get_property $path endpoint]]] < 0 } {
+            continue
+          }
+          set used [eco_output_share $path $pin [get_pins [$inst getName]/clk]]
+          if { $used > $share - $margin } {
+            lappend over [list $pin out [expr { $share - $margin }] $used]
           }
         }
       }
@@ -901,34 +1059,64 @@ proc eco_budget_pins { margin } {
 }
 
 set eco_budget_groups {
-  {angle_*}                                5.0
-  {elem_* cmd_* cell_index*}               5.5
-  {ram_re_rd_data* ram_im_rd_data*}        5.0
-  {rst_n}                                  4.0
+  in  {angle_*}                                5.0
+  in  {elem_* cmd_* cell_index*}               5.5
+  in  {ram_re_rd_data* ram_im_rd_data*}        5.0
+  in  {rst_n}                                  4.0
+  out {pivot_*}                                5.5
+  out {beam_* done_* ecc_*}                    5.5
+  out {ram_re_rd_en ram_re_rd_addr* ram_im_rd_en ram_im_rd_addr*} 4.5
+  out {ram_re_wr_* ram_im_wr_*}                5.5
 }
+# The ports' time over their shares, summed
+proc eco_budget_excess {} {
+  set excess 0.0
+  foreach entry [eco_budget_pins 0.0] {
+    lassign $entry pin direction end figure
+    set excess [expr { $excess + $figure - $end }]
+  }
+  return $excess
+}
+
 set eco_insertion [eco_partition_insertion]
+set setup_before_budgets [sta::worst_slack -max]
+set excess_before [eco_budget_excess]
 set budget_held {}
+set budget_through {}
 foreach entry [eco_budget_pins $budget_margin] {
-  lassign $entry pin end arrival
+  lassign $entry pin direction end figure
   # The max delay's required time adds the capture clock's latency and the
   # view's check to its value: one reading at 0 gives the offset.
-  set_max_delay 0.0 -to $pin
-  set path [lindex [find_timing_paths -to $pin -path_delay max -corner $eco_corner] 0]
-  set offset [expr { [$path slack] * 1e9 + $arrival }]
-  set_max_delay [expr { $end - $offset }] -to $pin
-  lappend budget_held $pin
-  utl::info FLW 955 "[get_full_name $pin]: late arrival [format %.3f $arrival] ns, held to [format %.3f $end] ns for the timing repair."
+  if { $direction eq "in" } {
+    set_max_delay 0.0 -to $pin
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner $eco_corner] 0]
+    set offset [expr { [$path slack] * 1e9 + $figure }]
+    set_max_delay [expr { $end - $offset }] -to $pin
+    lappend budget_held $pin
+    utl::info FLW 955 "[get_full_name $pin]: late arrival [format %.3f $figure] ns, held to [format %.3f $end] ns for the timing repair."
+    continue
+  }
+  # An output's worst path must gain what its top part is over the aim.
+  set path [lindex [find_timing_paths -through $pin -path_delay max -corner $eco_corner] 0]
+  set slack [expr { [$path slack] * 1e9 }]
+  set_max_delay 0.0 -through $pin
+  set path [lindex [find_timing_paths -through $pin -path_delay max -corner $eco_corner] 0]
+  set offset [expr { [$path slack] * 1e9 }]
+  set_max_delay [expr { $slack - ($figure - $end) - $offset }] -through $pin
+  lappend budget_through $pin
+  utl::info FLW 955 "[get_full_name $pin]: the top's part [format %.3f $figure] ns, held to [format %.3f $end] ns for the timing repair."
 }
-if { $budget_held != {} } {
-  set best_setup [sta::worst_slack -max]
-}
-utl::info FLW 955 "[llength $budget_held] partition input pins over their share less $budget_margin ns (clock insertion [format %.3f $eco_insertion] ns); worst setup with their max delays [format %.3f [sta::worst_slack -max]] ns."
+utl::info FLW 955 "[llength $budget_held] partition input pins and [llength $budget_through] output pins over their share less $budget_margin ns (clock insertion [format %.3f $eco_insertion] ns); worst setup with their max delays [format %.3f [sta::worst_slack -max]] ns."
 
 # TIMING
 # The router's reading of setup is the one that flat timing takes. The
 # flow's own timing repair on the routes runs once more, for timing alone,
-# and is kept only where it betters worst setup by 5 ps or more and leaves
-# no more pins over the limit in either extraction.
+# and is judged without the max delays: it is kept where it leaves no more
+# pins over the slew limit in either extraction, worst setup no more than 5
+# ps lower, and either betters worst setup by 5 ps or takes 10 ps or more
+# off the ports' time over their shares. A port that the repair cannot bring
+# within its share (a reset chain of eleven buffers on one layout) must not
+# cost the repair of the rest.
 set slews_before $eco_slews
 set reading_before $eco_reading
 eco_try
@@ -939,19 +1127,29 @@ eco_extract
 eco_signoff_slews
 eco_state "After the timing repair"
 set pins [dict size [eco_slew_pins $eco_limit]]
-set setup [sta::worst_slack -max]
-set keep [expr { $setup > $best_setup + 0.005 && $pins <= $best_pins }]
-eco_keep $keep
-if { $keep } {
-  utl::info FLW 948 "Timing repair kept: worst setup [format %.3f $setup] ns, $pins pins over $eco_limit ns in either extraction."
-} else {
-  set eco_slews $slews_before
-  set eco_reading $reading_before
-  utl::info FLW 948 "Timing repair taken back: worst setup [format %.3f $setup] ns and $pins pins over $eco_limit ns in either extraction, against [format %.3f $best_setup] ns and $best_pins."
-}
-
 if { $budget_held != {} } {
   unset_path_exceptions -to $budget_held
+}
+if { $budget_through != {} } {
+  unset_path_exceptions -through $budget_through
+}
+set setup [sta::worst_slack -max]
+set excess [eco_budget_excess]
+set keep [expr { $pins <= $best_pins && $setup >= $setup_before_budgets - 0.005
+                 && ($setup > $setup_before_budgets + 0.005 || $excess < $excess_before - 0.01) }]
+eco_keep $keep
+set verdict [expr { $keep ? "kept" : "taken back" }]
+utl::info FLW 948 "Timing repair $verdict: worst setup [format %.3f $setup] ns, [format %.3f $excess] ns over the shares and $pins pins over $eco_limit ns in either extraction, against [format %.3f $setup_before_budgets] ns, [format %.3f $excess_before] ns and $best_pins."
+if { !$keep } {
+  set eco_slews $slews_before
+  set eco_reading $reading_before
+  # The trial's undo brings the max delays back with the constraints.
+  if { $budget_held != {} } {
+    unset_path_exceptions -to $budget_held
+  }
+  if { $budget_through != {} } {
+    unset_path_exceptions -through $budget_through
+  }
 }
 
 # CHECK
@@ -962,8 +1160,8 @@ dict for {name slew} $after {
   utl::info FLW 937 "Left over the limit: $name $slew ns."
 }
 foreach entry [eco_budget_pins 0.0] {
-  lassign $entry pin end arrival
-  utl::warn FLW 956 "[get_full_name $pin] arrives [format %.3f [expr { $arrival - $end }]] ns after its share of the partition budget."
+  lassign $entry pin direction end figure
+  utl::warn FLW 956 "[get_full_name $pin] ($direction) uses [format %.3f [expr { $figure - $end }]] ns more than its share of the partition budget."
 }
 foreach iterm $skew_pins {
   set pin [get_pins [[$iterm getInst] getName]/Q]
