@@ -297,6 +297,66 @@ module abf_vec_angle (
     end
   end
 
+  // ARBITRATION CHECK
+  // The deadlines read again from the beats' own state: cycles since a beat 0 became due, or since the
+  // grant of beat 0 for beats 1 and 2, give each subband's urgency, and the grant must go to the highest,
+  // beats 1 and 2 first on a tie, then the lower subband.
+  logic [7:0] check_eligible;
+  int         check_wait   [8];
+  int         check_key    [8];
+  logic [7:0] check_select;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      check_eligible[s] = hold_valid[s] && (hold_tag[s][10] || row_complete[s] || beat_next[s] != 2'd0);
+      check_key[s] = (beat_next[s] == 2'd0) ? 15 + check_wait[s] : check_wait[s] + ((beat_next[s] == 2'd1) ? 1 : 0);
+      if (check_key[s] > 63) begin
+        check_key[s] = 63;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      check_select[s] = check_eligible[s];
+      for (int t = 0; t < 8; t++) begin
+        if (t != s && check_eligible[t]
+            && (check_key[t] > check_key[s]
+                || (check_key[t] == check_key[s]
+                    && ((beat_next[t] != 2'd0) && (beat_next[s] == 2'd0)
+                        || ((beat_next[t] != 2'd0) == (beat_next[s] != 2'd0) && t < s))))) begin
+          check_select[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n) begin
+        check_wait[s] <= 0;
+      end else if (check_select[s] && beat_next[s] == 2'd0) begin
+        check_wait[s] <= 1;
+      end else if (check_select[s] && beat_next[s] == 2'd2) begin
+        check_wait[s] <= 0;
+      end else if (check_eligible[s]) begin
+        check_wait[s] <= check_wait[s] + 1;
+      end else begin
+        check_wait[s] <= 0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        if (check_eligible[s] && int'(urgency[s]) != check_key[s]) begin
+          $error("urgency of subband %0d is %0d, its deadline gives %0d", s, urgency[s], check_key[s]);
+        end
+      end
+      if (grant_select != check_select) begin
+        $error("angle bus grant %b, the deadlines give %b", grant_select, check_select);
+      end
+    end
+  end
+
   // The bound on recurrence is checked in the vectorize cell, which knows whether the pivot came on time.
   for (genvar s = 0; s < 8; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
