@@ -71,6 +71,11 @@ set eco_buffered 0
 set eco_layered {}
 set eco_wide {}
 
+# The tie cells' padding of the flow's placement hooks holds in this
+# session too: the ECO's legalization put a cell against a conb_1 and broke
+# the kit's npc.2 rule.
+source $::env(LAYOUT_SCRIPTS)/tie_padding.tcl
+
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
