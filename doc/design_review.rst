@@ -263,7 +263,9 @@ the requirements and the specification alone.
        ECO on its routes: none, worst 0.481 ns (sign-top18,
        runs/design-repairs-second.rst). Open again with the RTL of the
        22-cycle recurrence: 23 pins on corridor c2 wires, worst 0.717 ns
-       (sign-top19, runs/pivot-recurrence.rst).
+       (sign-top19, runs/pivot-recurrence.rst). Closed with an island of
+       repeater rows at the middle of each corridor: none (sign-top20,
+       runs/corridor-islands.rst).
    * - C3
      - 2,144 registers differ in sign-off's register check.
      - medium
@@ -339,13 +341,13 @@ the requirements and the specification alone.
    * - F3
      - The partition sized to 60% keeps about 770 um2 of headroom.
      - medium
-     - Confirmed: the routed partition reads 60.7% with taps, since the input
-       diodes and the repair added cells; the die-area goal of 541,000 um2
-       allows no more core. A smaller hold margin, a narrower east clearance
-       and both together reached 60.16%, 60.2% and 60.1% (60.4% committed,
-       61.3% with the partition of the 22-cycle recurrence).
-       Listed in signoff/pending.
-     - make check-final; sign-rc3; runs/partition-utilization.rst.
+     - Confirmed: the routed partition read 60.7% with taps, since the input
+       diodes and the repair added cells, and 61.3% with the partition of the
+       22-cycle recurrence; the die-area goal of 541,000 um2 allows no more
+       core. Closed at 59.4% by a hold margin derived from sign-off's
+       reading, setup repair on the global routes kept to the failing paths,
+       synthesis at high effort and a tree of clock buffers alone.
+     - make check-final; sign-rc16; runs/partition-utilization.rst.
    * - F4
      - The centre band holds about 0.41 mm2 of cells in 0.635 mm2, 64%
        against 55%, which the top's overall figure hides.

@@ -15,7 +15,7 @@ abstract LEF, its final DEF and the scan chain lists of both levels. After a
 layout change ``python3 doc/integration_tables.py --write`` renews them, and
 ``--check`` exits 1 while they differ from the layout. Figures outside the
 tables come from the steps of ``make signoff`` in the working build of the
-RTL of commit 562cc0e, sign-top19 and sign-rc15 (runs/pivot-recurrence.rst), unless another
+RTL of commit 534d9ee, sign-top20 and sign-rc16 (runs/corridor-islands.rst), unless another
 run is named.
 
 Outline and pins
@@ -80,11 +80,11 @@ to the supply pins.
 layer  signal wire (mm)  supply wires  obstruction in the LEF
 =====  ================  ============  ======================
 li1    0.0               no            whole outline
-met1   1249.4            yes           whole outline
-met2   1176.9            yes           whole outline
-met3   950.1             yes           whole outline
-met4   462.0             yes           whole outline
-met5   78.2              yes           whole outline
+met1   1252.9            yes           whole outline
+met2   1196.3            yes           whole outline
+met3   963.7             yes           whole outline
+met4   504.7             yes           whole outline
+met5   83.2              yes           whole outline
 =====  ================  ============  ======================
 
 .. generated table layers ends
@@ -143,7 +143,7 @@ trunks of the margins and corridors, and met5 crosses the whole die.
 =====  ===========  =====  ====================  ===========
 layer  direction    width  wires per net         usual pitch
 =====  ===========  =====  ====================  ===========
-met1   east-west    0.48   vccd1 152, vssd1 150  5.44
+met1   east-west    0.48   vccd1 171, vssd1 171  5.44
 met4   north-south  1.6    vccd1 98, vssd1 97    27.6
 met4   north-south  4      vccd1 1, vssd1 1      --
 met4   north-south  10     vccd1 2, vssd1 2      675.08
@@ -171,10 +171,10 @@ the requirement does not share it out.
 =========  =====================  ===========  ===================  ====================
 net        limit                  top          partition            runs
 =========  =====================  ===========  ===================  ====================
-vccd1      2.0% top, 1.0% inside  1.038%       0.010%               sign-top19, sign-rc15
-vssd1      2.0% top, 1.0% inside  0.778%       0.008%               sign-top19, sign-rc15
-vdda       2%                     0.011%       --                   sign-top19
-vssa       2%                     0.011%       --                   sign-top19
+vccd1      2.0% top, 1.0% inside  1.046%       0.012%               sign-top20, sign-rc16
+vssd1      2.0% top, 1.0% inside  0.764%       0.007%               sign-top20, sign-rc16
+vdda       2%                     0.011%       --                   sign-top20
+vssa       2%                     0.011%       --                   sign-top20
 =========  =====================  ===========  ===================  ====================
 
 Both shares are met on every net. The top's figures count each partition
@@ -253,10 +253,10 @@ rows.
 chains  owner                   shift clock  flops per chain  flops
 ======  ======================  ===========  ===============  =====
 0-15    u_rotate0 to u_rotate3  test_clk     1563-1564        25020
-16-27   top                     test_clk     869-873          10451
+16-27   top                     test_clk     867-875          10460
 28-30   top                     sample_clk   923-933          2782
 31      top                     ring_clk     445              445
-all                                          longest 1564     38698
+all                                          longest 1564     38707
 ======  ======================  ===========  ===============  =====
 
 One load or unload takes 1564 shift cycles, 62.56 us at 25 MHz.
@@ -367,22 +367,18 @@ path.
 Open items
 ----------
 
-The top is not signed off. Its last whole run (sign-top19) ends SIGNOFF
-OPEN on the die-area goal and on slew at ss, listed in signoff/pending with
-their causes, and the project's own scripts list the partition's
-utilization and a report-output share in flat timing there too. Setup and
-hold at every corner, the clock slew and flat timing's slack pass. Sign-off's DRC of the top did not check metal
+The top is not signed off. Its last whole run (sign-top20) ends SIGNOFF
+FAIL on the control mutant bar (13 of 20 caught against 14) and OPEN on
+the die-area goal, both listed in signoff/pending with their causes. Setup
+and hold at every corner, slew at every corner, the clock slew and flat
+timing's slack and partition shares pass. Sign-off's DRC of the top did not check metal
 density.
 
 =======================================  ===================================  ===========================================
 miss                                     figure                               what it means for the chip
 =======================================  ===================================  ===========================================
-slew at ss, corridor c2                  23 pins, worst 0.717 ns against 0.5  wires of 1 to 1.4 mm from the south band
-                                                                              to the centre band switch slower than the
-                                                                              library's limit at the slow corner
 PLL timing arcs                          assumed delays to lock               the analog team's views replace them
 outline against its goal                 6,999,248 um2 against 6,550,000 um2  the outline is at the 7 mm2 limit
-rotate_cell utilization                  61.3% routed against 60%             none
 SRAM contents across scan                not kept                             the steering vectors are loaded again after
                                                                               a test
 =======================================  ===================================  ===========================================

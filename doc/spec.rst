@@ -482,8 +482,9 @@ distances are the same for all four.
 - SRAM write port: the port 0 pins lie on the outer edge and the far side of
   the macro, about 1,200 um from the partition's pin.
 
-The corridors beside the partitions have no rows, so no repeater can stand
-between a partition's SRAM pin and the corner of its macro. Every SRAM
+The corridors beside the partitions have rows only in an island at the
+middle of each partition row (Floorplan), so no repeater can stand between a
+partition's SRAM pin and the corner of its macro. Every SRAM
 output of the partition therefore drives 0.08 pF (about 420 um of the top's
 route) within the 0.5 ns slew limit that the top applies at every pin, and
 the partition's constraints state that load. The top gives each of these
@@ -1093,7 +1094,8 @@ north band                         126.08            snapshot input stage and FI
 west and east margins              40 each           power trunks
 SRAM columns                       683.1 each        five macros each
 corridors c1, c2, c3               40 each           power trunks, north-south signals on met2
-                                                     and met4
+                                                     and met4, an island of 30 rows at the
+                                                     middle of each partition row
 partitions                         635 x 851.36      2 x 2 block
 =================================  ================  ==========================================
 
@@ -1116,8 +1118,8 @@ the south band folded into a pocket under the east column reached the goal
 position of their partitions' pins, and flat timing missed by 0.331 ns, so
 this floorplan stays (run record A third top arrangement).
 
-Global routing ends 1,437 tracks over the layers' adjusted capacity, with
-free tracks on every edge (top-f4). The centre band's logic fills 77.3%
+Global routing ends 2,565 tracks over the layers' adjusted capacity, with
+free tracks on every edge (top-h6). The centre band's logic fills 77.3%
 of its rows. Only the PLL holds the south band at
 182 um, and only on the east side. Layouts with the south-west partition and
 its SRAM pair 103.5 um lower, which gives the centre band 560 um of height
@@ -1341,12 +1343,11 @@ Changes since the freeze:
 Sign-off status
 ---------------
 
-The steps of ``make signoff`` on the RTL of commit 562cc0e give SIGNOFF
-PASS for rotate_cell and SIGNOFF OPEN for celadon_abf, on the die-area goal
-and on slew at ss (sign-rc15, sign-top19). The top's layout meets setup and
-hold at every corner (+0.357 and +0.080 ns), the clock slew (135.0 ps at
-tt) and flat timing's slack, but leaves 23 pins over the 0.5 ns slew limit
-at ss (worst 0.717 ns) on wires through corridor c2, and u_rotate0's report
-outputs use 5.900 ns of the top's 5.5 ns share. The static drop is 1.038%
-on vccd1 and 0.778% on vssd1 against 2.0%. The misses, and the project's
-own script rows, stand in signoff/pending with the attempts behind them.
+The steps of ``make signoff`` on the RTL of commit 534d9ee give SIGNOFF PASS
+for rotate_cell (sign-rc16). For celadon_abf (sign-top20) they end SIGNOFF
+FAIL on the control mutant bar, 13 of 20 caught against 14, and OPEN on
+the die-area goal, and both stand in signoff/pending. The top's layout
+meets setup and hold at every corner (+0.279 and +0.097 ns), the slew
+limit at every corner, the clock slew (140.5 ps at tt) and flat timing's
+slack and shares. The static drop is 1.046% on vccd1 and 0.764% on vssd1
+against 2.0%.

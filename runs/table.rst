@@ -155,4 +155,12 @@ util-2          rotate_cell  sign-off quick    +0.129   0        +0.096  --     
 util-3          rotate_cell  sign-off quick    +0.105   0        +0.104  --         0      303,455     partition-utilization.rst, high-effort synthesis, 58.7%, slew and clock slew failed
 util-4          rotate_cell  sign-off quick    +0.155   0        +0.103  --         0      307,546     partition-utilization.rst, clkbuf tree, scan enable tree held, 59.4%, flat -0.079 ns inside
 util-5          rotate_cell  sign-off          +0.288   0        +0.103  --         0      307,546     partition-utilization.rst, SIGNOFF PASS, repair on the extracted routes, 59.4%
+top-h1          celadon_abf  ECO               +0.116   --       +0.096  1,284      0      --          corridor-islands.rst, RTL of 534d9ee, old partition, no islands, 6 slew pins
+top-h2          celadon_abf  ECO               +0.049   --       +0.099  3,649      0      --          corridor-islands.rst, islands of 8 rows filled by the placement's repair, 18 slew pins
+top-h3          celadon_abf  detailed route    +0.065   --       +0.009  4,178      0      --          corridor-islands.rst, islands under hard blockages, 366 slew pins before the slew repair
+top-h4          celadon_abf  detailed route    +0.071   --       +0.113  2,249      0      --          corridor-islands.rst, partition of util-5, islands of 12 rows, 23 slew pins, ECO stopped
+top-h5          celadon_abf  detailed route    -0.327   --       +0.060  7,318      0      --          corridor-islands.rst, hard blockages lifted after detailed routing, dropped
+top-h6          celadon_abf  ECO               +0.084   --       +0.087  2,565      0      --          corridor-islands.rst, islands of 30 rows, reset branches, no slew pin, no share over
+sign-rc16       rotate_cell  sign-off          +0.288   0        +0.103  --         0      307,546     corridor-islands.rst, SIGNOFF PASS, 59.4%
+sign-top20      celadon_abf  sign-off          +0.279   --       +0.097  2,565      0      827,903     corridor-islands.rst, SIGNOFF FAIL (mutants control 13 of 20), OPEN (goals), top-h6 at 85c6808
 ==============  ===========  ================  =======  =======  ======  =========  =====  ==========  ======================
