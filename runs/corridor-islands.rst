@@ -134,5 +134,6 @@ which simulate the RTL as synthesis reads it. The miss stands in
 signoff/pending.
 
 Not run: a release run of either level, and a second build from synthesis
-to compare final DEFs; two clean clones (abde3ba, 85c6808) ran ``.ci/run``
-and failed only on the top's mutant step.
+to compare final DEFs. Two clean clones (abde3ba, 85c6808) ran ``.ci/run``
+and failed only on the top's mutant step; with the bar's miss in
+signoff/pending, a clean clone of 22ac4ec passed.
